@@ -1,0 +1,47 @@
+// ============================================================================
+// ofu_sram_512x32.sv         tracker state macro with read capture
+// ============================================================================
+
+module ofu_sram_512x32 (
+    input  logic        clk,
+    input  logic        write_enable,
+    input  logic [8:0]  write_address,
+    input  logic [31:0] write_data,
+    input  logic        read_enable,
+    input  logic [8:0]  read_address,
+    output logic [31:0] read_data
+);
+
+    logic [31:0] macro_dout0;
+    logic [31:0] macro_dout1;
+    logic        read_pending;
+
+    // Port 0 writes, port 1 reads
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+        .clk0   (clk),
+        .csb0   (~write_enable),
+        .web0   (1'b0),
+        .wmask0 (4'hf),
+        .addr0  (write_address),
+        .din0   (write_data),
+        .dout0  (macro_dout0),
+        .clk1   (clk),
+        .csb1   (~read_enable),
+        .addr1  (read_address),
+        .dout1  (macro_dout1)
+    );
+
+    // Read capture
+    // dout1 is valid only in the cycle after a read and changes after the
+    // falling edge, so these flops load from the pins directly and only then.
+    always_ff @(posedge clk) begin
+        read_pending <= read_enable;
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_pending) begin
+            read_data <= macro_dout1;
+        end
+    end
+
+endmodule
