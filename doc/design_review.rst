@@ -1,0 +1,124 @@
+==============================================
+Occlusion-Fill Unit: Design Review of the Plan
+==============================================
+
+1 Findings
+==========
+
+The plan was read against the requirements alone, with concrete cases
+worked step by step. Table 1.1 lists each failing case that could be shown,
+the fix taken in the plan, and the test or run that covers it. Rows 12 to 14
+come from a second reading of the plan, after the first fixes.
+
+.. list-table:: Table 1.1 Review findings
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - ``m_axis_tready`` falls at a row's last beat. The flush shifts the
+       window ``REACH`` times regardless and nothing behind the window
+       stalls, so about 78 words head for at most 18 free FIFO entries.
+     - serious
+     - Every window shift, flush shifts included, passes the credit test
+       that drives ``s_axis_tready``.
+     - bench run ``stalls``
+   * - 2
+     - Pass two, column 959: DR reads column 960, which no row writes, and
+       the power-up contents spread diagonally. DL at column 0 reads
+       column -1. A narrower frame reads the previous frame's state.
+     - serious
+     - DL is absent at column 0 and DR at column width - 1, besides the
+       first-row rule.
+     - bench run ``edges``, on RTL and on netlists from random starts
+   * - 3
+     - Reads are issued with a fixed lead. A one-cycle gap in
+       ``s_axis_tvalid`` makes a pixel meet its neighbour's tracker and side
+       words, or the macro's invalid output.
+     - serious
+     - Capture flops load only in the cycle after a read, and each pixel's
+       words are held until it is at slot 0.
+     - bench run ``stalls``, on RTL and netlists
+   * - 4
+     - The pass-two configuration is accepted right after pass one's last
+       flush, so pass one's last side words leave as filled pixels, and
+       the status word can meet them at the FIFO write.
+     - serious
+     - A configuration waits in the parser until the pipeline has written
+       its last word, and the status word is queued behind it.
+     - bench run ``config``
+   * - 5
+     - The side column (keep-out, three 256x32 macros, four 40 um
+       channels) needs 1,602.5 um, more than the first sketch's 1,560 um.
+     - serious
+     - Outline raised to about 1,605 um and set from the first synthesis.
+     - first floorplan and global route
+   * - 6
+     - A macro flush with the die edge leaves the pins on its outer face
+       with no room to route.
+     - serious
+     - Every macro at least 20 um from the edge, the gap blocked for
+       placement.
+     - floorplan check script, global route
+   * - 7
+     - ``m_axis_tdata`` straight from the clk_fab read multiplexer needs
+       6.36 ns with OCV against 5.28 ns available.
+     - serious
+     - Every ``m_axis`` output comes from a clk_fab output register, and
+       ``m_axis_tready`` drives only its load enables.
+     - sign-off timing of ``m_axis_*`` in ``func``
+   * - 8
+     - The cell limit of 72,000 accepts three times the planned 36,000
+       synthesized cells.
+     - serious as reported
+     - Not adopted. The limit is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by half.
+     - cell count at the first synthesis, recorded with ``REACH``
+   * - 9
+     - The first sketch gives 50 to 53% utilization of the free area with
+       0.5 mm2 of cells, not 45%.
+     - minor
+     - The outline is computed from 45% of the measured free area.
+     - utilization from the floorplan check script
+   * - 10
+     - ``rst_fab_n`` alone while 32 words wait: the status word reports only
+       the words dropped during the reset.
+     - minor
+     - The words queued when the reset is seen are added to the count.
+     - bench run ``resets``
+   * - 11
+     - With ``REACH`` + 1 slots, a pixel that leaves when c + ``REACH``
+       enters misses an east candidate at distance ``REACH``.
+     - minor
+     - Pixel c is at slot 0 when c + ``REACH`` has entered, and a flush is
+       ``REACH`` shifts.
+     - bench run ``edges``
+   * - 12
+     - FIFO empty with both pointers at 5. ``rst_pix_n`` clears the Gray
+       write pointer at once, clk_fab samples the cleared pointer one edge
+       before the reset, sees 0 against 5 and presents stale entry 5.
+     - serious
+     - The pointers have no reset. A request and acknowledge handshake
+       between the domains empties the FIFO by moving the read pointer up
+       to the write pointer.
+     - bench run ``resets``, case with an empty FIFO
+   * - 13
+     - Beats offered every cycle: the skid buffer accepts the next row's
+       first pixel in the cycle after tlast, and it waits 64 flush cycles
+       before entering the window, about 144 cycles to its FIFO write.
+     - serious
+     - ``s_axis_tready`` is low from the cycle after a row's last beat until
+       the flush ends.
+     - latency test, every row's first pixel
+   * - 14
+     - One word waits presented when ``rst_fab_n`` asserts. The status word
+       reports 0 or 20 lost words depending on skew, never the 1 that was
+       lost.
+     - serious
+     - The crossing read pointer advances on acceptance and holds through
+       the reset until clk_pix has taken the count.
+     - bench run ``resets``, case with one presented word

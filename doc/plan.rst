@@ -1,0 +1,379 @@
+=========================================
+Occlusion-Fill Unit: Design Specification
+=========================================
+
+1 Design
+========
+
+The occlusion-fill unit (OFU) sits after the stereo matcher's left-right
+check of an automotive front-camera SoC and fills every invalid pixel of a
+960 x 540 disparity map at 60 frames per second. Each frame is processed in
+two passes. In pass one the rows arrive bottom-up, and every pixel leaves as
+a 96-bit side word that holds its nearest valid pixels below (S, SW, SE).
+The SoC stores the side words and returns each one with its pixel in pass
+two, in which the rows arrive top-down. Pass two finds the nearest valid
+pixels above (N, NW, NE) and in the same row (W, E), ranks the eight
+candidates, refines the chosen one along its segment and writes the filled
+disparity.
+
+The block is one level, ``ofu``, with the top module ``ofu``. It has two
+clocks, two resets and nine SRAM macros of the sky130 kit, and it is
+implemented flat. The parameter ``REACH`` is the largest search reach in
+pixels and rows. It sets the window depth and does not change throughput.
+
+Everything seen at the ports (formats, arithmetic, resets and error cases)
+is specified in the interface specification, which this document does not
+repeat.
+
+2 Clock Rate and Throughput
+===========================
+
+A line slot is 1,080 cycles for 960 pixels, and a frame takes 2 passes of
+600 slots at 60 frames per second, so clk_pix runs at
+2 x 600 x 1,080 x 60 = 77.76 MHz (12.86 ns). The unit takes one pixel per
+cycle.
+
+A row costs its 960 accepted beats, one cycle in which ``s_axis_tready``
+falls, ``REACH`` flush shifts and the few cycles of the tready pipeline,
+about 960 + 64 + 4 = 1,028 cycles at ``REACH`` = 64. The row before a
+configuration beat waits a further 14 cycles or so for the fill path to
+drain. Both lie within the 1,080-cycle slot.
+
+3 Units and Pipeline
+====================
+
+Table 3.1 lists the units. Each module is in a file of its own.
+
+.. list-table:: Table 3.1 Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Storage
+   * - Ingress
+     - ``ofu_ingress``
+     - skid buffer, parser, configuration, pass sequencer, row and column
+       counters, credit test
+     - flops
+   * - Window
+     - ``ofu_window``
+     - ``REACH`` + 1 slot lookahead, west register, east search
+     - (``REACH`` + 1) x 20 flops
+   * - Vertical trackers
+     - ``ofu_vtrack`` (V, DL, DR)
+     - per-column state for one direction
+     - two 512x32 macros each
+   * - Side-data delay
+     - ``ofu_side_delay``
+     - side word from ingress until its pixel is at slot 0
+     - three 256x32 macros
+   * - Selector
+     - ``ofu_select``
+     - ranks the present candidates, takes the bias rank
+     - flops
+   * - Plane refiner
+     - ``ofu_refine``
+     - four pair interpolations, segment mask, average
+     - reciprocal tables
+   * - Egress
+     - ``ofu_egress``
+     - word packing, status counters and status word
+     - flops
+   * - Egress FIFO
+     - ``ofu_async_fifo``
+     - clk_pix to clk_fab, 32 words of 98 bits, output register
+     - flops
+   * - Wrappers
+     - ``ofu_sram_512x32``, ``ofu_sram_256x32``, ``ofu_clock_gate``,
+       ``ofu_sync``, ``ofu_reset_sync``
+     - kit macros and cells
+     -
+
+3.1 Vertical trackers
+---------------------
+
+The three trackers serve both passes. V follows column c (S in pass one, N
+in pass two), DL reads column c - 1 of the previous row (SW, NW) and DR
+reads column c + 1 (SE, NE). Every tracker writes column c. Port 0 of each
+macro writes and port 1 reads. Columns 0 to 511 are in the first macro and
+512 to 959 in the second.
+
+The stored word of column x after row r is the candidate that pixel
+(r + 1, x) sees along the tracker's direction. A valid pixel stores itself
+with distance 1. Otherwise the word read is stored with its distance raised
+by one, or as absent once the distance would exceed the reach. The write of
+column x for a row always follows that row's last read of x (V and DR read
+x for pixel x or x - 1, before pixel x writes, and DL reads x for pixel
+x + 1 while pixel x is still one slot ahead of the write), so no address is
+read and written in one cycle.
+
+Three rules keep unwritten or stale words out of every output: row 0 of a
+pass ignores what it reads, DL is absent at column 0, and DR is absent at
+column width - 1. The macros are therefore never cleared.
+
+3.2 SRAM read timing
+--------------------
+
+The macros register their inputs on the rising edge and give read data
+after the falling edge, which leaves half of the 12.86 ns cycle before
+capture. Port 1 data is captured in flops inside the SRAM wrapper, with no
+logic in between, and those flops are placed at the macro pins. The macro's
+read data is valid only in the cycle after a read, so the capture flops load
+only then. Each pixel's tracker and side-data words are then held until the
+pixel is at slot 0, however the window pauses.
+
+3.3 Window
+----------
+
+The window has ``REACH`` + 1 slots of 20 bits (disparity, valid flag and
+label). It shifts when a pixel beat is accepted, and during a row-end flush
+of ``REACH`` shifts. Pixel c is at slot 0 when pixel c + ``REACH`` has
+entered slot ``REACH``. The east candidate is the first valid pixel of the
+same row in slots 1 to reach, found by a priority select that is pipelined
+over two stages. The west candidate is a running register at the window
+exit, cleared at the start of each row.
+
+3.4 Credit and flow control
+---------------------------
+
+Behind the window every stage carries a valid bit and never stalls. A
+credit test allows a window shift only while the FIFO's free entries exceed
+the words in flight behind the window plus those that the tready pipeline
+can still release. The same test drives ``s_axis_tready`` and holds every
+row-end flush shift, so no word is lost under egress backpressure. After a
+row's last beat is accepted, ``s_axis_tready`` is low until the flush ends,
+so the next row's first pixel waits at the source and not in the skid
+buffer. A configuration beat is held in the parser until the pipeline has
+written its last word, and the status word is queued behind that word.
+
+3.5 Controllers
+---------------
+
+The parser and the pass sequencer are one-hot state machines whose
+next-state functions are kept to one level of logic by added states, as
+described in "Performance Targeted Synthesis of ASM Controllers on FPGA",
+section 2.
+
+3.6 Selector and refiner
+------------------------
+
+The selector computes, for each present candidate i, the number of present
+candidates j that sort before it ({d_j, j} < {d_i, i}). The candidate whose
+count equals min(k, n - 1) is chosen. The four pair interpolations of the
+refiner run while the selector ranks, so only the segment mask, the sum and
+the average follow it. Table 3.2 gives the widths, which are exact for the
+arithmetic of the interface specification.
+
+.. list-table:: Table 3.2 Refiner widths
+   :header-rows: 1
+
+   * - Value
+     - Range
+     - Bits
+   * - d_a * t_b + d_b * t_a
+     - 0 to 262,016
+     - 18
+   * - R(s), s = 2 to 128
+     - 512 to 32,768
+     - 16
+   * - pair value p
+     - 0 to 2,049
+     - 12
+   * - sum P of up to four pairs
+     - 0 to 8,196
+     - 14
+   * - Q(m), m = 1 to 4
+     - 16,384 to 65,536
+     - 17
+
+3.7 Latency
+-----------
+
+Table 3.3 budgets the latency from an accepted ingress beat to its FIFO
+write at ``REACH`` = 64, with a beat offered in every cycle and a ready
+egress. The project's latency test measures it (section 7).
+
+.. list-table:: Table 3.3 Latency budget
+   :header-rows: 1
+
+   * - Segment
+     - Cycles
+   * - Skid buffer and parser
+     - 2
+   * - Window, slot ``REACH`` to slot 0
+     - 64
+   * - Candidate gather
+     - 2
+   * - Selector, with pair interpolation in parallel
+     - 6
+   * - Mask, sum, average and rounding
+     - 4
+   * - Packing and FIFO write
+     - 2
+   * - Total
+     - 80
+   * - Limit
+     - 90
+
+4 Clocks, Resets and Test
+=========================
+
+Table 4.1 lists the clocks. They are asynchronous in every mode.
+
+.. list-table:: Table 4.1 Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - clk_pix
+     - 12.86 ns
+     - 50 ns
+     - 0.39 ns
+     - 0.05 ns
+   * - clk_fab
+     - 11.11 ns
+     - 50 ns
+     - 0.33 ns
+     - 0.05 ns
+
+4.1 Crossings
+-------------
+
+The only crossings are the egress FIFO, the reset synchronizers and the
+reset handshake between the domains. The FIFO's binary pointers are copied
+every cycle into Gray registers, which cross through two-flop
+synchronizers. Its storage is written on clk_pix and read by a clk_fab
+multiplexer selected by the read address, qualified by the synchronized
+write pointer. The head word is presented from a clk_fab output register
+(first-word fall-through), so every ``m_axis`` output comes from a clk_fab
+flop, and ``m_axis_tready`` drives only that register's load enables. Each
+crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 11.1 ns,
+one clk_fab period, with ``set_false_path -hold``. No clock groups are used.
+
+4.2 Resets
+----------
+
+Each domain has one reset synchronizer that asserts asynchronously and
+releases on its own clock. In ``test_mode`` the synchronizer is bypassed.
+
+The FIFO pointers and storage have no reset. A pointer that a reset cleared
+at once could be seen by the other domain before the reset itself, so that
+clk_fab would present a stale entry as a new word. Instead each domain holds
+a request flop, set by its reset, that crosses to the other domain through
+a synchronizer, and the other domain answers with an acknowledge.
+
+- On ``rst_pix_n`` the write pointer holds. When clk_fab sees the request it
+  stops loading its output register, sets its read pointer to the
+  synchronized write pointer, which empties the FIFO, and acknowledges. A
+  word already presented stays until it is accepted.
+- On ``rst_fab_n`` the read pointer holds, and the crossing read pointer
+  counts a word as gone only when it has been accepted, so the presented word
+  is still queued. When clk_pix sees the request it stops writing, adds the
+  queued words to the lost count and acknowledges. clk_fab then sets its
+  read pointer to the synchronized write pointer.
+- Each side drops its request once its reset is released and the
+  acknowledge has been seen, and returns to operation when the acknowledge
+  has been withdrawn. With both resets low, both handshakes complete after
+  the release.
+
+The handshake fixes the behaviour of each reset alone, so the minimum reset
+length only has to cover the reset synchronizer and the request flop. The
+interface specification sets it at 16 cycles of the domain's own clock,
+with margin for a slow source edge.
+
+4.3 Modes and scan
+------------------
+
+Table 4.2 lists the modes.
+
+.. list-table:: Table 4.2 Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 12.86 ns and 11.11 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 50 ns both
+
+Every flop is scanned except the synchronizer stages. Chains 0 to 7 hold the
+clk_pix flops and chain 8 the clk_fab flops, so no chain changes clock and
+no lockup latch is needed. Flops are swapped for scan flops after the
+floorplan and stitched by location after the first global placement. No
+chain ends on a synchronizer's first stage.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind
+``ofu_clock_gate``, with ``scan_en`` on the test enable. They gate the
+window, each pipeline stage group, each FIFO entry and the configuration
+registers.
+
+5 Floorplan
+===========
+
+The outline is a rectangle of about 3:2 with the long side horizontal. Its
+area is set from the first synthesis so that the placed cells fill 45% of
+the area that the macros, their halos and the keep-out leave free. The
+keep-out is 250 x 250 um in the south-west corner and holds no cells, no
+signal routing and no grid.
+
+The three side-data macros (479.78 x 397.5 um) are stacked above the
+keep-out along the west edge. Both macro types have signal pins on all four
+faces (port 0 on the south and west, port 1 on the north and east), so every
+face needs a routing channel, and the side column sets the outline's
+height: 250 + 3 x 397.5 + 4 x 40 = 1,602.5 um. The six tracker macros
+(683.1 x 416.54 um) form three rows of two along the east edge, one row per
+tracker, with each tracker's logic in the channel along its row. The logic
+spine runs from the ingress pins on the north edge to the egress pins on
+the south edge. Each macro is oriented so that its port 0 pins face the
+spine or its row channel. No macro sits within 20 um of the die edge.
+
+Ingress pins (``s_axis_*``, ``clk_pix``, ``rst_pix_n``) are on the north
+edge over the spine, egress pins (``m_axis_*``, ``clk_fab``, ``rst_fab_n``)
+on the south edge east of the keep-out, and the test pins on the east edge.
+Signals route on met1 to met4.
+
+6 Power
+=======
+
+The grid uses met1 rails, met4 vertical straps and met5 horizontal straps.
+Over the macros only met5 runs, and it joins the macros' met4 rings. The
+grid does not enter the keep-out. Static drop is at most 3% per rail at the
+workload's power, with 8 mW for each 512x32 macro and 5 mW for each 256x32
+macro. The feed points are stated in the integration notes and given to
+sign-off.
+
+7 Verification
+==============
+
+The reference model (``ofu_model_pkg``) follows the interface
+specification bit for bit, and the self-checking testbench compares every
+word that the design writes with it. Table 7.1 lists the checks that the
+project runs besides the sign-off command.
+
+.. list-table:: Table 7.1 Own checks
+   :header-rows: 1
+
+   * - Check
+     - Limit
+   * - latency from an accepted beat to its FIFO write
+     - 90 clk_pix cycles
+   * - four-state simulation, control outputs after reset
+     - no X or Z
+   * - scan shift through every chain
+     - pattern returns intact
+   * - floorplan and scan rules on the placed design
+     - utilization, keep-out, pin sides, macro orientation, chains, layers
+   * - layer RC correlation against extraction
+     - 5% total, 15% on 90% of nets above 10 fF
+   * - stage margins against extracted post-route WNS
+     - 0.3 ns
