@@ -285,7 +285,9 @@ gives its fields.
      - ignored
 
 A configuration with width, height or reach outside its range is rejected.
-The unit is then unconfigured until the next accepted configuration.
+The unit is then unconfigured until the next accepted configuration. Every
+accepted configuration starts a new pass at row 0, even when it repeats the
+pass in force, so the trackers hold no state across it.
 
 3.6 Status word
 ---------------
@@ -318,7 +320,7 @@ counters restart from zero after it. Table 3.6 gives its fields.
      - rows completed in the period
    * - 86
      - pass
-     - pass of the period
+     - pass of the period, 0 when it was unconfigured
    * - 87
      - configured
      - a valid configuration was in force during the period
@@ -339,8 +341,9 @@ counters restart from zero after it. Table 3.6 gives its fields.
      - the configuration that this word answers was rejected
    * - 93
      - no pass one
-     - the configuration answered is pass two, and the period was not a
-       complete pass one of the same width and height
+     - the configuration answered is an accepted pass two, and the period
+       was not a complete pass one (configured, pass 0, height rows) of
+       the same width and height
    * - 95:94
      - zero
      -
@@ -410,7 +413,12 @@ and column ``width - 1`` has no right-diagonal candidate, whatever the
 unit held before.
 
 In pass two the S, SW and SE candidates are taken from the beat's side
-word as they are, and a side word field whose present bit is 0 is absent.
+word. A field counts as present only when its present bit is 1 and its
+distance lies between 1 and the configured reach. Any other field is
+absent and is treated as all zeros.
+
+West and east candidates are found among the beats' valid pixels only. A
+hole filled earlier in the row is never a candidate.
 
 5.2 Selector
 ------------
@@ -541,12 +549,14 @@ status word (Table 3.6).
      - short row
    * - long row: no ``s_axis_tlast`` at column ``width - 1``
      - the row ends there, and later pixel beats up to and including the
-       next one with ``s_axis_tlast`` are dropped
-     - long row
+       next one with ``s_axis_tlast`` are dropped, also after the last row.
+       A configuration beat ends the dropping.
+     - long row only
    * - configuration mid-row
      - the row is completed with pad pixels as a short row, then the
        configuration is handled as usual
-     - short row, incomplete
+     - short row, and incomplete when fewer than height rows are then
+       complete
    * - configuration mid-frame, after a complete row
      - handled as usual
      - incomplete
