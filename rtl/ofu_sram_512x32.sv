@@ -12,7 +12,9 @@ module ofu_sram_512x32 (
     output logic [31:0] read_data
 );
 
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] macro_dout0;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [31:0] macro_dout1;
     logic        read_pending;
 
