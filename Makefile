@@ -1,0 +1,144 @@
+# ============================================================================
+# Makefile                   build, checks and sign-off of ofu
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+DESIGN    := ofu
+BUILD     := build/$(DESIGN)
+TECH_DIR  := build/tech
+SDC       := constraints/ofu.sdc
+SIGNOFF   := signoff/ofu.toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/ofu.v
+
+# Last netlist and DEF of the placed flow, set by the stage rules
+PLACED_NETLIST ?= $(BUILD)/place/ofu.v
+PLACED_DEF     ?= $(BUILD)/place/ofu.def
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on a stamp that holds the sums of its inputs. The stamp is
+# rewritten only when a sum changes, so a stage is redone for new content and
+# never for a new date. Extra words (settings, versions) go in as $(1).
+define stamp
+mkdir -p $(@D)
+{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
+if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Technology set-up
+# ----------------------------------------------------------------------------
+
+TECH_INPUTS  := $(sort $(wildcard flow/tech/*))
+TECH_OUTPUTS := $(addprefix $(TECH_DIR)/, tech.tcl setup.tcl tech.lef cells.lef tracks.tcl \
+                  rc.tcl rc_min.tcl dont_use.txt synth_dont_use.txt \
+                  clock_cells.txt manifest.txt \
+                  sky130_sram_2kbyte_1rw1r_32x512_8.lef sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+                  sky130_sram_1kbyte_1rw1r_32x256_8.lef sky130_sram_1kbyte_1rw1r_32x256_8.lib)
+
+# The kit is an input too: its files' sums go into the stamp.
+$(TECH_DIR)/inputs.stamp: $(TECH_INPUTS) FORCE
+	@$(call stamp,"$$(awk '{print $$2}' $(TECH_DIR)/manifest.txt 2>/dev/null | xargs -r sha256sum)" "PDK_ROOT=$$PDK_ROOT")
+
+$(TECH_OUTPUTS) &: $(TECH_DIR)/inputs.stamp
+	tclsh flow/tech/make_tech.tcl $(TECH_DIR)
+
+.PHONY: tech
+tech: $(TECH_OUTPUTS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_INPUTS := $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk \
+                $(filter-out %/manifest.txt %/tracks.tcl, $(TECH_OUTPUTS))
+
+$(SYNTH_DIR)/inputs.stamp: $(SYNTH_INPUTS) FORCE
+	@$(call stamp,"$(TOOL_VERSIONS)")
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	$(call run_synth,$(TECH_DIR),$(SYNTH_DIR),$(SDC),$(RTL_FILES))
+	@cat $(SYNTH_DIR)/counts.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+EQCHECK_DIR := $(BUILD)/eqcheck
+
+$(EQCHECK_DIR)/inputs.stamp: $(PLACED_NETLIST) $(RTL_FILES) $(TECH_OUTPUTS) tools/eqcheck.sh tools/eqcheck_job.yaml FORCE
+	@$(call stamp,"$(TOOL_VERSIONS)")
+
+$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.stamp
+	rm -f $@
+	$(call run_eqcheck,$(PLACED_NETLIST),$(EQCHECK_DIR),$(TECH_DIR),$(RTL_FILES))
+	touch $@
+
+.PHONY: eqcheck
+eqcheck: $(EQCHECK_DIR)/passed
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Constraints and taps on the placed DEF; the run writes to its own folder.
+.PHONY: early
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+
+.PHONY: check-design
+check-design: tech
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS)
+
+# Whole rebuild from the committed files, then every check; the project's
+# own checks run even where sign-off fails.
+.PHONY: signoff
+signoff:
+	rm -rf $(BUILD) $(TECH_DIR)
+	$(MAKE) gds
+	status=0; signoff run $(SIGNOFF) || status=1; $(MAKE) checks || status=1; exit $$status
+
+# ----------------------------------------------------------------------------
+# The project's own checks
+# ----------------------------------------------------------------------------
+
+CHECKS_DIR := $(BUILD)/checks
+
+.PHONY: checks
+checks: $(PLACED_NETLIST)
+	tests/run_xprop.sh $(CHECKS_DIR)/xprop
+	tests/run_latency.sh $(CHECKS_DIR)/latency
+	tests/run_scan_shift.sh $(PLACED_NETLIST) $(CHECKS_DIR)/scan_shift $(BUILD)/place/chains.txt
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci: check-tools check-design
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD) $(TECH_DIR)

@@ -1,0 +1,80 @@
+{
+  "top": "ofu",
+  "files": [
+    "rtl/ofu_sync.sv",
+    "rtl/ofu_reset_sync.sv",
+    "rtl/ofu_clock_gate.sv",
+    "rtl/ofu_sram_512x32.sv",
+    "rtl/ofu_sram_256x32.sv",
+    "rtl/ofu_ingress.sv",
+    "rtl/ofu_window.sv",
+    "rtl/ofu_east.sv",
+    "rtl/ofu_vtrack.sv",
+    "rtl/ofu_side_delay.sv",
+    "rtl/ofu_gather.sv",
+    "rtl/ofu_select.sv",
+    "rtl/ofu_refine.sv",
+    "rtl/ofu_egress.sv",
+    "rtl/ofu_async_fifo.sv",
+    "rtl/ofu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_pix",
+      "period_ns": 12.86,
+      "target_ns": 12.86
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 11.11,
+      "target_ns": 11.11
+    }
+  ],
+  "reset": {
+    "port": "rst_pix_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ofu_tb",
+    "files": [
+      "model/ofu_model_pkg.sv",
+      "tb/ofu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ofu_model_pkg.sv",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/ofu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
