@@ -1,0 +1,21 @@
+# ============================================================================
+# picture.tcl                layout picture of the placed block
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+set stage_dir [file join $results_dir place]
+read_def [file join $stage_dir ofu.def]
+
+# Wires would hide the cells, so only cells, macros and blockages are drawn
+save_image -width 1200 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    [file join $stage_dir ofu.png]

@@ -1,0 +1,141 @@
+# ============================================================================
+# settings.tcl               floorplan and placement settings by stage
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+set project_root [file dirname $flow_dir]
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set design_name   ofu
+set netlist_file  [setting_from_env OFU_NETLIST $project_root/build/ofu/synth/ofu.v]
+set sdc_files     [setting_from_env OFU_SDC     $project_root/constraints/ofu.sdc]
+set results_dir   [setting_from_env OFU_RESULTS $project_root/build/ofu]
+set tech_dir      [setting_from_env OFU_TECH    $project_root/build/tech]
+
+# ----------------------------------------------------------------------------
+# Technology
+# ----------------------------------------------------------------------------
+
+# The technology set-up names the LEF and Liberty files, the site, taps,
+# ties, tracks, layer RC and cell lists; its paths count from the project root.
+if {![file exists $tech_dir/setup.tcl]} {
+    error "settings: $tech_dir/setup.tcl is missing; the technology set-up makes it"
+}
+source $tech_dir/setup.tcl
+
+set signal_layers    met1-met4
+set clock_layers     met1-met4
+set pin_layer_hor    met3
+set pin_layer_ver    met2
+set power_net        VPWR
+set ground_net       VGND
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline from the cell area; the spine and the north band take up the slack.
+# An aspect of 1.6 lets the spine grow before the north band, which keeps the
+# refiner and selector compact.
+set target_utilization  0.45
+set utilization_band    0.02
+set aspect_target       1.6
+set aspect_band         {1.35 1.65}
+set core_margin         {10.12 10.88}
+set keepout_box         {0 0 250 250}
+set keepout_channel     100.0
+set macro_halo          10.0
+set macro_edge_gap      20.0
+set south_channel       60.0
+set row_channel         52.0
+set column_channel      60.0
+set north_band_min      52.0
+set row_min_width       14.0
+set channel_range       {40.0 60.0}
+
+# Rows stay this far above and below macros, so the row channels keep a few
+# rows for the capture flops and carry wires otherwise; with a 10 um halo the
+# placer spread the refiner along them and missed clk_pix by up to 4 ns.
+set channel_halo        16.0
+set mouth_overhang      40.0
+set mouth_depth         50.0
+
+# SRAM top edges sit this far above a multiple of the pitch to avoid the
+# congestion seen with other offsets on this kit.
+set sram_top_pitch      6.9
+set sram_top_offset     0.8
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set tracker_master      sky130_sram_2kbyte_1rw1r_32x512_8
+set side_master         sky130_sram_1kbyte_1rw1r_32x256_8
+
+# Rows from north to south: side data next to the spine, then the tracker's
+# low and high columns
+set macro_rows {
+    {u_side_delay[./]u_sram_s[./]  u_vtrack_v[./]u_sram_lo[./]  u_vtrack_v[./]u_sram_hi[./]}
+    {u_side_delay[./]u_sram_sw[./] u_vtrack_dl[./]u_sram_lo[./] u_vtrack_dl[./]u_sram_hi[./]}
+    {u_side_delay[./]u_sram_se[./] u_vtrack_dr[./]u_sram_lo[./] u_vtrack_dr[./]u_sram_hi[./]}
+}
+set macro_orient        R0
+
+# Port 0 pins of both macros, on the south and west faces in R0
+set port0_pins          {din0* dout0* addr0* wmask0* csb0 web0 clk0}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set north_ports         {clk_pix rst_pix_n s_axis_*}
+set south_ports         {clk_fab rst_fab_n m_axis_*}
+set east_ports          {scan_en test_mode scan_in* scan_out*}
+set pin_corner_gap      30.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width          0.48
+set met4_width          1.6
+set met4_pitch          36.8
+set met4_offset         9.2
+set met5_width          3.2
+set met5_pitch          55.2
+set met5_offset         13.8
+set feed_layer          met5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Synchronizer stages stay out of the chains; the database escapes the
+# brackets of bus bits, so the pattern takes them with or without
+set scan_exclude_regex  {(^|[./])stage[12](_reg)?(\\?\[[0-9]+\\?\])?(\$.*)?$}
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set scan_chains         {clk_pix 8 clk_fab 1}
+set chain_band_split    2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.60
+set place_seed          1
+set tie_separation      5.0
+set tie_padding_sites   1
+set wns_limit           {clk_pix -0.64 clk_fab -0.56}
+set report_paths        5
