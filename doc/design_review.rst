@@ -8,7 +8,8 @@ Occlusion-Fill Unit: Design Review of the Plan
 The plan was read against the requirements alone, with concrete cases
 worked step by step. Table 1.1 lists each failing case that could be shown,
 the fix taken in the plan, and the test or run that covers it. Rows 12 to 14
-come from a second reading of the plan, after the first fixes.
+come from a second reading of the plan, after the first fixes, and row 15
+from the review of the floorplan change after the first synthesis.
 
 .. list-table:: Table 1.1 Review findings
    :header-rows: 1
@@ -122,3 +123,13 @@ come from a second reading of the plan, after the first fixes.
      - The crossing read pointer advances on acceptance and holds through
        the reset until clk_pix has taken the count.
      - bench run ``resets``, case with one presented word
+   * - 15
+     - The first synthesis gives 0.29 mm2 of cells. With the west side
+       column, 45% of the free area needs a die of about 2,055 x 1,616 um
+       (aspect 1.27), and the 96-bit side word then crosses every row
+       channel from the spine to the east-edge macros.
+     - serious
+     - Macros in a 3 x 3 grid with the spine on the west edge and each side
+       macro next to the spine (plan section 5). The new outline is
+       2,389 x 1,493 um (aspect 1.60) at 45.0%.
+     - floorplan check script, placement and global route without overflow

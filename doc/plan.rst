@@ -321,21 +321,86 @@ registers.
 ===========
 
 The outline is a rectangle of about 3:2 with the long side horizontal. Its
-area is set from the first synthesis so that the placed cells fill 45% of
-the area that the macros, their halos and the keep-out leave free. The
+area is set from the synthesized netlist so that the placed cells fill 45%
+of the area that the macros, their halos and the keep-out leave free. The
 keep-out is 250 x 250 um in the south-west corner and holds no cells, no
 signal routing and no grid.
 
-The three side-data macros (479.78 x 397.5 um) are stacked above the
-keep-out along the west edge. Both macro types have signal pins on all four
-faces (port 0 on the south and west, port 1 on the north and east), so every
-face needs a routing channel, and the side column sets the outline's
-height: 250 + 3 x 397.5 + 4 x 40 = 1,602.5 um. The six tracker macros
-(683.1 x 416.54 um) form three rows of two along the east edge, one row per
-tracker, with each tracker's logic in the channel along its row. The logic
-spine runs from the ingress pins on the north edge to the egress pins on
-the south edge. Each macro is oriented so that its port 0 pins face the
-spine or its row channel. No macro sits within 20 um of the die edge.
+5.1 Sizing
+----------
+
+The first synthesis of the full design at ``REACH`` = 64 gave 22,302 cells
+and 0.292 mm2 of cell area, well below the 0.5 mm2 that the first sketch
+assumed. Scan flops add 0.053 mm2, so 0.345 mm2 of cells stand at the
+floorplan and 0.766 mm2 of free area gives 45%. Table 5.1 derives the
+outline.
+
+.. list-table:: Table 5.1 Outline
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - die, 2,389.24 x 1,493.28 um (aspect 1.60)
+     - 3,567,804
+   * - six 512x32 and three 256x32 macros
+     - 2,279,368
+   * - keep-out
+     - 62,500
+   * - halos, routing-only gaps, edge strips and core margin
+     - 459,571
+   * - free area in rows
+     - 766,365
+   * - cells at the floorplan
+     - 344,612
+   * - utilization of the free area
+     - 45.0%
+
+With the side-data macros stacked in a west column as first sketched, the
+column (keep-out, three macros and four channels) fixes the height at about
+1,616 um, and 45% then needs a die about 2,055 um wide, an aspect of 1.27
+with a spine of about 120 um. The macros are therefore arranged more
+compactly, as the sketch allowed for a small netlist.
+
+5.2 Arrangement
+---------------
+
+The logic spine runs along the west edge from the ingress pins on the north
+edge down to the keep-out. East of it the nine macros form a 3 x 3 grid with
+one row per tracker (V, DL and DR from north to south). Each row holds the
+side-data macro of the matching side field (S, SW, SE) next to the spine,
+then the tracker's low and high macros. The side macros sit next to the
+spine because the 96-bit side word enters at the ingress, and with them at
+the east edge it crossed the row channels and overflowed. Every macro is in
+orientation R0, so its port 0 pins face west (the spine or a column gap) and
+south (the row channel below). Table 5.2 gives the places.
+
+.. list-table:: Table 5.2 Macro places (lower-left corner, um)
+   :header-rows: 1
+
+   * - Row
+     - Side-data macro
+     - Tracker low
+     - Tracker high
+   * - V, north
+     - ``u_sram_s`` at (402.50, 997.10)
+     - (942.54, 998.76)
+     - (1,685.90, 998.76)
+   * - DL, middle
+     - ``u_sram_sw`` at (402.50, 541.70)
+     - (942.54, 529.56)
+     - (1,685.90, 529.56)
+   * - DR, south
+     - ``u_sram_se`` at (402.50, 86.30)
+     - (942.54, 60.36)
+     - (1,685.90, 60.36)
+
+Channels are 60.26 um between macro columns, 52.66 um between tracker rows
+and 57.9 um between side macros, and carry wires only, with soft placement
+blockages over their mouths. Placement rows are held 16 um clear of each
+macro, because with 10 um the placer spread the refiner through the thin
+channels and clk_pix missed by up to 4.5 ns. No macro lies within 20 um of
+the die edge. The tracker macros' top edges lie 0.8 um above a multiple of
+6.9 um, which routed cleanly on other sky130 blocks.
 
 Ingress pins (``s_axis_*``, ``clk_pix``, ``rst_pix_n``) are on the north
 edge over the spine, egress pins (``m_axis_*``, ``clk_fab``, ``rst_fab_n``)
@@ -345,12 +410,19 @@ Signals route on met1 to met4.
 6 Power
 =======
 
-The grid uses met1 rails, met4 vertical straps and met5 horizontal straps.
-Over the macros only met5 runs, and it joins the macros' met4 rings. The
-grid does not enter the keep-out. Static drop is at most 3% per rail at the
-workload's power, with 8 mW for each 512x32 macro and 5 mW for each 256x32
-macro. The feed points are stated in the integration notes and given to
-sign-off.
+The grid uses met1 rails (0.48 um), met4 vertical straps (1.6 um at a
+36.8 um pitch) and met5 horizontal straps (3.2 um at a 55.2 um pitch). Over
+the macros only met5 runs, and it joins the macros' met4 rings. The grid
+does not enter the keep-out. Static drop is at most 3% (54 mV) per rail at
+the workload's power, with 8 mW for each 512x32 macro and 5 mW for each
+256x32 macro.
+
+The grid is fed only at the met5 strap ends on the east and west die edges,
+and the straps south of the keep-out from the east end alone. At 125 mW
+(63 mW of macros and twice the estimated 31 mW of logic) each rail carries
+69 mA. A strap fed at both ends then drops about 7 mV, and one fed at the
+east end alone about 22 mV, both within the limit. The feed points are
+listed in the integration notes and given to sign-off.
 
 7 Verification
 ==============
