@@ -42,6 +42,12 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs {rst_pix_n rst_fab_n}
 
+# Synthesis spends spare time on area until its own layout estimate reads
+# zero slack, which placement and the clock tree then lose (up to 2.5 ns on
+# the refiner). Aim at 85% of the period with the sign-off derate, so that
+# the netlist keeps the stage margin written in the design specification.
+set_layout_estimate -figures {aim 0.85 derate 0.05}
+
 # ----------------------------------------------------------------------------
 # Design and constraints
 # ----------------------------------------------------------------------------
