@@ -205,16 +205,21 @@ egress. The project's latency test measures it (section 7).
      - 64
    * - Candidate gather
      - 2
-   * - Selector, with pair interpolation in parallel
-     - 6
-   * - Mask, sum, average and rounding
-     - 4
+   * - Selector, with the pair products in parallel
+     - 3
+   * - Rest of the pair products, mask, sum, average and rounding
+     - 7
    * - Packing and FIFO write
-     - 2
+     - 1
    * - Total
-     - 80
+     - 79
    * - Limit
      - 90
+
+The refiner's reciprocal product is split into four 19 x 4 digit products,
+and each wide sum has a stage of its own, so that no stage needs more than
+about 8 ns of logic at the slow corner. The 11 spare cycles are kept, since
+the window cannot be deepened.
 
 4 Clocks, Resets and Test
 =========================
