@@ -53,7 +53,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=stalls +seed=3",
+      "+test=edges +seed=1",
+      "+test=edges +seed=2",
+      "+test=config +seed=1",
+      "+test=config +seed=2",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3",
+      "+test=resets +seed=4"
     ]
   },
   "spec": "doc/interface.rst",
@@ -75,6 +86,8 @@
   },
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "Performance Targeted Synthesis of ASM Controllers on FPGA"
+    ]
   }
 }

@@ -102,7 +102,7 @@ reason = "FIFO words, read into the clk_fab output register only where the synch
 # as the integration notes state. Straps south of the keep-out have an east
 # end only.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 sources.VPWR = [
     ["met5", 2387.64, 245.48], ["met5", 2387.64, 190.28], ["met5", 2387.64, 135.08], ["met5", 2387.64, 79.88],
     ["met5", 2387.64, 24.68], ["met5", 1.60, 1459.88], ["met5", 2387.64, 1459.88], ["met5", 1.60, 1404.68],
