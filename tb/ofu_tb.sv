@@ -1332,21 +1332,29 @@ module ofu_tb;
             send_pass(1'b0, SIDE_ZERO, 1'b0);
             wait_presented();
             repeat (random_range(0, 6)) @(posedge clk_fab);
-            // The held word is taken long after the reset, or while it is low.
+            // The held word is taken while the reset is low, or after the
+            // recovery with the new frame's words already queued behind it.
             new_episode_frame();
             first = episode_config(1'b0);
             fork
                 pix_reset_pulse(RESET_CYCLES, first, 1'b1);
                 begin
                     wait (!rst_pix_n);
-                    repeat ((round == 0) ? random_range(40, 120) : random_range(2, 12))
-                        @(posedge clk_fab);
+                    if (round == 0) begin
+                        wait (rst_pix_n);
+                        frame_after_reset();
+                        @(config_accepted);
+                        repeat (random_range(250, 400)) @(posedge clk_fab);
+                    end else begin
+                        repeat (random_range(2, 12)) @(posedge clk_fab);
+                    end
                     if (!valid_now)
                         fail("the word presented at rst_pix_n was withdrawn");
                     ready_force = -1;
                 end
             join
-            frame_after_reset();
+            if (round != 0)
+                frame_after_reset();
             settle();
 
             // rst_fab_n alone with the FIFO full and the source stalled
