@@ -433,11 +433,63 @@ listed in the integration notes and given to sign-off.
 ==============
 
 The reference model (``ofu_model_pkg``) follows the interface
-specification bit for bit, and the self-checking testbench compares every
-word that the design writes with it. Table 7.1 lists the checks that the
-project runs besides the sign-off command.
+specification bit for bit and was checked on its own against eleven
+hand-worked and random cases before the RTL existed. The self-checking
+testbench (``ofu_tb``) was written from the interface specification alone
+and compares every word that the design writes with the model. Table 7.1
+lists its runs.
 
-.. list-table:: Table 7.1 Own checks
+.. list-table:: Table 7.1 Bench runs
+   :header-rows: 1
+
+   * - Run
+     - Seeds
+     - Contents
+   * - ``workload``
+     - 1
+     - both passes of full-width rows at full rate, about 18% holes;
+       prints ``FIGURE row_cycles`` and gives the activity for power
+   * - ``stalls``
+     - 1 to 3
+     - random ``s_axis_tvalid`` gaps and long ``m_axis_tready`` stalls
+       across row and pass ends
+   * - ``edges``
+     - 1, 2
+     - holes in the first and last columns, a narrower frame after a full
+       one, candidates at exactly reach and reach + 1, reach 1 and
+       ``REACH``, every bias rank
+   * - ``config``
+     - 1, 2
+     - configuration beats back to back, mid-row and mid-frame, every error
+       case, pass two without pass one
+   * - ``resets``
+     - 1 to 4
+     - each reset alone and both together in mid-traffic at the minimum
+       length, swept over the clk_fab phase, an access in the first cycle
+       after each reset, a full FIFO, a presented word held across either
+       reset
+
+The twelve runs take about 6 s on the RTL. Sign-off's mutant check catches
+30 of 30 mutants over all modules and 18 of 20 in control logic, and the
+runs cover 99.1% of the RTL's lines and 97.5% of its branches (run
+``func1``, repeated after the held-word test was added). The two control
+mutants that survive cannot be made visible by inputs that keep to the
+specification.
+
+- ``u_ingress.tail_valid`` stuck at 0: ``s_axis_tready`` is loaded from the
+  same next-state term as the credit flag and is low whenever the parser
+  waits, so an accepted beat always finds the head entry leaving and the
+  skid buffer's second entry is never filled. A k-induction proof of
+  ``!tail_valid`` on the ingress with free inputs passed. The entry is
+  therefore dead logic of about 120 flops, and it is listed as a weakness.
+- ``u_gather.tok_valid`` without its reset: the flop loads a reset value at
+  the first clk_pix edge of any reset, and every reset lasts at least 16
+  cycles, so the missing reset never shows.
+
+Table 7.2 lists the checks that the project runs besides the sign-off
+command.
+
+.. list-table:: Table 7.2 Own checks
    :header-rows: 1
 
    * - Check
