@@ -39,6 +39,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/back.mk
 
 # ----------------------------------------------------------------------------
 # Technology set-up

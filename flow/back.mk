@@ -1,0 +1,155 @@
+# ============================================================================
+# back.mk                    clock tree, routing, finishing, ECO and views
+# ============================================================================
+
+# PNR and VIEWER come from the tools' make include.
+BACK_DESIGN   := ofu
+BACK_RESULTS  ?= build/$(BACK_DESIGN)
+BACK_TECH     ?= build/tech
+BACK_SDC      ?= constraints/$(BACK_DESIGN).sdc
+BACK_PYTHON   ?= python3
+BACK_CORNERS  := ss_100C_1v60 ff_n40C_1v95
+
+BACK_COMMON   := flow/settings_back.tcl $(BACK_SDC) $(BACK_TECH)/tech.tcl $(BACK_TECH)/rc.tcl \
+                 $(BACK_TECH)/rc_min.tcl $(wildcard $(BACK_TECH)/*.lib)
+
+CTS_DIR       := $(BACK_RESULTS)/cts
+ROUTE_DIR     := $(BACK_RESULTS)/route
+FINISH_DIR    := $(BACK_RESULTS)/finish
+ECO_DIR       := $(BACK_RESULTS)/eco
+VIEWS_DIR     := $(BACK_RESULTS)/views
+
+.PHONY: cts route-global route finish gds eco views rc-correlation stage-margins \
+        back-check-tools FORCE
+
+cts:          $(CTS_DIR)/cts.done
+route-global: $(ROUTE_DIR)/global.done
+route:        $(ROUTE_DIR)/detail.done
+finish:       $(FINISH_DIR)/finish.done $(FINISH_DIR)/$(BACK_DESIGN).png
+gds:          $(FINISH_DIR)/$(BACK_DESIGN).gds
+eco:          $(ECO_DIR)/eco.done
+views:        $(VIEWS_DIR)/views.done $(foreach corner,$(BACK_CORNERS),$(VIEWS_DIR)/$(corner).done)
+
+back-check-tools:
+	@test -n "$(PNR)" || { echo "back.mk: PNR is not set; the tools' make include sets it"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# one of them changes, so a stage reruns on content and never on a touch.
+# $(call back_stamp,STAMP,FILES)
+define back_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Runs one stage script and keeps its log, run time and peak memory. A
+# stage that fails keeps its database for reading, but leaves no done mark,
+# so nothing downstream takes it.
+# $(call back_run,STAGE_DIR,LOG,SCRIPT,ENVIRONMENT)
+define back_run
+	@mkdir -p $(1)
+	@rm -f $(1)/$(2).done
+	@echo "back: $(3) in $(1)"
+	@env STAGE_DIR=$(abspath $(1)) OFU_RESULTS=$(abspath $(BACK_RESULTS)) \
+	    OFU_TECH=$(abspath $(BACK_TECH)) OFU_SDC=$(abspath $(BACK_SDC)) $(4) \
+	    /usr/bin/time -o $(1)/$(2).time -f "%e s %M kB" \
+	    $(PNR) $(3) > $(1)/$(2).log 2>&1 \
+	    || { tail -30 $(1)/$(2).log; exit 1; }
+	@cat $(1)/$(2).time
+	@touch $(1)/$(2).done
+endef
+
+$(CTS_DIR)/inputs.sha256: flow/cts.tcl $(BACK_COMMON) $(BACK_RESULTS)/place/$(BACK_DESIGN).odb FORCE
+	$(call back_stamp,$@,$(filter-out FORCE,$^))
+
+$(ROUTE_DIR)/global.sha256: flow/route.tcl $(BACK_COMMON) $(CTS_DIR)/cts.done FORCE
+	$(call back_stamp,$@,$(filter-out FORCE %.done,$^) $(CTS_DIR)/$(BACK_DESIGN).odb)
+
+$(ROUTE_DIR)/detail.sha256: flow/route.tcl $(BACK_COMMON) $(ROUTE_DIR)/global.done FORCE
+	$(call back_stamp,$@,$(filter-out FORCE %.done,$^) $(ROUTE_DIR)/$(BACK_DESIGN)_grt.odb)
+
+$(FINISH_DIR)/inputs.sha256: flow/finish.tcl $(BACK_COMMON) $(ROUTE_DIR)/detail.done FORCE
+	$(call back_stamp,$@,$(filter-out FORCE %.done,$^) $(ROUTE_DIR)/$(BACK_DESIGN).odb)
+
+$(FINISH_DIR)/gds.sha256: flow/gds.py $(BACK_TECH)/tech.tcl $(FINISH_DIR)/finish.done FORCE
+	$(call back_stamp,$@,$(filter-out FORCE %.done,$^) $(FINISH_DIR)/$(BACK_DESIGN).def)
+
+$(ECO_DIR)/inputs.sha256: flow/eco.tcl $(BACK_COMMON) $(FINISH_DIR)/finish.done FORCE
+	$(call back_stamp,$@,$(filter-out FORCE %.done,$^) $(FINISH_DIR)/$(BACK_DESIGN).odb)
+
+$(VIEWS_DIR)/inputs.sha256: flow/views.tcl $(BACK_COMMON) $(FINISH_DIR)/finish.done FORCE
+	$(call back_stamp,$@,$(filter-out FORCE %.done,$^) $(FINISH_DIR)/$(BACK_DESIGN).odb)
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+$(CTS_DIR)/cts.done: $(CTS_DIR)/inputs.sha256 | back-check-tools
+	$(call back_run,$(CTS_DIR),cts,flow/cts.tcl,)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The global route stops the flow when it overflows or misses setup by more
+# than the stage's limit; its database and reports stay for reading.
+$(ROUTE_DIR)/global.done: $(ROUTE_DIR)/global.sha256 | back-check-tools
+	$(call back_run,$(ROUTE_DIR),global,flow/route.tcl,ROUTE_STEPS=global)
+
+$(ROUTE_DIR)/detail.done: THREADS = 8
+$(ROUTE_DIR)/detail.done: $(ROUTE_DIR)/detail.sha256 | back-check-tools
+	$(call back_run,$(ROUTE_DIR),detail,flow/route.tcl,ROUTE_STEPS=detail ROUTE_THREADS=8)
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+$(FINISH_DIR)/finish.done: $(FINISH_DIR)/inputs.sha256 | back-check-tools
+	$(call back_run,$(FINISH_DIR),finish,flow/finish.tcl,)
+
+$(FINISH_DIR)/$(BACK_DESIGN).gds: $(FINISH_DIR)/gds.sha256
+	$(BACK_PYTHON) flow/gds.py --tech $(BACK_TECH)/tech.tcl \
+	    --def $(FINISH_DIR)/$(BACK_DESIGN).def --top $(BACK_DESIGN) --out $@ \
+	    > $(FINISH_DIR)/gds.log 2>&1 || { tail -20 $(FINISH_DIR)/gds.log; exit 1; }
+
+$(FINISH_DIR)/$(BACK_DESIGN).png: $(FINISH_DIR)/finish.done
+	OFU_RESULTS=$(abspath $(BACK_RESULTS)) OFU_PICTURE_STAGE=finish $(VIEWER) flow/picture.tcl > $(FINISH_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(FINISH_DIR)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+$(ECO_DIR)/eco.done: THREADS = 8
+$(ECO_DIR)/eco.done: $(ECO_DIR)/inputs.sha256 | back-check-tools
+	$(call back_run,$(ECO_DIR),eco,flow/eco.tcl,ROUTE_THREADS=8)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One session for the abstract, netlist and SDC, and one for each corner.
+$(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha256 | back-check-tools
+	$(call back_run,$(VIEWS_DIR),views,flow/views.tcl,)
+
+$(VIEWS_DIR)/%.done: $(VIEWS_DIR)/inputs.sha256 | back-check-tools
+	$(call back_run,$(VIEWS_DIR),$*,flow/views.tcl,VIEW_CORNER=$*)
+
+# ----------------------------------------------------------------------------
+# Correlation checks
+# ----------------------------------------------------------------------------
+
+rc-correlation: $(FINISH_DIR)/finish.done
+	$(BACK_PYTHON) scripts/rc_correlation.py --tech $(BACK_TECH)/tech.tcl \
+	    --rc $(BACK_TECH)/rc.tcl --def $(FINISH_DIR)/$(BACK_DESIGN).def \
+	    --work $(BACK_RESULTS)/rc_correlation
+
+stage-margins: $(FINISH_DIR)/finish.done
+	$(BACK_PYTHON) scripts/stage_margins.py --results $(BACK_RESULTS) \
+	    --settings flow/settings_back.tcl

@@ -1,0 +1,354 @@
+# ============================================================================
+# settings_back.tcl          clock tree, routing and finishing settings
+# ============================================================================
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set design      ofu
+set tech_dir    [file normalize [setting OFU_TECH $root_dir/build/tech]]
+set sdc_files   [setting OFU_SDC $root_dir/constraints/$design.sdc]
+set results_dir [setting OFU_RESULTS $root_dir/build/$design]
+set stage_dir   [setting STAGE_DIR [pwd]]
+
+# The technology set-up names its files from the project root.
+source $tech_dir/tech.tcl
+proc tech_files {key} {
+    lmap path $::tech($key) {file join $::root_dir $path}
+}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Setup is repaired and judged at the slow corner, hold at both. The SRAMs
+# have a typical view only, which serves both corners under the SDC's derate.
+set setup_corner $tech(corner_slow)
+set hold_corner  $tech(corner_fast)
+set corners      [list $setup_corner $hold_corner]
+
+set corner_lib($setup_corner)  [tech_files lib_slow]
+set corner_lib($hold_corner)   [tech_files lib_fast]
+
+set corner_rcx($setup_corner)  [tech_files rcx_max]
+set corner_rcx($hold_corner)   [tech_files rcx_min]
+
+set corner_rc($setup_corner)   [tech_files rc]
+set corner_rc($hold_corner)    [tech_files rc_min]
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set signal_layers  met1-met4
+set clock_layers   met2-met4
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+
+# Tie cells keep a site free on each side in every legalisation, because
+# conb_1 beside some cells breaks npc.2.
+set conb_padding   1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The skew bound is under a third of the 500 ps that port registers may lie
+# from the mean arrival with macros on the tree. The stage fails when the
+# built tree breaks one of the bounds below at the slow corner. A macro
+# clock pin early by its offset takes that much from the half cycle of the
+# SRAM read.
+set cts_max_skew           0.150
+set cts_max_insertion      5.0
+set cts_max_spread         0.30
+set cts_max_macro_offset   0.25
+set cts_sink_cluster_size  24
+set cts_sink_diameter      60
+set cts_ndr                root_only
+
+set cts_setup_margin       0.10
+set cts_hold_margin        0.10
+set cts_slew_margin        20
+set cts_cap_margin         20
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Capacity cuts per layer, taken before global routing only. The placer has
+# already run, so it never sees them.
+set grt_adjustment {
+    met1  0.45
+    met2  0.35
+    met3  0.10
+    met4  0.10
+}
+set grt_overflow_iterations 60
+
+set grt_setup_margin       0.05
+set grt_hold_margin        0.05
+set grt_repair_limit_ns    0.30
+
+set antenna_margin         30
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set drt_threads     [setting ROUTE_THREADS 8]
+set drt_iterations  64
+set drt_time_limit  [setting ROUTE_TIME_LIMIT 7200]
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+set eco_setup_margin   0.05
+set eco_hold_margin    0.05
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set view_mode          func
+
+# ----------------------------------------------------------------------------
+# Stage margins
+# ----------------------------------------------------------------------------
+
+# Setup slack of clk_pix that each stage's report overstates against the
+# extracted route at the slow corner. The stage-margin check holds every
+# stage to within 0.3 ns of the routed figure once its margin is taken off.
+set stage_margin(synthesis)  0.30
+set stage_margin(placement)  0.20
+set stage_margin(cts)        0.10
+
+# ----------------------------------------------------------------------------
+# Session
+# ----------------------------------------------------------------------------
+
+# Reads a stage's database with both corners, the constraints and the
+# estimate RC of each corner. Behind a built tree the constraints are read
+# once, with port budgets at the mean clock arrival.
+proc open_stage {database {tree_built 1}} {
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        read_liberty -corner $corner $::corner_lib($corner)
+        foreach lib [tech_files macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $database
+
+    set ::clock_tree_built $tree_built
+    foreach sdc $::sdc_files {
+        read_sdc $sdc
+    }
+    foreach corner $::corners {
+        load_layer_rc $::corner_rc($corner) $corner
+    }
+    set_dont_use $::tech(dont_use)
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Applies one corner's set_layer_rc and set_wire_rc lines to that corner.
+proc load_layer_rc {path corner} {
+    set channel [open $path]
+    set count 0
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {[lindex $line 0] in {set_layer_rc set_wire_rc}} {
+            {*}$line -corner $corner
+            incr count
+        }
+    }
+    close $channel
+    if {!$count} {
+        error "no layer RC in $path"
+    }
+}
+
+# Sources the tools' hook of that name, where the hook folder has one.
+proc run_hook {name} {
+    set path [file join [setting BACK_HOOKS $::root_dir/tools/hooks] $name.tcl]
+    if {[file exists $path]} {
+        puts "hook: $path"
+        uplevel #0 [list source $path]
+    }
+}
+
+proc clock_tree_built {} {
+    set ::clock_tree_built 1
+    foreach sdc $::sdc_files {
+        read_sdc $sdc
+    }
+}
+
+# Clock input pins of every block instance (the SRAMs).
+proc macro_clock_iterms {} {
+    set iterms {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[sta::is_clock [get_pins [$iterm getName]]]} {
+                lappend iterms $iterm
+            }
+        }
+    }
+    return $iterms
+}
+
+# Extracts each corner with its own rules, writes its SPEF and times the
+# corner with it.
+proc extract_corners {directory} {
+    foreach corner $::corners {
+        extract_parasitics -ext_model_file $::corner_rcx($corner)
+        write_spef $directory/${::design}_$corner.spef
+    }
+    foreach corner $::corners {
+        read_spef -corner $corner $directory/${::design}_$corner.spef
+    }
+}
+
+# Decap where a gap takes one, filler elsewhere. One call with both lists,
+# because a call with decap alone stops at the first gap of one or two sites.
+proc fill_rows {} {
+    filler_placement -prefix FILL_ [concat $::tech(decap) $::tech(fill)]
+}
+
+# Removes both, ahead of placement changes on a finished database.
+proc clear_rows {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match FILL_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
+proc physical_only_cells {} {
+    concat $::tech(decap) $::tech(fill) $::tech(tap)
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Markers in a router or congestion report.
+proc count_markers {path} {
+    if {![file exists $path]} {
+        error "no report at $path"
+    }
+    set channel [open $path]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Worst slack and total negative slack of one path group at one corner.
+proc group_slack {group corner kind} {
+    set delay [expr {$kind eq "setup" ? "max" : "min"}]
+    with_output_to_variable report [list \
+        report_checks -path_group $group -path_delay $delay -scenes $corner \
+            -format end -group_path_count 1000000 -endpoint_path_count 1 \
+            -digits 4]
+    set worst ""
+    set total 0.0
+    foreach line [split $report \n] {
+        if {![regexp {([-0-9.]+)\s+\((?:MET|VIOLATED)\)\s*$} $line -> slack]} continue
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    return [list $worst $total]
+}
+
+proc macro_clock_arrival {pin corner clock} {
+    with_output_to_variable report [list \
+        report_arrival -scene $corner -digits 4 $pin]
+    if {[regexp "\\($clock \\^\\) r\\s+(\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+# One line per clock and corner in a fixed form, which the stage-margin check
+# reads: "timing CLOCK CORNER setup_wns X setup_tns X hold_wns X hold_tns X".
+proc report_stage_timing {path} {
+    set channel [open $path w]
+    foreach corner $::corners {
+        foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
+            lassign [group_slack $clock $corner setup] setup_wns setup_tns
+            lassign [group_slack $clock $corner hold] hold_wns hold_tns
+            set line [format "timing %-8s %-14s setup_wns %s setup_tns %.3f hold_wns %s hold_tns %.3f" \
+                $clock $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+            puts $line
+            puts $channel $line
+        }
+    }
+    close $channel
+}
+
+# Register latency (least, mean, largest), their spread, and each macro
+# clock pin's latency against the register mean. Returns the clock-tree
+# bounds that the slow corner breaks.
+proc report_stage_clocks {path} {
+    set faults {}
+    set channel [open $path w]
+    set macro_pins [lmap iterm [macro_clock_iterms] {get_pins [$iterm getName]}]
+    foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
+        set found [::clock_arrival::sinks $clock]
+        foreach corner $::corners {
+            if {![dict exists $found $corner]} continue
+            set latencies [dict values [dict get $found $corner]]
+            set least [tcl::mathfunc::min {*}$latencies]
+            set most [tcl::mathfunc::max {*}$latencies]
+            set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+            set line [format "clock %-8s %-14s registers %d latency_min %.3f latency_mean %.3f latency_max %.3f spread %.3f" \
+                $clock $corner [llength $latencies] $least $mean $most [expr {$most - $least}]]
+            puts $line
+            puts $channel $line
+            set judged [expr {$corner eq $::setup_corner}]
+            if {$judged && $mean > $::cts_max_insertion} {
+                lappend faults [format "%s insertion delay %.3f ns" $clock $mean]
+            }
+            if {$judged && $most - $least > $::cts_max_spread} {
+                lappend faults [format "%s register spread %.3f ns" $clock [expr {$most - $least}]]
+            }
+            foreach pin $macro_pins {
+                set arrival [macro_clock_arrival $pin $corner $clock]
+                if {$arrival eq ""} continue
+                set offset [expr {$arrival - $mean}]
+                set line [format "macro %-8s %-14s %s latency %.3f from_mean %+.3f" \
+                    $clock $corner [get_full_name $pin] $arrival $offset]
+                puts $line
+                puts $channel $line
+                if {$judged && abs($offset) > $::cts_max_macro_offset} {
+                    lappend faults [format "%s %s offset %+.3f ns" $clock [get_full_name $pin] $offset]
+                }
+            }
+        }
+    }
+    foreach corner $::corners {
+        with_output_to_variable skew [list report_clock_skew -scenes $corner -digits 3]
+        puts $channel $skew
+    }
+    close $channel
+    return $faults
+}
