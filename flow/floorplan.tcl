@@ -356,8 +356,8 @@ foreach row_insts $grid_insts {
         set x2 [expr {[um [[$right getBBox] xMin]] + $mouth_overhang}]
         set bottom [expr {max([um [[$left getBBox] yMin]], [um [[$right getBBox] yMin]])}]
         set top    [expr {min([um [[$left getBBox] yMax]], [um [[$right getBBox] yMax]])}]
-        create_blockage -region [list $x1 [expr {$bottom - $mouth_depth}] $x2 $bottom] -soft
-        create_blockage -region [list $x1 $top $x2 [expr {$top + $mouth_depth}]] -soft
+        create_blockage -region [list $x1 [expr {max($bottom - $mouth_depth, 0.0)}] $x2 $bottom] -soft
+        create_blockage -region [list $x1 $top $x2 [expr {min($top + $mouth_depth, $die_height)}]] -soft
     }
 }
 

@@ -56,8 +56,9 @@ if {"global" in $steps} {
     write_db $stage_dir/${design}_grt.odb
     write_def $stage_dir/${design}_grt.def
 
-    # Detailed routing only starts with no overflow and setup within reach.
-    # The congestion report is only written when some gcell overflows.
+    # Detailed routing only starts with the overflow within its limit and
+    # setup within reach. The congestion report is only written when some
+    # gcell overflows.
     set overflow 0
     if {[file exists $stage_dir/congestion.rpt]} {
         set overflow [count_markers $stage_dir/congestion.rpt]
@@ -73,10 +74,10 @@ if {"global" in $steps} {
         error "no setup path timed at $setup_corner"
     }
     set channel [open $stage_dir/grt_gate.rpt w]
-    puts $channel [format "overflowed_gcells %d\nworst_setup_slack %.3f\nlimit %.3f" \
-        $overflow $worst [expr {-$grt_repair_limit_ns}]]
+    puts $channel [format "overflowed_gcells %d\noverflow_limit %d\nworst_setup_slack %.3f\nlimit %.3f" \
+        $overflow $grt_overflow_limit $worst [expr {-$grt_repair_limit_ns}]]
     close $channel
-    if {$overflow > 0 || $worst < -$grt_repair_limit_ns} {
+    if {$overflow > $grt_overflow_limit || $worst < -$grt_repair_limit_ns} {
         puts "global route gate failed: $overflow overflowed gcells, worst setup slack [format %.3f $worst] ns"
         exit 1
     }

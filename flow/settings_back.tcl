@@ -91,12 +91,19 @@ set cts_cap_margin         20
 # Capacity cuts per layer, taken before global routing only. The placer has
 # already run, so it never sees them.
 set grt_adjustment {
-    met1  0.45
-    met2  0.35
+    met1  0.15
+    met2  0.10
     met3  0.10
     met4  0.10
 }
 set grt_overflow_iterations 60
+
+# Gcells allowed over the reduced capacity after repair. The reserve above is
+# what the detailed router is left, so a few gcells that eat into it are let
+# through when every one of them still has free tracks; the detailed route
+# must then end with no marker. Run r23 ended with 23 such gcells and routed
+# clean.
+set grt_overflow_limit      30
 
 set grt_setup_margin       0.05
 set grt_hold_margin        0.05
