@@ -107,7 +107,7 @@ early: $(PLACED_DEF)
 
 .PHONY: check-design
 check-design: tech
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS)
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
 
 # Whole rebuild from the committed files, then every check; the project's
 # own checks run even where sign-off fails.
@@ -124,10 +124,13 @@ signoff:
 CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: checks
-checks: $(PLACED_NETLIST)
+checks: $(PLACED_NETLIST) $(BUILD)/finish/finish.done
 	tests/run_xprop.sh $(CHECKS_DIR)/xprop
 	tests/run_latency.sh $(CHECKS_DIR)/latency
-	tests/run_scan_shift.sh $(PLACED_NETLIST) $(CHECKS_DIR)/scan_shift $(BUILD)/place/chains.txt
+	tests/run_scan_shift.sh $(BUILD)/finish/ofu.v $(CHECKS_DIR)/scan_shift $(BUILD)/place/chains.txt
+	$(MAKE) check-floorplan
+	$(MAKE) rc-correlation
+	$(MAKE) stage-margins
 
 # ----------------------------------------------------------------------------
 # CI

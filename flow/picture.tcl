@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl                layout picture of the placed block
+# picture.tcl                layout picture of a stage
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -9,7 +9,9 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-set stage_dir [file join $results_dir place]
+# The placed block by default, or the stage that OFU_PICTURE_STAGE names
+set stage [setting_from_env OFU_PICTURE_STAGE place]
+set stage_dir [file join $results_dir $stage]
 read_def [file join $stage_dir ofu.def]
 
 # Wires would hide the cells, so only cells, macros and blockages are drawn
