@@ -15,9 +15,9 @@ set stage_dir [file join $results_dir $stage]
 read_def [file join $stage_dir ofu.def]
 
 # Wires would hide the cells, so only cells, macros and blockages are drawn
-save_image -width 1200 \
+save_image -width [setting_from_env OFU_PICTURE_WIDTH 1200] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \
-    [file join $stage_dir ofu.png]
+    [setting_from_env OFU_PICTURE_FILE [file join $stage_dir ofu.png]]

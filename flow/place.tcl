@@ -30,6 +30,103 @@ set stage_dir [file join $results_dir place]
 file mkdir $stage_dir
 
 # ----------------------------------------------------------------------------
+# SRAM read capture
+# ----------------------------------------------------------------------------
+
+# Read data arrives after the falling edge, so each capture flop is fixed in a
+# row just north of its dout1 pin before global placement. The bits share
+# up to three rows, because the 256x32 macro's pins lie 6 um apart and a scan flop
+# is 9.66 um wide.
+set capture [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)[./]read_data\\?\[([0-9]+)\\?\]} [$inst getName] -> wrapper bit]
+        && [[$inst getMaster] isSequential]} {
+        dict set capture $wrapper $bit $inst
+    }
+}
+
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc free_x {row_y x width} {
+    global occupied
+    set spans [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}]
+    foreach span $spans {
+        lassign $span left right
+        if {$x < $right && $x + $width > $left} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set captured 0
+set rows_at [dict create]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    regsub {[./]u_macro$} [$macro getName] {} wrapper
+    if {![dict exists $capture $wrapper]} {
+        error "place: no capture flops found for [$macro getName]"
+    }
+    set top [[$macro getBBox] yMax]
+    set left [[$macro getBBox] xMin]
+    set right [[$macro getBBox] xMax]
+    set heights {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $top && [$box xMin] < $right && [$box xMax] > $left} {
+            dict lappend rows_at [$box yMin] $row
+            lappend heights [$box yMin]
+        }
+    }
+    set heights [lrange [lsort -integer -unique $heights] 0 2]
+    if {![llength $heights]} {
+        error "place: no row north of [$macro getName]"
+    }
+    set count [llength $heights]
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^dout1\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+        set flop [dict get $capture $wrapper $bit]
+        set width [[$flop getMaster] getWidth]
+        set pin_box [$iterm getBBox]
+        set target [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2}]
+        set placed 0
+        foreach row_y [concat [lrange $heights [expr {$bit % $count}] end] [lrange $heights 0 [expr {$bit % $count - 1}]]] {
+            foreach row [dict get $rows_at $row_y] {
+                set box [$row getBBox]
+                set site [[$row getSite] getWidth]
+                set origin [$box xMin]
+                set base [expr {$origin + (($target - $origin) / $site) * $site}]
+                for {set step 0} {$step < 100 && !$placed} {incr step} {
+                    foreach x [list [expr {$base + $step * $site}] [expr {$base - $step * $site}]] {
+                        if {$x >= [$box xMin] && $x + $width <= [$box xMax] && [free_x $row_y $x $width]} {
+                            $flop setOrient [$row getOrient]
+                            $flop setLocation $x $row_y
+                            $flop setPlacementStatus FIRM
+                            dict lappend occupied $row_y [list $x [expr {$x + $width}]]
+                            set placed 1
+                            break
+                        }
+                    }
+                }
+                if {$placed} break
+            }
+            if {$placed} break
+        }
+        if {!$placed} {
+            error "place: no free site north of [$macro getName] for dout1\[$bit\]"
+        }
+        incr captured
+    }
+}
+puts "SRAM capture flops fixed at their pins: $captured"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -51,8 +148,18 @@ repair_tie_fanout -separation $tie_separation [join $tie_low_cell /]
 repair_tie_fanout -separation $tie_separation [join $tie_high_cell /]
 global_connect
 
+# Port buffers
+# Every switching port gets a buffer of its own. test_mode is under case
+# analysis in the flow's constraints, which buffer_ports leaves out.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+foreach port [get_ports test_mode] {
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_name [get_nets -of_objects $port]] \
+        -buffer_name test_mode_buffer -net_name test_mode_buffered
+}
+global_connect
+
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length -case_ports
 global_connect
 
 # ----------------------------------------------------------------------------

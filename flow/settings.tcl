@@ -53,13 +53,13 @@ set aspect_target       1.6
 set aspect_band         {1.35 1.65}
 set core_margin         {10.12 10.88}
 set keepout_box         {0 0 250 250}
-set keepout_channel     160.0
+set keepout_channel     180.0
 set macro_halo          10.0
 set macro_edge_gap      20.0
 set south_channel       120.0
 set row_channel         52.0
 set column_channel      60.0
-set north_band_min      40.0
+set north_band_min      44.0
 set row_min_width       14.0
 set channel_range       {40.0 60.0}
 
@@ -134,6 +134,12 @@ set chain_band_split    2
 # ----------------------------------------------------------------------------
 
 set place_density       0.80
+
+# Nets longer than this are buffered. Unbuffered met4 runs of about 1.3 mm
+# into a small gate broke the side-area antenna rule at sign-off (run r23,
+# test_mode and scan_in among them), which the router's own check missed.
+# Ports under case analysis are buffered too for the same reason.
+set max_wire_length     500
 set place_seed          1
 set tie_separation      5.0
 set tie_padding_sites   1

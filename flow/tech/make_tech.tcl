@@ -238,11 +238,13 @@ set rc_rows {}
 foreach row [table $here/layers.txt] {
     if {[lindex $row 0] eq "signal_layers"} { set signal_layers [lrange $row 1 end]; continue }
     if {[lindex $row 0] eq "clock_layers"}  { set clock_layers  [lrange $row 1 end]; continue }
-    lassign $row layer direction x_pitch x_offset y_pitch y_offset metal plane gap
+    if {[lindex $row 0] eq "via_capacitance"} { set via_cap([lindex $row 1]) [lindex $row 2]; continue }
+    lassign $row layer direction x_pitch x_offset y_pitch y_offset metal plane gap c_scale r_scale
+    if {$r_scale eq ""} { fail "layers.txt: $layer needs c_scale and r_scale" }
     set stated [lef_direction $tech_lef $layer]
     if {$stated ne $direction} { fail "layers.txt: $layer is $direction, the technology LEF says '$stated'" }
     lappend layer_rows $layer
-    lappend rc_rows [list $layer $metal $plane $gap]
+    lappend rc_rows [list $layer $metal $plane $gap $c_scale $r_scale]
     append tracks [format "make_tracks %-5s -x_offset %-5s -x_pitch %-5s -y_offset %-5s -y_pitch %s\n" \
                        $layer $x_offset $x_pitch $y_offset $y_pitch]
 }
@@ -257,7 +259,9 @@ foreach via {mcon via via2 via3 via4} {
         || ![regexp {RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
         fail "kit technology LEF: no resistance for $via"
     }
-    append via_rc [format "set_layer_rc -via   %-5s -resistance %.5e\n" $via [expr {$ohms / 1000.0}]]
+    if {![info exists via_cap($via)]} { fail "layers.txt: no via_capacitance for $via" }
+    append via_rc [format "set_layer_rc -via   %-5s -capacitance %.5e -resistance %.5e\n" \
+                       $via [expr {$via_cap($via) / 1000.0}] [expr {$ohms / 1000.0}]]
 }
 
 write_file $out/tracks.tcl $tracks
@@ -267,11 +271,11 @@ foreach corner {max min} {
     set rules [read_file $rcx_dir/rules.openrcx.sky130A.$corner.calibre]
     set layer_rc "# Units: pF and kohm per um, kohm per cut\n"
     foreach row $rc_rows {
-        lassign $row layer metal plane gap
+        lassign $row layer metal plane gap c_scale r_scale
         set table [rcx_table $rules $metal $plane]
-        set capacitance [expr {[fringe_at $table $gap] + 2.0 * [coupling_at $table $gap]}]
+        set capacitance [expr {$c_scale * ([fringe_at $table $gap] + 2.0 * [coupling_at $table $gap])}]
         append layer_rc [format "set_layer_rc -layer %-5s -capacitance %.5e -resistance %.5e\n" \
-                             $layer $capacitance [lindex $table 0 3]]
+                             $layer $capacitance [expr {$r_scale * [lindex $table 0 3]}]]
     }
     append layer_rc $via_rc
     append layer_rc "set_wire_rc -signal -layers {$signal_layers}\n"
