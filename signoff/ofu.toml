@@ -104,31 +104,32 @@ reason = "FIFO words, read into the clk_fab output register only where the synch
 [power]
 workload = "test=workload,seed=1"
 sources.VPWR = [
-    ["met5", 2387.64, 245.48], ["met5", 2387.64, 190.28], ["met5", 2387.64, 135.08], ["met5", 2387.64, 79.88],
-    ["met5", 2387.64, 24.68], ["met5", 1.60, 1459.88], ["met5", 2387.64, 1459.88], ["met5", 1.60, 1404.68],
-    ["met5", 2387.64, 1404.68], ["met5", 1.60, 1349.48], ["met5", 2387.64, 1349.48], ["met5", 1.60, 1294.28],
-    ["met5", 2387.64, 1294.28], ["met5", 1.60, 1239.08], ["met5", 2387.64, 1239.08], ["met5", 1.60, 1183.88],
-    ["met5", 2387.64, 1183.88], ["met5", 1.60, 1128.68], ["met5", 2387.64, 1128.68], ["met5", 1.60, 1073.48],
-    ["met5", 2387.64, 1073.48], ["met5", 1.60, 1018.28], ["met5", 2387.64, 1018.28], ["met5", 1.60, 963.08],
-    ["met5", 2387.64, 963.08], ["met5", 1.60, 907.88], ["met5", 2387.64, 907.88], ["met5", 1.60, 852.68],
-    ["met5", 2387.64, 852.68], ["met5", 1.60, 797.48], ["met5", 2387.64, 797.48], ["met5", 1.60, 742.28],
-    ["met5", 2387.64, 742.28], ["met5", 1.60, 687.08], ["met5", 2387.64, 687.08], ["met5", 1.60, 631.88],
-    ["met5", 2387.64, 631.88], ["met5", 1.60, 576.68], ["met5", 2387.64, 576.68], ["met5", 1.60, 521.48],
-    ["met5", 2387.64, 521.48], ["met5", 1.60, 466.28], ["met5", 2387.64, 466.28], ["met5", 1.60, 411.08],
-    ["met5", 2387.64, 411.08], ["met5", 1.60, 355.88], ["met5", 2387.64, 355.88], ["met5", 1.60, 300.68],
-    ["met5", 2387.64, 300.68],
+    ["met5", 2415.24, 245.48], ["met5", 2415.24, 190.28], ["met5", 2415.24, 135.08], ["met5", 2415.24, 79.88],
+    ["met5", 2415.24, 24.68], ["met5", 1.60, 1459.88], ["met5", 2415.24, 1459.88], ["met5", 1.60, 1404.68],
+    ["met5", 2415.24, 1404.68], ["met5", 1.60, 1349.48], ["met5", 2415.24, 1349.48], ["met5", 1.60, 1294.28],
+    ["met5", 2415.24, 1294.28], ["met5", 1.60, 1239.08], ["met5", 2415.24, 1239.08], ["met5", 1.60, 1183.88],
+    ["met5", 2415.24, 1183.88], ["met5", 1.60, 1128.68], ["met5", 2415.24, 1128.68], ["met5", 1.60, 1073.48],
+    ["met5", 2415.24, 1073.48], ["met5", 1.60, 1018.28], ["met5", 2415.24, 1018.28], ["met5", 1.60, 963.08],
+    ["met5", 2415.24, 963.08], ["met5", 1.60, 907.88], ["met5", 2415.24, 907.88], ["met5", 1.60, 852.68],
+    ["met5", 2415.24, 852.68], ["met5", 1.60, 797.48], ["met5", 2415.24, 797.48], ["met5", 1.60, 742.28],
+    ["met5", 2415.24, 742.28], ["met5", 1.60, 687.08], ["met5", 2415.24, 687.08], ["met5", 1.60, 631.88],
+    ["met5", 2415.24, 631.88], ["met5", 1.60, 576.68], ["met5", 2415.24, 576.68], ["met5", 1.60, 521.48],
+    ["met5", 2415.24, 521.48], ["met5", 1.60, 466.28], ["met5", 2415.24, 466.28], ["met5", 1.60, 411.08],
+    ["met5", 2415.24, 411.08], ["met5", 1.60, 355.88], ["met5", 2415.24, 355.88], ["met5", 1.60, 300.68],
+    ["met5", 2415.24, 300.68],
 ]
 sources.VGND = [
-    ["met5", 2387.64, 217.88], ["met5", 2387.64, 162.68], ["met5", 2387.64, 107.48], ["met5", 2387.64, 52.28],
-    ["met5", 1.60, 1432.28], ["met5", 2387.64, 1432.28], ["met5", 1.60, 1377.08], ["met5", 2387.64, 1377.08],
-    ["met5", 1.60, 1321.88], ["met5", 2387.64, 1321.88], ["met5", 1.60, 1266.68], ["met5", 2387.64, 1266.68],
-    ["met5", 1.60, 1211.48], ["met5", 2387.64, 1211.48], ["met5", 1.60, 1156.28], ["met5", 2387.64, 1156.28],
-    ["met5", 1.60, 1101.08], ["met5", 2387.64, 1101.08], ["met5", 1.60, 1045.88], ["met5", 2387.64, 1045.88],
-    ["met5", 1.60, 990.68], ["met5", 2387.64, 990.68], ["met5", 1.60, 935.48], ["met5", 2387.64, 935.48],
-    ["met5", 1.60, 880.28], ["met5", 2387.64, 880.28], ["met5", 1.60, 825.08], ["met5", 2387.64, 825.08],
-    ["met5", 1.60, 769.88], ["met5", 2387.64, 769.88], ["met5", 1.60, 714.68], ["met5", 2387.64, 714.68],
-    ["met5", 1.60, 659.48], ["met5", 2387.64, 659.48], ["met5", 1.60, 604.28], ["met5", 2387.64, 604.28],
-    ["met5", 1.60, 549.08], ["met5", 2387.64, 549.08], ["met5", 1.60, 493.88], ["met5", 2387.64, 493.88],
-    ["met5", 1.60, 438.68], ["met5", 2387.64, 438.68], ["met5", 1.60, 383.48], ["met5", 2387.64, 383.48],
-    ["met5", 1.60, 328.28], ["met5", 2387.64, 328.28], ["met5", 1.60, 273.08], ["met5", 2387.64, 273.08],
+    ["met5", 2415.24, 217.88], ["met5", 2415.24, 162.68], ["met5", 2415.24, 107.48], ["met5", 2415.24, 52.28],
+    ["met5", 1.60, 1487.48], ["met5", 2415.24, 1487.48], ["met5", 1.60, 1432.28], ["met5", 2415.24, 1432.28],
+    ["met5", 1.60, 1377.08], ["met5", 2415.24, 1377.08], ["met5", 1.60, 1321.88], ["met5", 2415.24, 1321.88],
+    ["met5", 1.60, 1266.68], ["met5", 2415.24, 1266.68], ["met5", 1.60, 1211.48], ["met5", 2415.24, 1211.48],
+    ["met5", 1.60, 1156.28], ["met5", 2415.24, 1156.28], ["met5", 1.60, 1101.08], ["met5", 2415.24, 1101.08],
+    ["met5", 1.60, 1045.88], ["met5", 2415.24, 1045.88], ["met5", 1.60, 990.68], ["met5", 2415.24, 990.68],
+    ["met5", 1.60, 935.48], ["met5", 2415.24, 935.48], ["met5", 1.60, 880.28], ["met5", 2415.24, 880.28],
+    ["met5", 1.60, 825.08], ["met5", 2415.24, 825.08], ["met5", 1.60, 769.88], ["met5", 2415.24, 769.88],
+    ["met5", 1.60, 714.68], ["met5", 2415.24, 714.68], ["met5", 1.60, 659.48], ["met5", 2415.24, 659.48],
+    ["met5", 1.60, 604.28], ["met5", 2415.24, 604.28], ["met5", 1.60, 549.08], ["met5", 2415.24, 549.08],
+    ["met5", 1.60, 493.88], ["met5", 2415.24, 493.88], ["met5", 1.60, 438.68], ["met5", 2415.24, 438.68],
+    ["met5", 1.60, 383.48], ["met5", 2415.24, 383.48], ["met5", 1.60, 328.28], ["met5", 2415.24, 328.28],
+    ["met5", 1.60, 273.08], ["met5", 2415.24, 273.08],
 ]
