@@ -124,10 +124,10 @@ signoff:
 CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: checks
-checks: $(PLACED_NETLIST) $(BUILD)/finish/finish.done
+checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
 	tests/run_xprop.sh $(CHECKS_DIR)/xprop
 	tests/run_latency.sh $(CHECKS_DIR)/latency
-	tests/run_scan_shift.sh $(BUILD)/finish/ofu.v $(CHECKS_DIR)/scan_shift $(BUILD)/place/chains.txt
+	tests/run_scan_shift.sh $(BUILD)/eco/ofu.v $(CHECKS_DIR)/scan_shift $(BUILD)/place/chains.txt
 	$(MAKE) check-floorplan
 	$(MAKE) rc-correlation
 	$(MAKE) stage-margins

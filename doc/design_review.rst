@@ -130,6 +130,7 @@ from the review of the floorplan change after the first synthesis.
        channel from the spine to the east-edge macros.
      - serious
      - Macros in a 3 x 3 grid with the spine on the west edge and each side
-       macro next to the spine (plan section 5). The new outline is
-       2,389 x 1,493 um (aspect 1.60) at 45.0%.
-     - floorplan check script, placement and global route without overflow
+       macro next to the spine (design specification section 5). The final
+       outline is 2,416.84 x 1,523.20 um (aspect 1.59) at 43.4%, the least
+       that the grid allows once the channels route.
+     - floorplan check script, runs ``r01`` to ``r25``

@@ -111,14 +111,14 @@ analysis. The straps south of the keep-out reach only the east edge.
    :header-rows: 1
 
    * - Net
-     - East edge, x = 2,387.64
+     - East edge, x = 2,415.24
      - West edge, x = 1.60
    * - ``VPWR``
      - y = 24.68 + 55.2 n, n = 0 to 26
      - y = 300.68 + 55.2 n, n = 0 to 21
    * - ``VGND``
-     - y = 52.28 + 55.2 n, n = 0 to 25
-     - y = 273.08 + 55.2 n, n = 0 to 21
+     - y = 52.28 + 55.2 n, n = 0 to 26
+     - y = 273.08 + 55.2 n, n = 0 to 22
 
 The limit of 3% static drop is the block's share. A parent that adds its
 own drop must allot the total between the levels, since the drops add.
@@ -126,7 +126,7 @@ own drop must allot the total between the levels, since the drops add.
 6 Floorplan
 ===========
 
-The die is 2,389.24 x 1,493.28 um. The keep-out for the process and
+The die is 2,416.84 x 1,523.20 um. The keep-out for the process and
 temperature monitor is the 250 x 250 um square at the south-west corner,
 with no cells, signal routing or grid. Ingress pins are on the north edge,
 egress pins on the south edge east of the keep-out, and the test pins on

@@ -336,35 +336,41 @@ signal routing and no grid.
 
 The first synthesis of the full design at ``REACH`` = 64 gave 22,302 cells
 and 0.292 mm2 of cell area, well below the 0.5 mm2 that the first sketch
-assumed. Scan flops add 0.053 mm2, so 0.345 mm2 of cells stand at the
-floorplan and 0.766 mm2 of free area gives 45%. Table 5.1 derives the
-outline.
+assumed. With the west column of side-data macros as first sketched, the
+column (keep-out, three macros and four channels) fixes the height at about
+1,616 um, and 45% then needs a die about 2,055 um wide, an aspect of 1.27
+with a spine of about 120 um. The macros are therefore arranged more
+compactly, as the sketch allowed for a small netlist.
+
+The netlist that was signed off has 23,666 cells and 0.323 mm2 of cell
+area, and scan flops add 0.059 mm2. Table 5.1 derives the outline.
 
 .. list-table:: Table 5.1 Outline
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - die, 2,389.24 x 1,493.28 um (aspect 1.60)
-     - 3,567,804
+   * - die, 2,416.84 x 1,523.20 um (aspect 1.59)
+     - 3,681,331
    * - six 512x32 and three 256x32 macros
      - 2,279,368
    * - keep-out
      - 62,500
    * - halos, routing-only gaps, edge strips and core margin
-     - 459,571
+     - 460,668
    * - free area in rows
-     - 766,365
+     - 878,794
    * - cells at the floorplan
-     - 344,612
+     - 381,167
    * - utilization of the free area
-     - 45.0%
+     - 43.4%
 
-With the side-data macros stacked in a west column as first sketched, the
-column (keep-out, three macros and four channels) fixes the height at about
-1,616 um, and 45% then needs a die about 2,055 um wide, an aspect of 1.27
-with a spine of about 120 um. The macros are therefore arranged more
-compactly, as the sketch allowed for a small netlist.
+The outline is the least one that the macro grid allows with the channels
+of section 5.2, so the utilization is 43.4% and not 45%. A 45% outline
+(run ``r20``, 2,410.40 x 1,517.76 um) left no placement rows north of the
+V row's tracker macros, where their read-capture flops must stand, and a
+narrower spine crowded the corner beside the keep-out where the egress
+leaves (runs ``r19`` and ``r21``). The miss is listed as open.
 
 5.2 Arrangement
 ---------------
@@ -377,7 +383,8 @@ then the tracker's low and high macros. The side macros sit next to the
 spine because the 96-bit side word enters at the ingress, and with them at
 the east edge it crossed the row channels and overflowed. Every macro is in
 orientation R0, so its port 0 pins face west (the spine or a column gap) and
-south (the row channel below). Table 5.2 gives the places.
+south (the row channel below), and its read data (``dout1``) leaves from the
+north face. Table 5.2 gives the places.
 
 .. list-table:: Table 5.2 Macro places (lower-left corner, um)
    :header-rows: 1
@@ -387,25 +394,35 @@ south (the row channel below). Table 5.2 gives the places.
      - Tracker low
      - Tracker high
    * - V, north
-     - ``u_sram_s`` at (402.50, 997.10)
-     - (942.54, 998.76)
-     - (1,685.90, 998.76)
+     - ``u_sram_s`` at (430.10, 1,052.30)
+     - (970.14, 1,060.86)
+     - (1,713.50, 1,060.86)
    * - DL, middle
-     - ``u_sram_sw`` at (402.50, 541.70)
-     - (942.54, 529.56)
-     - (1,685.90, 529.56)
+     - ``u_sram_sw`` at (430.10, 596.90)
+     - (970.14, 591.66)
+     - (1,713.50, 591.66)
    * - DR, south
-     - ``u_sram_se`` at (402.50, 86.30)
-     - (942.54, 60.36)
-     - (1,685.90, 60.36)
+     - ``u_sram_se`` at (430.10, 141.50)
+     - (970.14, 122.46)
+     - (1,713.50, 122.46)
 
-Channels are 60.26 um between macro columns, 52.66 um between tracker rows
-and 57.9 um between side macros, and carry wires only, with soft placement
+Channels are 60.26 um between macro columns and 52.66 um between tracker
+rows, and carry wires with a few rows of cells, with soft placement
 blockages over their mouths. Placement rows are held 16 um clear of each
-macro, because with 10 um the placer spread the refiner through the thin
-channels and clk_pix missed by up to 4.5 ns. No macro lies within 20 um of
-the die edge. The tracker macros' top edges lie 0.8 um above a multiple of
-6.9 um, which routed cleanly on other sky130 blocks.
+macro. The south channel is 120 um tall and the keep-out channel (from the
+keep-out to the first macro column) at least 180 um wide, because the
+egress FIFO and the 102 egress pins share that corner. The north band is
+at least 44 um tall, so that rows of at least 14 um stand north of every
+macro. No macro lies within 20 um of the die edge. The tracker macros' top
+edges lie 0.8 um above a multiple of 6.9 um, which routed cleanly on other
+sky130 blocks.
+
+Each SRAM's 32 read-capture flops are fixed in the first three rows north
+of its ``dout1`` pins before global placement, because the read data
+arrives after the falling edge and has half a cycle to reach them. The
+placement density target is 0.80, which keeps the refiner, selector and
+FIFO in the spine instead of spreading them through the channels (run
+``r07``).
 
 Ingress pins (``s_axis_*``, ``clk_pix``, ``rst_pix_n``) are on the north
 edge over the spine, egress pins (``m_axis_*``, ``clk_fab``, ``rst_fab_n``)
@@ -422,8 +439,9 @@ does not enter the keep-out. Static drop is at most 3% (54 mV) per rail at
 the workload's power, with 8 mW for each 512x32 macro and 5 mW for each
 256x32 macro.
 
-The grid is fed only at the met5 strap ends on the east and west die edges,
-and the straps south of the keep-out from the east end alone. At 125 mW
+The grid is fed only at the met5 strap ends on the east and west die edges
+(49 points on VPWR and 50 on VGND), and the straps south of the keep-out
+from the east end alone. At 125 mW
 (63 mW of macros and twice the estimated 31 mW of logic) each rail carries
 69 mA. A strap fed at both ends then drops about 7 mV, and one fed at the
 east end alone about 22 mV, both within the limit. The feed points are

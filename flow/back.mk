@@ -26,7 +26,7 @@ cts:          $(CTS_DIR)/cts.done
 route-global: $(ROUTE_DIR)/global.done
 route:        $(ROUTE_DIR)/detail.done
 finish:       $(FINISH_DIR)/finish.done $(FINISH_DIR)/$(BACK_DESIGN).png
-gds:          $(FINISH_DIR)/$(BACK_DESIGN).gds
+gds:          $(ECO_DIR)/$(BACK_DESIGN).gds
 eco:          $(ECO_DIR)/eco.done
 views:        $(VIEWS_DIR)/views.done $(foreach corner,$(BACK_CORNERS),$(VIEWS_DIR)/$(corner).done)
 
@@ -118,6 +118,19 @@ $(FINISH_DIR)/$(BACK_DESIGN).gds: $(FINISH_DIR)/gds.sha256
 	    --def $(FINISH_DIR)/$(BACK_DESIGN).def --top $(BACK_DESIGN) --out $@ \
 	    > $(FINISH_DIR)/gds.log 2>&1 || { tail -20 $(FINISH_DIR)/gds.log; exit 1; }
 
+# The ECO stage gives the final layout.
+$(ECO_DIR)/gds.sha256: flow/gds.py $(BACK_TECH)/tech.tcl $(ECO_DIR)/eco.done FORCE
+	$(call back_stamp,$@,$(filter-out FORCE %.done,$^) $(ECO_DIR)/$(BACK_DESIGN).def)
+
+$(ECO_DIR)/$(BACK_DESIGN).gds: $(ECO_DIR)/gds.sha256
+	$(BACK_PYTHON) flow/gds.py --tech $(BACK_TECH)/tech.tcl \
+	    --def $(ECO_DIR)/$(BACK_DESIGN).def --top $(BACK_DESIGN) --out $@ \
+	    > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
+$(ECO_DIR)/$(BACK_DESIGN).png: $(ECO_DIR)/eco.done
+	OFU_RESULTS=$(abspath $(BACK_RESULTS)) OFU_PICTURE_STAGE=eco $(VIEWER) flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+
 $(FINISH_DIR)/$(BACK_DESIGN).png: $(FINISH_DIR)/finish.done
 	OFU_RESULTS=$(abspath $(BACK_RESULTS)) OFU_PICTURE_STAGE=finish $(VIEWER) flow/picture.tcl > $(FINISH_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINISH_DIR)/picture.log; exit 1; }
@@ -145,11 +158,11 @@ $(VIEWS_DIR)/%.done: $(VIEWS_DIR)/inputs.sha256 | back-check-tools
 # Correlation checks
 # ----------------------------------------------------------------------------
 
-rc-correlation: $(FINISH_DIR)/finish.done
+rc-correlation: $(ECO_DIR)/eco.done
 	$(BACK_PYTHON) scripts/rc_correlation.py --tech $(BACK_TECH)/tech.tcl \
-	    --rc $(BACK_TECH)/rc.tcl --def $(FINISH_DIR)/$(BACK_DESIGN).def \
+	    --rc $(BACK_TECH)/rc.tcl --def $(ECO_DIR)/$(BACK_DESIGN).def \
 	    --work $(BACK_RESULTS)/rc_correlation
 
-stage-margins: $(FINISH_DIR)/finish.done
+stage-margins: $(ECO_DIR)/eco.done
 	$(BACK_PYTHON) scripts/stage_margins.py --results $(BACK_RESULTS) \
-	    --settings flow/settings_back.tcl
+	    --settings flow/settings_back.tcl --routed $(ECO_DIR)/eco_timing.rpt

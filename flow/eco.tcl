@@ -33,9 +33,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Slew and load limits are not repaired here: on a routed trial of this
-# block repair_design buffered 764 nets, and once they were routed again the
-# clk_pix slack fell from -0.23 to -1.47 ns.
+# Slew on the extracted wires: the routed block of run r25 had 93 pins over
+# the 0.5 ns limit at the slow corner, most behind long nets and antenna
+# diodes. On an early trial without setup margin this repair cost 1.2 ns of
+# clk_pix slack, so setup is repaired again after it.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 run_hook eco_repair

@@ -149,17 +149,24 @@ repair_tie_fanout -separation $tie_separation [join $tie_high_cell /]
 global_connect
 
 # Port buffers
-# Every switching port gets a buffer of its own. test_mode is under case
-# analysis in the flow's constraints, which buffer_ports leaves out.
+# Every switching port gets a buffer of its own. test_mode is constant in
+# each mode and stays unbuffered, so that the reset synchronizers' bypass
+# muxes see the pin itself. It crosses the die from the east edge, so each
+# of its gates gets a diode instead.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-foreach port [get_ports test_mode] {
-    insert_buffer -buffer_cell $port_buffer_cell -net [get_name [get_nets -of_objects $port]] \
-        -buffer_name test_mode_buffer -net_name test_mode_buffered
+set diode_master [[ord::get_db] findMaster [lindex $diode_cell 0]]
+foreach iterm [[$block findNet test_mode] getITerms] {
+    set gate [$iterm getInst]
+    set diode [odb::dbInst_create $block $diode_master test_mode_diode_[$gate getId]]
+    lassign [$gate getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm [lindex $diode_cell 1]] connect [$block findNet test_mode]
 }
 global_connect
 
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length -case_ports
+repair_design -max_wire_length $max_wire_length
 global_connect
 
 # ----------------------------------------------------------------------------

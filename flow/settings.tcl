@@ -137,9 +137,9 @@ set place_density       0.80
 
 # Nets longer than this are buffered. Unbuffered met4 runs of about 1.3 mm
 # into a small gate broke the side-area antenna rule at sign-off (run r23,
-# test_mode and scan_in among them), which the router's own check missed.
-# Ports under case analysis are buffered too for the same reason.
-set max_wire_length     500
+# test_mode and scan_in among them), which the router's own check missed,
+# and at 500 um five nets still did by up to 4% (run r25).
+set max_wire_length     400
 set place_seed          1
 set tie_separation      5.0
 set tie_padding_sites   1

@@ -103,9 +103,9 @@ set grt_overflow_iterations 60
 # Gcells allowed over the reduced capacity after repair. The reserve above is
 # what the detailed router is left, so a few gcells that eat into it are let
 # through when every one of them still has free tracks; the detailed route
-# must then end with no marker. Runs r23 and r25 ended with 23 and 45 such
-# gcells, under 0.1% of the die, and routed clean.
-set grt_overflow_limit      60
+# must then end with no marker. Runs r23, r25 and r26 ended with 23, 45 and
+# 11 such gcells, under 0.1% of the die, and routed clean.
+set grt_overflow_limit      30
 
 set grt_setup_margin       0.05
 set grt_hold_margin        0.05
@@ -126,6 +126,7 @@ set drt_time_limit  [setting ROUTE_TIME_LIMIT 7200]
 # ----------------------------------------------------------------------------
 
 set eco_setup_margin   0.05
+set eco_slew_margin    10
 set eco_hold_margin    0.05
 
 # ----------------------------------------------------------------------------

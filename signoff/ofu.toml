@@ -5,10 +5,13 @@
 include = "signoff/ofu.limits.toml"
 design  = "design.json"
 
+[vars]
+build = "build/ofu"                 # another build folder: -D build=FOLDER
+
 [files]
-synth = "build/ofu/synth/ofu.v"
-def   = "build/ofu/finish/ofu.def"
-gds   = "build/ofu/finish/ofu.gds"
+synth = "$build/synth/ofu.v"
+def   = "$build/eco/ofu.def"
+gds   = "$build/eco/ofu.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
