@@ -66,7 +66,7 @@ report_results      > $out_dir/results.txt
 report_estimate     > $out_dir/estimate.txt
 report_cell_usage   > $out_dir/cell_usage.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/design_rules.txt
-report_checks -path_count 20 > $out_dir/paths.txt
+report_checks -path_count 2000 > $out_dir/paths.txt
 write_register_record $out_dir/registers.tsv
 
 # Buffers and tie cells are left out of the logic count, as in sign-off
