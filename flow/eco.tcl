@@ -40,6 +40,11 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Hold buffers on long scan paths leave some pins over the slew limit (run
+# r26: 15 pins, up to 1.02 ns at a FIFO entry's scan input). A second slew
+# round here strung buffers along the FIFO's read path and cost clk_fab
+# 1.2 ns that setup repair did not win back (run r27), so it is not run.
 run_hook eco_repair
 
 # Only new and resized cells may move: the others are locked while the

@@ -163,6 +163,7 @@ foreach iterm [[$block findNet test_mode] getITerms] {
     $diode setPlacementStatus PLACED
     [$diode findITerm [lindex $diode_cell 1]] connect [$block findNet test_mode]
 }
+[$block findNet test_mode] setDoNotTouch 1
 global_connect
 
 estimate_parasitics -placement
