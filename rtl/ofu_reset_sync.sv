@@ -23,7 +23,14 @@ module ofu_reset_sync (
     end
 
     // Scan shift drives the reset straight from the pin, so that the
-    // synchronizer flops never gate the chains.
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    // synchronizer flops never gate the chains. The bypass is a kit mux so
+    // that synthesis cannot merge it into the logic that the reset feeds,
+    // which hid the case analysis on test_mode from the crossing check.
+    sky130_fd_sc_hd__mux2_1 u_bypass (
+        .A0 (stage2),
+        .A1 (rst_n_in),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule
