@@ -149,10 +149,9 @@ repair_tie_fanout -separation $tie_separation [join $tie_high_cell /]
 global_connect
 
 # Port buffers
-# Every switching port gets a buffer of its own. test_mode is constant in
-# each mode and stays unbuffered, so that the reset synchronizers' bypass
-# muxes see the pin itself. It crosses the die from the east edge, so each
-# of its gates gets a diode instead.
+# Every switching port gets a buffer of its own. test_mode is under case
+# analysis in the flow's constraints, which buffer_ports leaves out. It
+# crosses the die from the east edge, so each of its gates gets a diode.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 set diode_master [[ord::get_db] findMaster [lindex $diode_cell 0]]
 foreach iterm [[$block findNet test_mode] getITerms] {
@@ -163,7 +162,6 @@ foreach iterm [[$block findNet test_mode] getITerms] {
     $diode setPlacementStatus PLACED
     [$diode findITerm [lindex $diode_cell 1]] connect [$block findNet test_mode]
 }
-[$block findNet test_mode] setDoNotTouch 1
 global_connect
 
 estimate_parasitics -placement

@@ -139,12 +139,15 @@ set view_mode          func
 # Stage margins
 # ----------------------------------------------------------------------------
 
-# Setup slack of clk_pix that each stage's report overstates against the
-# extracted route at the slow corner. The stage-margin check holds every
-# stage to within 0.3 ns of the routed figure once its margin is taken off.
-set stage_margin(synthesis)  0.30
-set stage_margin(placement)  0.20
-set stage_margin(cts)        0.10
+# Setup slack of clk_pix by which each stage's report differs from the
+# extracted route at the slow corner (stage minus routed). The stage-margin
+# check holds every stage to within 0.3 ns of the routed figure once its
+# margin is taken off. Calibrated on runs r26 and r28 (routed +1.395 and
+# +1.491 ns): synthesis reads +0.818, placement -0.629 before the tree and
+# repair, and the tree +1.930 after repair.
+set stage_margin(synthesis) -0.62
+set stage_margin(placement) -2.07
+set stage_margin(cts)        0.49
 
 # ----------------------------------------------------------------------------
 # Session
