@@ -524,3 +524,15 @@ command.
      - 5% total, 15% on 90% of nets above 10 fF
    * - stage margins against extracted post-route WNS
      - 0.3 ns
+
+8 RTL Freeze
+============
+
+The RTL is frozen at commit 18db680, the last commit that changes
+``rtl/``. At freeze the design synthesizes to 23,666 cells (23,655 without
+buffers and ties) and 0.323 mm2 of cell area at ``REACH`` = 64, the planned
+reach and the setting nearest the planned 36,000 cells, since 64 is the
+largest that the architects accept. The outline is 2,416.84 x 1,523.20 um
+(3,681,331 um2). From freeze on, an RTL change needs a reason from a report,
+a review or a failing test, given in its commit message.
+

@@ -1,0 +1,286 @@
+==========================
+Occlusion-Fill Unit: Runs
+==========================
+
+1 Run Table
+===========
+
+Every layout run that decided something is listed in Table 1.1, failed ones
+included. Timing is at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) with
+the project's SDC, derates and uncertainty. WNS and TNS are for clk_pix,
+with clk_fab's WNS beside them. Overflow counts the gcells over the reduced
+capacity at global route. Area is the cell area at the floorplan.
+
+.. list-table:: Table 1.1 Runs
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - clk_pix WNS / TNS (ns)
+     - clk_fab WNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``r01``
+     - first placement, compact 3 x 3 macro grid
+     - placement
+     - -0.394 / -1.255
+     - +1.391
+     -
+     - 0 (placement estimate)
+     -
+     - 344,612
+   * - ``r02``
+     - clock tree and global route of ``r01``
+     - global route
+     - +1.009 / 0
+     - +1.725
+     - +0.072
+     - 3,874
+     -
+     - 344,612
+   * - ``r03``
+     - refiner split into stages, synthesis aims at 85%
+     - placement
+     - -0.080 / -0.080
+     - +1.009
+     -
+     -
+     -
+     - 378,303
+   * - ``r04``
+     - clock tree and global route of ``r03``
+     - global route
+     - +1.365 / 0
+     - +2.022 (tree)
+     - +0.100 (tree)
+     - 2,901
+     -
+     - 378,303
+   * - ``r05``
+     - row and south channels 90 um
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - refused at 41.9%
+   * - ``r06``
+     - ``r05`` with the keep-out channel at 60 um
+     - global route
+     - +0.542 / 0
+     -
+     -
+     - 4,489
+     -
+     - 378,303
+   * - ``r07``
+     - placement density 0.80 on ``r04``'s floorplan
+     - global route
+     - +1.386 / 0
+     -
+     -
+     - 2,061
+     -
+     - 378,303
+   * - ``r08``
+     - ``r07`` with 90 um channels and a 60 um keep-out channel
+     - global route
+     - +0.921 / 0
+     -
+     -
+     - 5,370
+     -
+     - 378,303
+   * - ``r09``
+     - ``r07`` with a 90 um south channel
+     - global route
+     - +1.589 / 0
+     -
+     -
+     - 2,096
+     -
+     - 378,303
+   * - ``r10``
+     - ``r07`` with met1 and met2 adjustments of 0.30 and 0.20
+     - global route
+     - +1.383 / 0
+     -
+     -
+     - 780
+     -
+     - 378,303
+   * - ``r11``
+     - ``r07`` with a flat reserve of 0.20 on met1 to met4
+     - global route
+     - +1.415 / 0
+     -
+     -
+     - 926
+     -
+     - 378,303
+   * - ``r12``
+     - ``r07`` with a 120 um south channel and a reserve of 0.30, 0.20, 0.10, 0.10
+     - global route
+     - +1.413 / 0
+     -
+     -
+     - 485
+     -
+     - 378,303
+   * - ``r13``
+     - ``r12`` with an aspect target of 1.65
+     - global route
+     - +1.413 / 0
+     -
+     -
+     - 485
+     -
+     - 378,303
+   * - ``r14``
+     - ``r12`` with met1 and met2 reserves of 0.25 and 0.15
+     - global route
+     - +1.256 / 0
+     -
+     -
+     - 184
+     -
+     - 378,303
+   * - ``r15``
+     - ``r14`` with 60 um row channels
+     - global route
+     - +1.651 / 0
+     -
+     -
+     - 215
+     -
+     - 378,303
+   * - ``r16``
+     - ``r14`` with met1 and met2 reserves of 0.20 and 0.10, then a trial detailed route
+     - detailed route
+     - +1.624 / 0 (extracted)
+     - +1.134
+     - +0.065
+     - 177
+     - 0
+     - 378,303
+   * - ``r17``
+     - ``r16`` with a 160 um keep-out channel
+     - global route
+     - +1.927 / 0
+     -
+     -
+     - 15
+     -
+     - 378,303 at 43.6%
+   * - ``r18``
+     - ``r16`` with 150 congestion iterations
+     - global route
+     - +1.378 / 0
+     -
+     -
+     - 177
+     -
+     - 378,303
+   * - ``r19``
+     - ``r17`` with a 100 um south channel
+     - global route
+     - +0.967 / 0
+     -
+     -
+     - 987
+     -
+     - 378,303
+   * - ``r20``
+     - ``r17`` with a 40 um north band, back at 45%
+     - global route
+     - +1.856 / 0
+     -
+     - +0.101 (route)
+     - 40
+     -
+     - 378,303
+   * - ``r21``
+     - ``r17`` with a 110 um south channel
+     - global route
+     - +1.627 / 0
+     -
+     -
+     - 180
+     -
+     - 378,303 at 44.5%
+   * - ``r22``
+     - ``r20`` with met1 0.15 and met3 0.05
+     - global route
+     - +1.410 / 0
+     -
+     -
+     - 25
+     -
+     - 378,303
+   * - ``r23``
+     - ``r20`` with met1 0.15, committed settings, full flow
+     - GDS
+     - +1.442 / 0 (extracted)
+     - +1.273
+     - +0.023
+     - 23
+     - 0
+     - 378,303
+   * - ``r24``
+     - sign-off of ``r23``
+     - sign-off
+     - +1.577 (sign-off)
+     -
+     - +0.005 (sign-off)
+     -
+     - 75 (hvtp.1, hvtp.2, npc.2)
+     - 483,470 placed
+   * - ``r25``
+     - capture flops at the pins, port buffers, 500 um wire limit, no and2_0 or decap_12, fitted RC, 44 um north band, 180 um keep-out channel
+     - sign-off
+     - +1.395 (extracted)
+     - +1.298
+     - +0.064
+     - 45
+     - 0
+     - 381,167
+   * - ``r26``
+     - ``r25`` with test_mode diodes, 400 um wire limit and an ECO slew round
+     - sign-off
+     - +1.395 (extracted)
+     - +0.623
+     - +0.077
+     - 11
+     - 0 (router)
+     - 381,167
+   * - ``r27``
+     - ``r26`` with test_mode dont-touch and a second ECO slew round
+     - ECO
+     - +1.494 (extracted)
+     - -0.555
+     - +0.066
+     - 11
+     - 0 (router)
+     - 381,167
+   * - ``r28``
+     - ``r27`` without the second slew round
+     - sign-off
+     - +1.491 (extracted)
+     - +0.599
+     - +0.066
+     - 11
+     - 0 (router)
+     - 381,167
+   * - ``r29``
+     - ``r28`` with the reset synchronizer's bypass as a kit mux, test_mode buffered again
+     - sign-off
+     - +1.442 (extracted)
+     - +1.300
+     - +0.102
+     - 12
+     - 0 (router)
+     - 383,000
