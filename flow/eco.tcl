@@ -35,9 +35,10 @@ global_route -start_incremental
 
 # Slew on the extracted wires: the routed block of run r25 had 93 pins over
 # the 0.5 ns limit at the slow corner, most behind long nets and antenna
-# diodes. On an early trial without setup margin this repair cost 1.2 ns of
+# diodes. test_mode, which crosses the die under case analysis, is repaired
+# too (run r29: 0.90 ns at the reset synchronizer's bypass). On an early trial without setup margin this repair cost 1.2 ns of
 # clk_pix slack, so setup is repaired again after it.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -case_ports
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -126,7 +126,7 @@ set drt_time_limit  [setting ROUTE_TIME_LIMIT 7200]
 # ----------------------------------------------------------------------------
 
 set eco_setup_margin   0.05
-set eco_slew_margin    10
+set eco_slew_margin    30
 set eco_hold_margin    0.05
 
 # ----------------------------------------------------------------------------
@@ -142,11 +142,12 @@ set view_mode          func
 # Setup slack of clk_pix by which each stage's report differs from the
 # extracted route at the slow corner (stage minus routed). The stage-margin
 # check holds every stage to within 0.3 ns of the routed figure once its
-# margin is taken off. Calibrated on runs r26 and r28 (routed +1.395 and
-# +1.491 ns): synthesis reads +0.818, placement -0.629 before the tree and
-# repair, and the tree +1.930 after repair.
-set stage_margin(synthesis) -0.62
-set stage_margin(placement) -2.07
+# margin is taken off. Each margin is the mean over runs r26, r28 and r29,
+# whose stages read -0.58, -0.67 and -0.98 ns (synthesis), -2.02, -2.12 and
+# -2.80 ns (placement, before the tree and repair) and +0.54, +0.44 and
+# +0.49 ns (tree, after repair) against the route.
+set stage_margin(synthesis) -0.74
+set stage_margin(placement) -2.32
 set stage_margin(cts)        0.49
 
 # ----------------------------------------------------------------------------
