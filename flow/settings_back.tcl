@@ -142,13 +142,14 @@ set view_mode          func
 # Setup slack of clk_pix by which each stage's report differs from the
 # extracted route at the slow corner (stage minus routed). The stage-margin
 # check holds every stage to within 0.3 ns of the routed figure once its
-# margin is taken off. Each margin is the mean over runs r26, r28 and r29,
-# whose stages read -0.58, -0.67 and -0.98 ns (synthesis), -2.02, -2.12 and
-# -2.80 ns (placement, before the tree and repair) and +0.54, +0.44 and
-# +0.49 ns (tree, after repair) against the route.
-set stage_margin(synthesis) -0.74
-set stage_margin(placement) -2.32
-set stage_margin(cts)        0.49
+# margin is taken off. Each margin is the mean over runs r26, r28, r29 and
+# r30 (routed +1.40 to +1.57 ns), whose stages read -0.58 to -1.11 ns
+# (synthesis), -1.33 to -1.88 ns (placement, functional mode, before the
+# tree and repair) and +0.36 to +0.54 ns (tree, after repair) against the
+# route.
+set stage_margin(synthesis) -0.83
+set stage_margin(placement) -1.62
+set stage_margin(cts)        0.46
 
 # ----------------------------------------------------------------------------
 # Session
