@@ -52,12 +52,19 @@ TECH_OUTPUTS := $(addprefix $(TECH_DIR)/, tech.tcl setup.tcl tech.lef cells.lef 
                   sky130_sram_2kbyte_1rw1r_32x512_8.lef sky130_sram_2kbyte_1rw1r_32x512_8.lib \
                   sky130_sram_1kbyte_1rw1r_32x256_8.lef sky130_sram_1kbyte_1rw1r_32x256_8.lib)
 
-# The kit is an input too: its files' sums go into the stamp.
+# The kit is an input too: its files' sums go into the stamp. The kit files
+# are known from the manifest that the set-up writes, so the stamp is written
+# again after the set-up, or the next call would see it change and redo
+# every stage.
+TECH_KIT_SUMS = "$$(awk '{print $$2}' $(TECH_DIR)/manifest.txt 2>/dev/null | xargs -r sha256sum)" "PDK_ROOT=$$PDK_ROOT"
+
 $(TECH_DIR)/inputs.stamp: $(TECH_INPUTS) FORCE
-	@$(call stamp,"$$(awk '{print $$2}' $(TECH_DIR)/manifest.txt 2>/dev/null | xargs -r sha256sum)" "PDK_ROOT=$$PDK_ROOT")
+	@$(call stamp,$(TECH_KIT_SUMS))
 
 $(TECH_OUTPUTS) &: $(TECH_DIR)/inputs.stamp
 	tclsh flow/tech/make_tech.tcl $(TECH_DIR)
+	@{ sha256sum $(TECH_INPUTS); printf '%s\n' $(TECH_KIT_SUMS); } > $(TECH_DIR)/inputs.stamp
+	@touch $(TECH_OUTPUTS)
 
 .PHONY: tech
 tech: $(TECH_OUTPUTS)
@@ -124,13 +131,17 @@ signoff:
 CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: checks
+# Every check runs even when an earlier one fails; the target fails at the
+# end if any did.
 checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
-	tests/run_xprop.sh $(CHECKS_DIR)/xprop
-	tests/run_latency.sh $(CHECKS_DIR)/latency
-	tests/run_scan_shift.sh $(BUILD)/eco/ofu.v $(CHECKS_DIR)/scan_shift $(BUILD)/place/chains.txt
-	$(MAKE) check-floorplan
-	$(MAKE) rc-correlation
-	$(MAKE) stage-margins
+	status=0; \
+	tests/run_xprop.sh $(CHECKS_DIR)/xprop || status=1; \
+	tests/run_latency.sh $(CHECKS_DIR)/latency || status=1; \
+	tests/run_scan_shift.sh $(BUILD)/eco/ofu.v $(CHECKS_DIR)/scan_shift $(BUILD)/place/chains.txt || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) rc-correlation || status=1; \
+	$(MAKE) stage-margins || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # CI

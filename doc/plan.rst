@@ -536,3 +536,8 @@ largest that the architects accept. The outline is 2,416.84 x 1,523.20 um
 (3,681,331 um2). From freeze on, an RTL change needs a reason from a report,
 a review or a failing test, given in its commit message.
 
+One change followed, at commit 8c0d200: the reset synchronizer's bypass is
+a kit multiplexer, because sign-off's crossing check found the raw reset
+reaching the FIFO's write pointer where synthesis had merged the bypass
+into the pointer-clear logic. The signed-off netlist has 23,817 cells.
+

@@ -283,4 +283,30 @@ capacity at global route. Area is the cell area at the floorplan.
      - +0.102
      - 12
      - 0 (router)
-     - 383,000
+     - 381,113
+   * - ``r30``
+     - ``r29`` with the ECO's slew round on case-analysis ports too, 30% margin
+     - sign-off, crossings, electrical and antenna only
+     - +1.574 (extracted)
+     - +1.288
+     - +0.099
+     - 12
+     - 0 (router)
+     - 381,113
+   * - ``r31``
+     - ``r30`` from a clean build of the committed flow, functional-mode placement report
+     - sign-off
+     - +1.574 (extracted)
+     - +1.288
+     - +0.099
+     - 12
+     - see sign-off
+     - 381,113
+
+Besides these, ``make signoff`` ran once from a clean checkout of commit
+ed7c70c (the flow of ``r28``) in a folder of its own: the layout was
+rebuilt to GDS, sign-off gave SIGNOFF FAIL on crossings, antenna,
+electrical and record (no committed ``runs/signoff.csv`` yet), and the
+project's checks passed the four-state, latency and scan shift tests and
+missed the per-net RC correlation. That make target then stopped before the
+stage-margin check, and it now runs every check before it fails.
