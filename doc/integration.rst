@@ -14,8 +14,9 @@ ports, and the design specification gives the floorplan and clocking.
 2 Views
 =======
 
-``make views`` writes the hand-off views from the routed database into
-``build/ofu/views/``. Table 2.1 lists them.
+``make views`` writes the hand-off views from the routed database of the
+ECO stage into ``build/ofu/views/``, and ``make gds`` the layout into
+``build/ofu/eco/``. Table 2.1 lists them.
 
 .. list-table:: Table 2.1 Hand-off views
    :header-rows: 1
@@ -23,18 +24,17 @@ ports, and the design specification gives the floorplan and clocking.
    * - View
      - File
    * - layout
-     - ``ofu.gds``
+     - ``eco/ofu.gds``
    * - abstract
-     - ``ofu.lef``
+     - ``views/ofu.lef``
    * - timing, one file per corner
-     - ``ofu_ss_100C_1v60.lib``, ``ofu_tt_025C_1v80.lib``,
-       ``ofu_ff_n40C_1v95.lib``
+     - ``views/ofu_ss_100C_1v60.lib``, ``views/ofu_ff_n40C_1v95.lib``
    * - netlist
-     - ``ofu.v``
+     - ``views/ofu.v``
    * - parasitics, one file per corner
-     - ``ofu_ss_100C_1v60.spef``, ``ofu_ff_n40C_1v95.spef``
+     - ``views/ofu_ss_100C_1v60.spef``, ``views/ofu_ff_n40C_1v95.spef``
    * - constraints
-     - ``ofu.sdc``
+     - ``views/ofu.sdc``
 
 Each timing view is written in a session with one corner loaded, because
 with several corners the fast view takes the slow clock-to-output and hides

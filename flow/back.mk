@@ -81,8 +81,8 @@ $(FINISH_DIR)/gds.sha256: flow/gds.py $(BACK_TECH)/tech.tcl $(FINISH_DIR)/finish
 $(ECO_DIR)/inputs.sha256: flow/eco.tcl $(BACK_COMMON) $(FINISH_DIR)/finish.done FORCE
 	$(call back_stamp,$@,$(filter-out FORCE %.done,$^) $(FINISH_DIR)/$(BACK_DESIGN).odb)
 
-$(VIEWS_DIR)/inputs.sha256: flow/views.tcl $(BACK_COMMON) $(FINISH_DIR)/finish.done FORCE
-	$(call back_stamp,$@,$(filter-out FORCE %.done,$^) $(FINISH_DIR)/$(BACK_DESIGN).odb)
+$(VIEWS_DIR)/inputs.sha256: flow/views.tcl $(BACK_COMMON) $(ECO_DIR)/eco.done FORCE
+	$(call back_stamp,$@,$(filter-out FORCE %.done,$^) $(ECO_DIR)/$(BACK_DESIGN).odb)
 
 FORCE:
 

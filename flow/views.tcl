@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings_back.tcl]
 
-set in_db [setting IN_DB $results_dir/finish/$design.odb]
+set in_db [setting IN_DB $results_dir/eco/$design.odb]
 file mkdir $stage_dir
 
 # With VIEW_CORNER set, one corner's SPEF and Liberty view; else the LEF
