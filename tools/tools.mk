@@ -31,10 +31,11 @@ run_synth = mkdir -p $(2) && gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/
             if grep 'SDC-002' $(2)/synth.log; then rm -f $(2)/ofu.v; exit 1; fi
 
 # ----------------------------------------------------------------------------
-# Equivalence: $(call run_eqcheck,NETLIST,OUT_DIR,TECH_DIR,RTL)
+# Equivalence: $(call run_equivalence,NETLIST,OUT_DIR,TECH_DIR,RTL)
 # ----------------------------------------------------------------------------
 
-run_eqcheck = SYNTH_STAGES=$(SYNTH_DIR)/stages tools/eqcheck.sh $(1) $(2) $(3) $(4)
+run_equivalence = SYNTH_STAGES=$(SYNTH_DIR)/stages tools/eqcheck.sh $(1) $(2) $(3) $(4)
+EQUIV_FILES = tools/eqcheck.sh tools/eqcheck_job.yaml
 
 # ----------------------------------------------------------------------------
 # Tools on PATH
