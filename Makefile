@@ -90,18 +90,18 @@ synth: $(SYNTH_NETLIST)
 # Equivalence of the placed netlist with the RTL
 # ----------------------------------------------------------------------------
 
-EQCHECK_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equivalence
 
-$(EQCHECK_DIR)/inputs.stamp: $(PLACED_NETLIST) $(RTL_FILES) $(TECH_OUTPUTS) tools/eqcheck.sh tools/eqcheck_job.yaml FORCE
+$(EQUIV_DIR)/inputs.stamp: $(PLACED_NETLIST) $(RTL_FILES) $(TECH_OUTPUTS) $(EQUIV_FILES) FORCE
 	@$(call stamp,"$(TOOL_VERSIONS)")
 
-$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.stamp
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.stamp
 	rm -f $@
-	$(call run_eqcheck,$(PLACED_NETLIST),$(EQCHECK_DIR),$(TECH_DIR),$(RTL_FILES))
+	$(call run_equivalence,$(PLACED_NETLIST),$(EQUIV_DIR),$(TECH_DIR),$(RTL_FILES))
 	touch $@
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_DIR)/passed
+.PHONY: equivalence
+equivalence: $(EQUIV_DIR)/passed
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -150,7 +150,7 @@ checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
 .PHONY: ci
 ci: check-tools check-design
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
