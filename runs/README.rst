@@ -303,10 +303,15 @@ capacity at global route. Area is the cell area at the floorplan.
      - see sign-off
      - 381,113
 
-Besides these, ``make signoff`` ran once from a clean checkout of commit
-ed7c70c (the flow of ``r28``) in a folder of its own: the layout was
-rebuilt to GDS, sign-off gave SIGNOFF FAIL on crossings, antenna,
-electrical and record (no committed ``runs/signoff.csv`` yet), and the
-project's checks passed the four-state, latency and scan shift tests and
-missed the per-net RC correlation. That make target then stopped before the
-stage-margin check, and it now runs every check before it fails.
+``make signoff`` also ran twice from a clean checkout, each in a folder of
+its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
+GDS, and sign-off gave SIGNOFF FAIL on crossings, antenna, electrical and
+record; its checks target then stopped at the RC correlation, and it now
+runs every check before it fails. At commit 42a8830 (the flow of ``r31``)
+sign-off gave SIGNOFF OPEN with 28 checks passed, record included, and
+antenna and electrical open as listed. The project's checks passed the
+four-state, latency, scan shift, floorplan and stage-margin checks and
+missed the per-net RC correlation, so the target ended with a failure as
+it should. Its checks rebuilt the back end once more, because the back-end
+stamps had read the SRAM views through a wildcard that was empty when make
+started; they now name the files.
