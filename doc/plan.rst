@@ -530,9 +530,11 @@ command.
 
 The RTL is frozen at commit 18db680, the last commit that changes
 ``rtl/``. At freeze the design synthesizes to 23,666 cells (23,655 without
-buffers and ties) and 0.323 mm2 of cell area at ``REACH`` = 64, the planned
-reach and the setting nearest the planned 36,000 cells, since 64 is the
-largest that the architects accept. The outline is 2,416.84 x 1,523.20 um
+buffers and ties) and 0.323 mm2 of cell area at ``REACH`` = 64. The planned
+size is therefore about 24,000 cells. The first estimate of 36,000 cells
+cannot be approached, because 64 is the largest reach that the architects
+accept and the reach is what moves the size most. The cell ceiling is
+48,000, twice the planned size. The outline at freeze was 2,416.84 x 1,523.20 um
 (3,681,331 um2). From freeze on, an RTL change needs a reason from a report,
 a review or a failing test, given in its commit message.
 

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "sky130hd"
-cells = 72000                       # ceiling, twice the planned 36,000 cells
+cells = 48000                       # ceiling, twice the 24,000 cells at REACH = 64
 
 # ----------------------------------------------------------------------------
 # Bars
@@ -90,3 +90,7 @@ load_ff    = 10.0
 [[goal]]
 figure = "bench_row_cycles"         # FIGURE row_cycles, one 960-pixel row slot
 max    = 1080
+
+[[goal]]
+figure = "die_area_um2"             # outline at 45 % starting utilization, about 2,410 x 1,518 um
+max    = 3660000
