@@ -130,11 +130,17 @@ signoff:
 
 CHECKS_DIR := $(BUILD)/checks
 
+# Induction proof of the ingress skid buffer
+.PHONY: proof
+proof:
+	tests/run_skid_proof.sh $(CHECKS_DIR)/skid_proof
+
 .PHONY: checks
 # Every check runs even when an earlier one fails; the target fails at the
 # end if any did.
 checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
 	status=0; \
+	tests/run_skid_proof.sh $(CHECKS_DIR)/skid_proof || status=1; \
 	tests/run_xprop.sh $(CHECKS_DIR)/xprop || status=1; \
 	tests/run_latency.sh $(CHECKS_DIR)/latency || status=1; \
 	tests/run_scan_shift.sh $(BUILD)/eco/ofu.v $(CHECKS_DIR)/scan_shift $(BUILD)/place/chains.txt || status=1; \
@@ -148,7 +154,7 @@ checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
 # ----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: check-tools check-design
+ci: check-tools check-design proof
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early

@@ -147,6 +147,13 @@ so the next row's first pixel waits at the source and not in the skid
 buffer. A configuration beat is held in the parser until the pipeline has
 written its last word, and the status word is queued behind that word.
 
+The skid buffer is a single register stage in front of the parser, which
+holds a beat's kind and its 116 data bits. ``s_axis_tready`` is registered
+from the same next-state terms as the credit flag, and it stays low from a
+row's last beat or a configuration beat until the parser has finished with
+it. Every accepted beat therefore finds the entry empty or leaving in the
+same cycle, which an induction proof checks (section 7).
+
 3.5 Controllers
 ---------------
 
@@ -488,21 +495,44 @@ lists its runs.
        reset
 
 The twelve runs take about 6 s on the RTL. Sign-off's mutant check catches
-30 of 30 mutants over all modules and 18 of 20 in control logic, and the
-runs cover 99.1% of the RTL's lines and 97.5% of its branches (run
-``func1``, repeated after the held-word test was added). The two control
+29 of 30 mutants over all modules and 18 of 20 in control logic, and the
+runs cover 100.0% of the RTL's lines and 99.2% of its branches (run
+``proof1``, on the RTL with the single-entry skid buffer). The two control
 mutants that survive cannot be made visible by inputs that keep to the
 specification.
 
-- ``u_ingress.tail_valid`` stuck at 0: ``s_axis_tready`` is loaded from the
-  same next-state term as the credit flag and is low whenever the parser
-  waits, so an accepted beat always finds the head entry leaving and the
-  skid buffer's second entry is never filled. A k-induction proof of
-  ``!tail_valid`` on the ingress with free inputs passed. The entry is
-  therefore dead logic of about 120 flops, and it is listed as a weakness.
 - ``u_gather.tok_valid`` without its reset: the flop loads a reset value at
   the first clk_pix edge of any reset, and every reset lasts at least 16
   cycles, so the missing reset never shows.
+- ``ack_count == COPY_SETTLE`` inverted in the logic of
+  ``u_egress_fifo.fab_request``: the clk_fab side then withdraws its reset
+  request at the first clk_fab edge after its release, and not three cycles
+  after the acknowledge. Because every reset lasts at least 16 cycles with
+  both clocks running, the clk_pix side has acknowledged and the read
+  pointer has been copied before the release, or clk_pix is in reset itself
+  and its own request empties the FIFO. The mutant only ends the drop
+  window up to three clk_fab cycles earlier, and the words written in
+  those cycles are presented instead of counted as lost. The interface
+  specification bounds the recovery time (section 6.3) but does not fix
+  it, so both outcomes are correct.
+
+The survivor over all modules, ``u_reset_sync_fab.rst_n_in`` inverted at
+the bypass multiplexer, changes the clk_fab reset only while ``test_mode``
+is high. Every bench run holds ``test_mode`` low, so no run covers it.
+
+The skid buffer had a second entry, which sign-off's mutant check showed
+to be unused (``u_ingress.tail_valid`` stuck at 0 survived). An induction
+proof on the ingress (``make proof``, ``tests/proof``) shows that every
+accepted beat finds the entry empty or leaving. Inputs are free, the reset
+is low in the first cycle and free after it, and the registers behind
+clock gates take any value in every cycle. With five invariants on the
+parser state, the stop flag and the entry's kind, the property is
+inductive from a depth of 2. With the second entry still present the property passed together
+with ``!tail_valid``, and the entry was then removed (section 8). The proof
+takes under a second. On a copy in which ``s_axis_tready`` is not lowered
+while the parser waits (``tests/cases/skid_ready_not_lowered.sed``) it
+fails at step 3 of the base case, where a pixel beat is accepted while a
+configuration beat waits in the entry.
 
 Table 7.2 lists the checks that the project runs besides the sign-off
 command.
@@ -524,6 +554,9 @@ command.
      - 5% total, 15% on 90% of nets above 10 fF
    * - stage margins against extracted post-route WNS
      - 0.3 ns
+   * - skid buffer proof, every accepted beat finds the entry empty or
+       leaving
+     - k-induction passes
 
 8 RTL Freeze
 ============
@@ -542,4 +575,13 @@ One change followed, at commit 8c0d200: the reset synchronizer's bypass is
 a kit multiplexer, because sign-off's crossing check found the raw reset
 reaching the FIFO's write pointer where synthesis had merged the bypass
 into the pointer-clear logic. The signed-off netlist has 23,817 cells.
+
+A second change removes the skid buffer's second entry, because the proof
+of section 7 shows that no input fills it. The entry's 122 flops, its
+clock gate, the head's valid flag and the multiplexers between the two
+entries are gone, and the head's kind bits now mark it empty. The ports
+behave as before, the latency stays at 79 cycles and ``FIGURE row_cycles``
+at 1,042 (run ``proof1``). Synthesis then gives 23,479 cells (23,468
+without buffers and ties) and 0.318 mm2 of cell area, against 23,817 cells
+and 0.322 mm2 before the change.
 

@@ -100,7 +100,6 @@ module ofu_ingress #(
     logic           config_clk;
     logic           apply;
 
-    logic           head_valid;
     logic [4:0]     head_kind;
     logic [115:0]   head_data;
 
@@ -270,18 +269,13 @@ module ofu_ingress #(
     // Skid buffer
     // ------------------------------------------------------------------------
 
-    logic           tail_valid;
-    logic [4:0]     tail_kind;
-    logic [115:0]   tail_data;
+    // One entry is enough, because ready is registered from the same terms
+    // as the credit flag and is low while the parser holds the entry. Every
+    // accepted beat therefore finds the entry empty or leaving.
     logic [4:0]     in_kind;
     logic           pop;
     logic           push;
-    logic           head_load;
-    logic           tail_load;
-    logic           head_valid_next;
-    logic           tail_valid_next;
     logic           head_clk;
-    logic           tail_clk;
 
     assign in_kind[KIND_PIXEL]         = ~s_axis_tuser;
     assign in_kind[KIND_ROW_END]       = ~s_axis_tuser & column_last;
@@ -289,68 +283,31 @@ module ofu_ingress #(
     assign in_kind[KIND_CONFIG_MIDROW] = s_axis_tuser & midrow;
     assign in_kind[KIND_CONFIG_ROW]    = s_axis_tuser & ~midrow;
 
-    assign pop       = push | apply;
-    assign head_load = ~head_valid | pop;
-    assign tail_load = head_valid & ~pop & enters;
+    assign pop = push | apply;
 
-    assign head_valid_next = head_load ? (tail_valid | enters) : 1'b1;
-    assign tail_valid_next = tail_valid & ~pop | tail_load;
-
+    // An empty entry has no kind bit set
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head_valid <= 1'b0;
-            head_kind  <= '0;
-            tail_valid <= 1'b0;
-            tail_kind  <= '0;
-        end else begin
-            head_valid <= head_valid_next;
-            tail_valid <= tail_valid_next;
-            if (head_load) begin
-                if (tail_valid) begin
-                    head_kind <= tail_kind;
-                end else if (enters) begin
-                    head_kind <= in_kind;
-                end else begin
-                    head_kind <= '0;
-                end
-            end
-            if (tail_load) begin
-                tail_kind <= in_kind;
-            end else if (pop) begin
-                tail_kind <= '0;
-            end
+            head_kind <= '0;
+        end else if (enters) begin
+            head_kind <= in_kind;
+        end else if (pop) begin
+            head_kind <= '0;
         end
     end
 
     ofu_clock_gate u_head_gate (
         .clk         (clk),
-        .enable      (head_load & (tail_valid | enters)),
+        .enable      (enters),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
-    );
-
-    ofu_clock_gate u_tail_gate (
-        .clk         (clk),
-        .enable      (tail_load),
-        .test_enable (scan_en),
-        .gated_clk   (tail_clk)
     );
 
     always_ff @(posedge head_clk or negedge rst_n) begin
         if (!rst_n) begin
             head_data <= '0;
-        end else if (tail_valid) begin
-            head_data <= tail_data;
         end else begin
             head_data <= s_axis_tdata[115:0];
-        end
-    end
-
-    always_ff @(posedge tail_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            tail_data <= '0;
-        end else begin
-            tail_data <= s_axis_tdata[115:0];
         end
     end
 
@@ -497,7 +454,7 @@ module ofu_ingress #(
 
     assign stop_pending_next = stop_pending & ~(parser[PARSE_FLUSH] & credit_ok & flush_last) & ~apply
                              | stop;
-    assign ready_next        = credit_ok_next & ~stop_pending_next & ~tail_valid_next;
+    assign ready_next        = credit_ok_next & ~stop_pending_next;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
