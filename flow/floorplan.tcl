@@ -154,7 +154,11 @@ foreach column_insts $columns {
 foreach column_insts $columns top $column_tops {
     set shift [snap_down [expr {($grid_top - $top) / 2}] $sram_top_pitch]
     foreach inst $column_insts {
-        dict set macro_y [$inst getName] [expr {[dict get $macro_y [$inst getName]] + $shift}]
+        set y [expr {[dict get $macro_y [$inst getName]] + $shift}]
+        if {$top < $grid_top} {
+            set y [snap_down $y $sram_top_pitch $sram_bottom_offset]
+        }
+        dict set macro_y [$inst getName] $y
     }
 }
 
@@ -216,7 +220,7 @@ proc cut_rows_in_box {x1 y1 x2 y2} {
 proc build_rows {die_width die_height} {
     global block dbu site site_width margin_x margin_y grid_insts macro_y
     global macro_dx grid_width macro_edge_gap macro_orient macro_halo channel_halo
-    global row_min_width keepout_x1 keepout_y1 keepout_x2 keepout_y2 site_name
+    global row_min_width north_halo keepout_x1 keepout_y1 keepout_x2 keepout_y2 site_name
 
     foreach row [$block getRows] {
         odb::dbRow_destroy $row
@@ -235,7 +239,15 @@ proc build_rows {die_width die_height} {
         $inst setPlacementStatus FIRM
     }
 
-    cut_rows -halo_width_x $macro_halo -halo_width_y $channel_halo -row_min_width $row_min_width
+    # Macros with their halos. The north face of the northern row keeps a
+    # narrow one, because its read-capture flops stand in the edge strip.
+    set north_row [lindex $grid_insts 0]
+    foreach inst [concat {*}$grid_insts] {
+        set box [$inst getBBox]
+        set top_halo [expr {$inst in $north_row ? $north_halo : $channel_halo}]
+        cut_rows_in_box [expr {[um [$box xMin]] - $macro_halo}] [expr {[um [$box yMin]] - $channel_halo}] \
+            [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $top_halo}]
+    }
 
     # Keep-out and its halo
     cut_rows_in_box [expr {$keepout_x1 - $macro_halo}] [expr {$keepout_y1 - $macro_halo}] \
@@ -275,30 +287,27 @@ proc outline_width {width} {
 # Outline
 # ----------------------------------------------------------------------------
 
-# What is not rows at the smallest outline stays out of rows at any larger
-# one, so the die area follows from the free area wanted.
+# The least outline stands where its rows already hold the free area
+# wanted. Otherwise the spine widens while the die is narrower than the
+# aspect target, and the north band grows a row at a time after that.
 set die_width  [outline_width $width_min]
 set die_height [outline_height $height_min]
 lassign [build_rows $die_width $die_height] free_area
-set blocked_area [expr {$die_width * $die_height - $free_area}]
-set die_area_wanted [expr {$free_target + $blocked_area}]
-
-set die_height [expr {max($die_height, sqrt($die_area_wanted / $aspect_target))}]
-set die_width  [expr {max($die_width, $die_area_wanted / $die_height)}]
-if {$die_width == [outline_width $width_min]} {
-    set die_height [expr {max([outline_height $height_min], $die_area_wanted / $die_width)}]
-}
-set die_width  [outline_width $die_width]
-set die_height [outline_height $die_height]
-lassign [build_rows $die_width $die_height] free_area
-
-# The spine absorbs the rounding, unless it is already at its least width
-set core_height [expr {$die_height - 2 * $margin_y}]
-set corrected [outline_width [expr {$die_width + ($free_target - $free_area) / $core_height}]]
-if {$corrected >= [outline_width $width_min]} {
-    set die_width $corrected
+for {set step 0} {$free_area < $free_target} {incr step} {
+    if {$step > 500} {
+        error "floorplan: no outline reaches [format %.0f $free_target] um2 of rows"
+    }
+    set core_height [expr {$die_height - 2 * $margin_y}]
+    if {$die_width / $die_height < $aspect_target} {
+        set widening [expr {max($site_width, ($free_target - $free_area) / $core_height)}]
+        set die_width [outline_width [expr {$die_width + $widening}]]
+    } else {
+        set die_height [outline_height [expr {$die_height + $row_height}]]
+    }
+    lassign [build_rows $die_width $die_height] free_area
 }
 lassign [build_rows $die_width $die_height] free_area grid_x
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 set core_width   [expr {$die_width - 2 * $margin_x}]
 set die_area     [expr {$die_width * $die_height}]
@@ -377,7 +386,7 @@ source $tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $channel_halo -row_min_width $row_min_width
+    -halo_width_x 0 -halo_width_y 0 -row_min_width $row_min_width
 
 # ----------------------------------------------------------------------------
 # Scan, grid and pins

@@ -3,15 +3,15 @@
 # ============================================================================
 
 # Ingress over the spine, egress east of the keep-out under the first macro
-# column, and test ports in the mouth of the northern row channel
-set first_column [lindex $grid_insts end 0]
+# columns, and test ports in the mouth of the northern row channel
+set last_egress_column [lindex $grid_insts end [expr {$south_pin_columns - 1}]]
 set east_upper   [lindex $grid_insts 0 end]
 set east_lower   [lindex $grid_insts 1 end]
 
 set north_west [expr {$margin_x + $pin_corner_gap}]
 set north_east [expr {$grid_x - $macro_halo}]
 set south_west [expr {$keepout_x2 + $pin_corner_gap}]
-set south_east [expr {$grid_x + [lindex [inst_size $first_column] 0]}]
+set south_east [um [[$last_egress_column getBBox] xMax]]
 set east_south [expr {[um [[$east_lower getBBox] yMax]] + $macro_halo}]
 set east_north [expr {[um [[$east_upper getBBox] yMin]] - $macro_halo}]
 

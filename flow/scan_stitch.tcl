@@ -63,7 +63,35 @@ foreach inst [$block getInsts] {
 
 # Each chain takes a horizontal band of equal count and runs west along its
 # lower half and back east along its upper half, so both ends lie near the
-# scan ports on the east edge.
+# scan ports on the east edge. Within a half the chain snakes up and down
+# columns of flops, because a half ordered by x alone stepped between rows
+# far apart at every flop: the band that spans the corridor beside the
+# keep-out crossed it 192 times (run r36).
+proc snake {piece westward} {
+    set columns [dict create]
+    foreach item $piece {
+        dict lappend columns [expr {int(floor([lindex $item 1] / $::scan_column_dbu))}] $item
+    }
+    set keys [lsort -integer [dict keys $columns]]
+    if {$westward} {
+        set keys [lreverse $keys]
+    }
+    set order {}
+    set upward 1
+    foreach key $keys {
+        set column [lsort -integer -index 2 [dict get $columns $key]]
+        if {!$upward} {
+            set column [lreverse $column]
+        }
+        foreach item $column {
+            lappend order [lindex $item 0]
+        }
+        set upward [expr {!$upward}]
+    }
+    return $order
+}
+
+set scan_column_dbu [expr {round($scan_column_width * [$block getDefUnits])}]
 set chains {}
 dict for {clock count} $scan_chains {
     if {![dict exists $flops_by_clock $clock]} {
@@ -79,14 +107,7 @@ dict for {clock count} $scan_chains {
         set order {}
         for {set part 0} {$part < $chain_band_split} {incr part} {
             set piece [lrange $members [expr {$part * $size / $chain_band_split}] [expr {($part + 1) * $size / $chain_band_split - 1}]]
-            if {$part % 2 == 0} {
-                set piece [lsort -integer -decreasing -index 1 $piece]
-            } else {
-                set piece [lsort -integer -increasing -index 1 $piece]
-            }
-            foreach item $piece {
-                lappend order [lindex $item 0]
-            }
+            lappend order {*}[snake $piece [expr {$part % 2 == 0}]]
         }
         lappend chains [list $clock $order]
     }

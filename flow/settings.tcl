@@ -53,20 +53,36 @@ set aspect_target       1.6
 set aspect_band         {1.35 1.65}
 set core_margin         {10.12 10.88}
 set keepout_box         {0 0 250 250}
-set keepout_channel     180.0
 set macro_halo          10.0
 set macro_edge_gap      20.0
-set south_channel       120.0
-set row_channel         52.0
 set column_channel      60.0
-set north_band_min      44.0
 set row_min_width       14.0
 set channel_range       {40.0 60.0}
+
+# Every wire between the spine and the south channel passes east of the
+# keep-out. At 165 to 172 um that corridor overflowed at global route in
+# every draw (runs r35 and r36).
+set keepout_channel     180.0
+
+# A south channel of 103 um gave 45% but moved the tracker macros against
+# the grid's met4 straps, and the detailed route kept 13 markers at their
+# south faces (run r37). Row channels narrower by less than one 6.9 um step
+# leave the snapped macros where they are.
+set south_channel       120.0
+set row_channel         52.0
+
+# The strip north of the V row holds its read-capture flops. Tap insertion
+# drops rows in a strip under 14 um between a macro and the core edge, so
+# the strip is the core margin plus 14 um at least.
+set north_band_min      26.0
 
 # Rows stay this far above and below macros, so the row channels keep a few
 # rows for the capture flops and carry wires otherwise; with a 10 um halo the
 # placer spread the refiner along them and missed clk_pix by up to 4 ns.
 set channel_halo        16.0
+# The V row's read-capture flops stand in rows of the north edge strip, so
+# rows there start this close to the macros' top edge.
+set north_halo          2.0
 set mouth_overhang      40.0
 set mouth_depth         50.0
 
@@ -74,6 +90,13 @@ set mouth_depth         50.0
 # congestion seen with other offsets on this kit.
 set sram_top_pitch      6.9
 set sram_top_offset     0.8
+
+# The shorter side-data macros are centred on the tracker rows, and their
+# bottom edges, which carry the port 0 pins, are snapped the same way. With
+# the top edges snapped instead, the gcells along their bottom edges were
+# half covered and overflowed where the spine's wires turn into the channel
+# (run r34).
+set sram_bottom_offset  0.8
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -103,6 +126,10 @@ set south_ports         {clk_fab rst_fab_n m_axis_*}
 set east_ports          {scan_en test_mode scan_in* scan_out*}
 set pin_corner_gap      30.0
 
+# Egress pins spread east under this many macro columns, so that the FIFO
+# lies along the south channel and not in the corridor beside the keep-out
+set south_pin_columns   2
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -128,6 +155,7 @@ set scan_in_port        scan_in
 set scan_out_port       scan_out
 set scan_chains         {clk_pix 8 clk_fab 1}
 set chain_band_split    2
+set scan_column_width   40.0
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -140,7 +168,10 @@ set place_density       0.80
 # test_mode and scan_in among them), which the router's own check missed,
 # and at 500 um five nets still did by up to 4% (run r25).
 set max_wire_length     400
-set place_seed          1
+# Of the first three draws at these settings, draw 1 routed with 2
+# overflowed gcells and +0.05 ns on clk_fab after the ECO, draw 2 broke the
+# clock tree's insertion bound, and draw 3 routed with 1 and +0.63 ns.
+set place_seed          3
 set tie_separation      5.0
 set tie_padding_sites   1
 set wns_limit           {clk_pix -0.64 clk_fab -0.56}
