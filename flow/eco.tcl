@@ -105,6 +105,31 @@ detailed_route \
     -top_routing_layer    $top_layer \
     -verbose              1
 
+# Slew on the extracted wires after hold repair. Its hold buffers drive long
+# scan hops, and a few functional nets are rerouted longer than estimated
+# (run r38: 75 pins over at ss_100C_1v60, up to 0.93 ns).
+run_hook eco_routed
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The router's check divides a wire's area by the gate area of the whole
+# net, and sign-off by that of each pin, so a net with several gates reads
+# lower in the router. On the two nets that sign-off flagged in run r38 the
+# readings differ by 3.7 (1,035.62 against 3,866.97 on net15130), so the
+# repair works to 25% of each limit. Bridges come first, then diodes at the
+# gates that remain.
+repair_antennas [lindex $tech(diode) 0] -jumper_only -ratio_margin $antenna_margin
+repair_antennas [lindex $tech(diode) 0] -diode_only -ratio_margin $antenna_margin
+detailed_route \
+    -output_drc           $stage_dir/drc_antenna.rpt \
+    -droute_end_iter      $drt_iterations \
+    -droute_time_limit    $drt_time_limit \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -verbose              1
+
 fill_rows
 global_connect
 check_placement -verbose

@@ -111,7 +111,9 @@ set grt_setup_margin       0.05
 set grt_hold_margin        0.05
 set grt_repair_limit_ns    0.30
 
-set antenna_margin         30
+# The router's antenna check reads about 3.7 times lower than sign-off's on
+# nets with several gates (eco.tcl), so repairs work to 25% of each limit.
+set antenna_margin         75
 
 # ----------------------------------------------------------------------------
 # Detailed routing
@@ -128,6 +130,7 @@ set drt_time_limit  [setting ROUTE_TIME_LIMIT 7200]
 set eco_setup_margin   0.05
 set eco_slew_margin    30
 set eco_hold_margin    0.05
+set eco_routed_rounds  3
 
 # ----------------------------------------------------------------------------
 # Views
