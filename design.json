@@ -55,8 +55,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=stalls +seed=3",
+      "+test=stalls +seed=2 +frames=4",
       "+test=edges +seed=1",
       "+test=edges +seed=2",
       "+test=config +seed=1",
@@ -64,7 +63,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=resets +seed=3",
-      "+test=resets +seed=4"
+      "+test=resets +seed=4",
+      "+test=testmode +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -525,6 +525,21 @@ A beat offered in the first cycle after a reset ends waits until
 ``s_axis_tready`` rises. ``m_axis_tready`` may be high in that cycle, and no
 word is presented.
 
+6.4 Test mode
+-------------
+
+With ``test_mode`` high and ``scan_en`` low, which is the capture condition
+of scan test, both reset synchronizers are bypassed. Each reset pin then
+acts on the logic of its own domain directly, when it is asserted and when
+it is released. In every other respect the unit works as in functional
+mode, and sections 6.1 to 6.3 apply unchanged. Each domain still sees the
+other domain's reset through a synchronizer, so the minimum length of 16
+cycles and the recovery bounds of section 6.3 still hold.
+
+Because a release reaches the registers without the synchronizer's delay,
+the tester must release each reset pin away from the rising edges of its
+own clock, for example at the falling edge.
+
 7 Error Cases
 =============
 

@@ -475,9 +475,9 @@ lists its runs.
      - both passes of full-width rows at full rate, about 18% holes;
        prints ``FIGURE row_cycles`` and gives the activity for power
    * - ``stalls``
-     - 1 to 3
+     - 1, 2
      - random ``s_axis_tvalid`` gaps and long ``m_axis_tready`` stalls
-       across row and pass ends
+       across row and pass ends, over two frames (four with seed 2)
    * - ``edges``
      - 1, 2
      - holes in the first and last columns, a narrower frame after a full
@@ -493,13 +493,20 @@ lists its runs.
        length, swept over the clk_fab phase, an access in the first cycle
        after each reset, a full FIFO, a presented word held across either
        reset
+   * - ``testmode``
+     - 1
+     - ``test_mode`` high and ``scan_en`` low, every reset released at a
+       falling edge of its clock; a frame of traffic, ``rst_fab_n`` alone
+       with words held in the stalled egress, ``rst_pix_n`` alone and both
+       resets in mid-traffic
 
-The twelve runs take about 6 s on the RTL. Sign-off's mutant check catches
-29 of 30 mutants over all modules and 18 of 20 in control logic, and the
-runs cover 100.0% of the RTL's lines and 99.2% of its branches (run
-``proof1``, on the RTL with the single-entry skid buffer). The two control
-mutants that survive cannot be made visible by inputs that keep to the
-specification.
+Sign-off accepts at most twelve runs, so the third ``stalls`` seed was
+replaced by two more frames in the run of seed 2 when ``testmode`` was
+added. The twelve runs take about 5 s on the RTL. Sign-off's mutant check
+catches 30 of 30 mutants over all modules and 18 of 20 in control logic,
+and the runs cover 100.0% of the RTL's lines and 99.2% of its branches
+(run ``bench2``). The two control mutants that survive cannot be made
+visible by inputs that keep to the specification.
 
 - ``u_gather.tok_valid`` without its reset: the flop loads a reset value at
   the first clk_pix edge of any reset, and every reset lasts at least 16
@@ -514,11 +521,13 @@ specification.
   window up to three clk_fab cycles earlier, and the words written in
   those cycles are presented instead of counted as lost. The interface
   specification bounds the recovery time (section 6.3) but does not fix
-  it, so both outcomes are correct.
+  it, so both outcomes are correct. The same holds in test mode.
 
-The survivor over all modules, ``u_reset_sync_fab.rst_n_in`` inverted at
-the bypass multiplexer, changes the clk_fab reset only while ``test_mode``
-is high. Every bench run holds ``test_mode`` low, so no run covers it.
+The mutant ``u_reset_sync_fab.rst_n_in`` inverted at the bypass
+multiplexer changes the clk_fab reset only while ``test_mode`` is high. It
+survived while every run held ``test_mode`` low, and the ``testmode`` run
+now catches it, because the inverted reset keeps the clk_fab side in reset
+and ``s_axis_tready`` never rises after the first reset.
 
 The skid buffer had a second entry, which sign-off's mutant check showed
 to be unused (``u_ingress.tail_valid`` stuck at 0 survived). An induction

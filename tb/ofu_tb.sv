@@ -41,6 +41,7 @@ module ofu_tb;
     logic         m_axis_tready = 1'b0;
     wire          m_axis_tlast;
     wire          m_axis_tuser;
+    logic         test_mode     = 1'b0;
     wire  [8:0]   scan_out;
 
     ofu dut (
@@ -59,7 +60,7 @@ module ofu_tb;
         .m_axis_tlast  (m_axis_tlast),
         .m_axis_tuser  (m_axis_tuser),
         .scan_en       (1'b0),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_in       (9'b0),
         .scan_out      (scan_out)
     );
@@ -70,6 +71,7 @@ module ofu_tb;
 
     string       test_name  = "workload";
     int          seed       = 1;
+    int          frames     = 2;
     real         pix_period = 12.86;
     real         fab_phase  = 0.0;
     int unsigned rng_state  = 32'h2545_f491;
@@ -792,11 +794,25 @@ module ofu_tb;
         #(fraction * FAB_PERIOD);
     endtask
 
+    // With test_mode high a reset pin reaches the flops without the
+    // synchronizer, so it is released at a falling edge of its own clock,
+    // half a period from the edges that the flops act on.
+    task automatic pix_release_point();
+        if (test_mode)
+            @(negedge clk_pix);
+    endtask
+
+    task automatic fab_release_point();
+        if (test_mode)
+            @(negedge clk_fab);
+    endtask
+
     task automatic pix_reset_pulse(int cycles, logic [127:0] first_beat, bit offer);
         pix_resets++;
         reset_phase();
         assert_pix_reset();
         #(real'(cycles) * pix_period + 0.05);
+        pix_release_point();
         recovery_limit = rst_fab_n ? RECOVERY_LIMIT : 2 * RECOVERY_LIMIT;
         release_pix_reset(first_beat, offer);
     endtask
@@ -808,6 +824,7 @@ module ofu_tb;
         assert_fab_reset();
         beats_before = beats_accepted;
         #(real'(cycles) * FAB_PERIOD + 0.05);
+        fab_release_point();
         release_fab_reset();
         $display("NOTE rst_fab_n at clk_pix %0d, %0d beats accepted while it was low, %0d queued",
                  pix_cycle, beats_accepted - beats_before, beat_queue.size());
@@ -822,10 +839,12 @@ module ofu_tb;
         fork
             begin
                 #(real'(RESET_CYCLES) * FAB_PERIOD + 0.05);
+                fab_release_point();
                 release_fab_reset();
             end
             begin
                 #(real'(RESET_CYCLES) * pix_period + 0.05);
+                pix_release_point();
                 recovery_limit = 2 * RECOVERY_LIMIT;
                 release_pix_reset(first_beat, 1'b1);
             end
@@ -1066,8 +1085,8 @@ module ofu_tb;
         ready_per_mille  = 600;
         stall_per_mille  = 500;
         stall_length_max = 400;
-        for (int frame = 0; frame < 2; frame++) begin
-            width = (frame == 0) ? random_range(150, 260) : random_range(60, 120);
+        for (int frame = 0; frame < frames; frame++) begin
+            width = (frame % 2 == 0) ? random_range(150, 260) : random_range(60, 120);
             make_scene(width, 5, 25, 40);
             send_frame(random_range(16, REACH), random_range(0, 7), 1'b0);
         end
@@ -1379,6 +1398,72 @@ module ofu_tb;
         send_config(40, 3, REACH, 1, 1'b0);
     endtask
 
+    // ------------------------------------------------------------------------
+    // Test mode
+    // ------------------------------------------------------------------------
+
+    // Scan capture conditions, test_mode high and scan_en low
+    task automatic test_testmode();
+        logic [127:0] first;
+        int           beats_before;
+        int           lost_before;
+        ready_per_mille = 800;
+        gap_per_mille   = 100;
+
+        // One frame of traffic
+        new_episode_frame();
+        send_frame(episode_reach, random_range(0, 7), 1'b0);
+        settle();
+
+        // rst_fab_n alone with the egress stalled and words held in it. The
+        // stalled source must move again, because the queued words are lost.
+        episode_width = random_range(150, 220);
+        episode_reach = random_range(4, 40);
+        make_scene(episode_width, 3, 30, 80);
+        send_config(episode_width, 3, episode_reach, 1, 1'b0);
+        wait_ingress_idle();
+        ready_force = 0;
+        send_pass(1'b0, SIDE_ZERO, 1'b0);
+        wait_presented();
+        repeat (200) @(posedge clk_pix);
+        beats_before = beats_accepted;
+        lost_before  = lost_total;
+        fab_reset_pulse(RESET_CYCLES);
+        repeat (RECOVERY_LIMIT) @(posedge clk_fab);
+        if (beats_accepted == beats_before)
+            fail("no beat was accepted after rst_fab_n with the egress stalled");
+        ready_force = -1;
+        wait_ingress_idle();
+        settle();
+        if (lost_total - lost_before < 2)
+            fail($sformatf("only %0d words counted lost after rst_fab_n with words held",
+                           lost_total - lost_before));
+        send_config(episode_width, 3, episode_reach, 1, 1'b1);
+        send_pass(1'b1, SIDE_PASS, 1'b0);
+        settle();
+
+        // rst_pix_n alone in mid-traffic
+        new_episode_frame();
+        send_frame(episode_reach, random_range(0, 7), 1'b0);
+        wait_beats(random_range(20, 3 * episode_width));
+        new_episode_frame();
+        first = episode_config(1'b0);
+        pix_reset_pulse(RESET_CYCLES, first, 1'b1);
+        frame_after_reset();
+        settle();
+
+        // Both together
+        new_episode_frame();
+        send_frame(episode_reach, random_range(0, 7), 1'b0);
+        wait_beats(random_range(20, 3 * episode_width));
+        new_episode_frame();
+        first = episode_config(1'b0);
+        both_reset_pulse(first);
+        frame_after_reset();
+        settle();
+        send_config(40, 3, REACH, 1, 1'b0);
+    endtask
+
     // ========================================================================
     // Watchdog
     // ========================================================================
@@ -1410,6 +1495,7 @@ module ofu_tb;
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("frames=%d", frames));
         void'($value$plusargs("period_ns=%f", pix_period));
         rng_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
         if (rng_state == 0)
@@ -1428,13 +1514,17 @@ module ofu_tb;
             run_watchdog();
         join_none
 
+        test_mode = (test_name == "testmode");
+
         // Both resets from the start, released at different times
         #0.5;
         rst_pix_n = 1'b0;
         rst_fab_n = 1'b0;
         #(real'(RESET_CYCLES + 4) * FAB_PERIOD + 0.05);
+        fab_release_point();
         rst_fab_n = 1'b1;
         #(real'(RESET_CYCLES + 4) * pix_period);
+        pix_release_point();
         rst_pix_n        = 1'b1;
         recovery_pending = 1'b1;
         recovery_edges   = 0;
@@ -1446,6 +1536,7 @@ module ofu_tb;
             "edges":    test_edges();
             "config":   test_config();
             "resets":   test_resets();
+            "testmode": test_testmode();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
 
