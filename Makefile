@@ -121,7 +121,7 @@ check-design: tech
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD) $(TECH_DIR)
-	$(MAKE) gds
+	$(MAKE) gds views
 	status=0; signoff run $(SIGNOFF) || status=1; $(MAKE) checks || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -147,6 +147,8 @@ checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) rc-correlation || status=1; \
 	$(MAKE) stage-margins || status=1; \
+	$(MAKE) check-views || status=1; \
+	$(MAKE) clock-report || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -23,7 +23,7 @@ FINISH_DIR    := $(BACK_RESULTS)/finish
 ECO_DIR       := $(BACK_RESULTS)/eco
 VIEWS_DIR     := $(BACK_RESULTS)/views
 
-.PHONY: cts route-global route finish gds eco views rc-correlation stage-margins \
+.PHONY: cts route-global route finish gds eco views rc-correlation rc-classes stage-margins \
         back-check-tools FORCE
 
 cts:          $(CTS_DIR)/cts.done
@@ -151,12 +151,45 @@ $(ECO_DIR)/eco.done: $(ECO_DIR)/inputs.sha256 | back-check-tools
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# One session for the abstract, netlist and SDC, and one for each corner.
+# One session for the abstract, netlists and SDC, and one for each corner.
+# The typical corner serves the power analysis and gets SPEF only.
+VIEWS_TYPICAL := tt_025C_1v80
+
+views: $(VIEWS_DIR)/$(VIEWS_TYPICAL).done
+
 $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha256 | back-check-tools
 	$(call back_run,$(VIEWS_DIR),views,flow/views.tcl,)
 
 $(VIEWS_DIR)/%.done: $(VIEWS_DIR)/inputs.sha256 | back-check-tools
 	$(call back_run,$(VIEWS_DIR),$*,flow/views.tcl,VIEW_CORNER=$*)
+
+# ----------------------------------------------------------------------------
+# View check
+# ----------------------------------------------------------------------------
+
+.PHONY: check-views
+check-views: views $(ECO_DIR)/$(BACK_DESIGN).gds
+	$(BACK_PYTHON) scripts/check_views.py --design $(BACK_DESIGN) --views $(VIEWS_DIR) \
+	    --def $(ECO_DIR)/$(BACK_DESIGN).def --gds $(ECO_DIR)/$(BACK_DESIGN).gds \
+	    --tech $(BACK_TECH)/tech.tcl --limits signoff/$(BACK_DESIGN).limits.toml \
+	    --corners $(BACK_CORNERS) --spef-corners $(VIEWS_TYPICAL) \
+	    | tee $(VIEWS_DIR)/check_views.log
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+CLOCKS_DIR    := $(BACK_RESULTS)/clocks
+
+.PHONY: clock-report
+clock-report: $(CLOCKS_DIR)/clock_report.txt
+
+# One session a corner, each with its own SPEF
+$(CLOCKS_DIR)/%.done: scripts/clock_report.tcl $(BACK_COMMON) $(ECO_DIR)/eco.done | back-check-tools
+	$(call back_run,$(CLOCKS_DIR),$*,scripts/clock_report.tcl,CLOCK_CORNER=$*)
+
+$(CLOCKS_DIR)/clock_report.txt: $(foreach corner,$(BACK_CORNERS),$(CLOCKS_DIR)/$(corner).done)
+	cat $(foreach corner,$(BACK_CORNERS),$(CLOCKS_DIR)/clock_report_$(corner).txt) > $@
 
 # ----------------------------------------------------------------------------
 # Correlation checks
@@ -166,6 +199,12 @@ rc-correlation: $(ECO_DIR)/eco.done
 	$(BACK_PYTHON) scripts/rc_correlation.py --tech $(BACK_TECH)/tech.tcl \
 	    --rc $(BACK_TECH)/rc.tcl --def $(ECO_DIR)/$(BACK_DESIGN).def \
 	    --work $(BACK_RESULTS)/rc_correlation
+
+# Error of the layer RC estimate by net class, from the correlation's files
+rc-classes: rc-correlation
+	$(BACK_PYTHON) scripts/rc_classes.py --tech $(BACK_TECH)/tech.tcl \
+	    --rc $(BACK_TECH)/rc.tcl --def $(ECO_DIR)/$(BACK_DESIGN).def \
+	    --spef $(BACK_RESULTS)/rc_correlation/rcx.spef
 
 stage-margins: $(ECO_DIR)/eco.done
 	$(BACK_PYTHON) scripts/stage_margins.py --results $(BACK_RESULTS) \
