@@ -14,10 +14,17 @@ set stage [setting_from_env OFU_PICTURE_STAGE place]
 set stage_dir [file join $results_dir $stage]
 read_def [file join $stage_dir ofu.def]
 
-# Wires would hide the cells, so only cells, macros and blockages are drawn
-save_image -width [setting_from_env OFU_PICTURE_WIDTH 1200] \
+# Wires hide the cells, so by default only cells, macros and blockages are
+# drawn; OFU_PICTURE_NETS=1 draws the signal and clock wires too, and
+# OFU_PICTURE_DENSITY=1 the placement density map.
+set nets [expr {[setting_from_env OFU_PICTURE_NETS 0] ? "true" : "false"}]
+set options [list \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} \
-    -display_option {Nets/Clock false} \
+    -display_option [list Nets/Signal $nets] \
+    -display_option [list Nets/Clock $nets]]
+if {[setting_from_env OFU_PICTURE_DENSITY 0]} {
+    lappend options -display_option [list "Heat Maps/Placement Density" true]
+}
+save_image -width [setting_from_env OFU_PICTURE_WIDTH 1200] {*}$options \
     [setting_from_env OFU_PICTURE_FILE [file join $stage_dir ofu.png]]
