@@ -302,6 +302,96 @@ capacity at global route. Area is the cell area at the floorplan.
      - 12
      - see sign-off
      - 381,113
+   * - ``r32``
+     - capture rows in a 26 um north strip (20 um first), pins and outline as ``r31``
+     - global route
+     - +0.948 / 0
+     - +1.116
+     - +0.069
+     - 30
+     -
+     - 381,113 at 44.2%
+   * - ``r33``
+     - ``r32`` with the egress pins under two macro columns
+     - global route
+     - +1.573 / 0
+     - +1.313
+     - +0.091
+     - 6
+     -
+     - 381,113 at 44.2%
+   * - ``r34``
+     - ``r33`` with the side-data macros' bottom edges on the gcell grid
+     - global route
+     - +1.471 / 0
+     - +0.980
+     -
+     - 2
+     -
+     - 381,113 at 44.2%
+   * - ``r35``
+     - ``r34`` with a 165 um keep-out corridor and a density of 0.70 to 0.80, six draws
+     - global route
+     - +0.92 to +1.54 / 0
+     -
+     -
+     - 1 to 50
+     -
+     - 381,113 at 45.0%
+   * - ``r36``
+     - scan chains in 40 um columns, netlist without the skid entry, corridor 180 and 165 um
+     - global route
+     - +1.367 / 0 (180 um)
+     - +1.203
+     - +0.094
+     - 2 (180 um), 23 (165 um)
+     -
+     - 375,630 at 43.5% and 44.6%
+   * - ``r37``
+     - ``r36`` with a 103 um south channel, nine draws
+     - detailed route
+     - +0.54 to +1.52 / 0
+     -
+     -
+     - 5 to 76
+     - 13 (two draws)
+     - 375,630 at 45.0%
+   * - ``r38``
+     - final floorplan, draw 3, whole flow and sign-off
+     - sign-off
+     - +1.281 (extracted)
+     - +0.644
+     - +0.120
+     - 1
+     - 0 (router)
+     - 375,630 at 43.5%
+   * - ``r39``
+     - ``r38`` with antenna repair to 25% of each limit, at global route and on the routed ECO
+     - sign-off, antenna only
+     -
+     -
+     -
+     - 1
+     - 0 (router)
+     - 375,630 at 43.5%
+   * - ``r40``
+     - ``r38``'s route with the ECO's repair round on extracted wires and the antenna repair
+     - sign-off
+     - +1.265 (extracted)
+     - +0.634
+     - +0.119
+     - 1
+     - 0
+     - 375,630 at 43.5%
+   * - ``r41``
+     - ``make signoff`` of the committed flow from an empty build folder
+     - sign-off
+     - +1.416 (extracted)
+     - +0.759
+     - +0.113
+     - 1
+     - 0
+     - 375,630 at 43.5%
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -315,3 +405,10 @@ missed the per-net RC correlation, so the target ended with a failure as
 it should. Its checks rebuilt the back end once more, because the back-end
 stamps had read the SRAM views through a wildcard that was empty when make
 started; they now name the files.
+
+Runs ``r32`` to ``r37`` were placed from one synthesized netlist at a time
+with the committed flow and one setting changed, each judged at global
+route. Runs ``r38`` to ``r41`` went through sign-off. Records of the runs
+from ``r26`` on are in ``r26_r31_slew_and_resets.rst``,
+``r32_r37_floorplan.rst``, ``r38_r40_antenna_and_slew.rst`` and
+``r41_signoff.rst``, and the layer RC record is ``rc_correlation.rst``.
