@@ -349,35 +349,41 @@ column (keep-out, three macros and four channels) fixes the height at about
 with a spine of about 120 um. The macros are therefore arranged more
 compactly, as the sketch allowed for a small netlist.
 
-The netlist that was signed off has 23,666 cells and 0.323 mm2 of cell
-area, and scan flops add 0.059 mm2. Table 5.1 derives the outline.
+The netlist of the final run (``r41``) has 23,479 cells and 0.318 mm2 of
+cell area, and scan flops add 0.058 mm2. The outline is the least one
+whose rows hold the free area that 45% needs. It starts from the least
+outline that the macro grid and the channels of section 5.2 allow, widens
+the spine while the die is narrower than an aspect of 1.6, and then grows
+the north strip a row at a time. Table 5.1 derives it.
 
-.. list-table:: Table 5.1 Outline
+.. list-table:: Table 5.1 Outline of run r41
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - die, 2,416.84 x 1,523.20 um (aspect 1.59)
-     - 3,681,331
+   * - die, 2,416.84 x 1,504.16 um (aspect 1.61)
+     - 3,635,314
    * - six 512x32 and three 256x32 macros
      - 2,279,368
    * - keep-out
      - 62,500
    * - halos, routing-only gaps, edge strips and core margin
-     - 460,668
+     - 429,304
    * - free area in rows
-     - 878,794
+     - 864,141
+   * - free area that 45% needs
+     - 834,734
    * - cells at the floorplan
-     - 381,167
+     - 375,630
    * - utilization of the free area
-     - 43.4%
+     - 43.5%
 
-The outline is the least one that the macro grid allows with the channels
-of section 5.2, so the utilization is 43.4% and not 45%. A 45% outline
-(run ``r20``, 2,410.40 x 1,517.76 um) left no placement rows north of the
-V row's tracker macros, where their read-capture flops must stand, and a
-narrower spine crowded the corner beside the keep-out where the egress
-leaves (runs ``r19`` and ``r21``). The miss is listed as open.
+The die meets the die-area goal of 3,660,000 um2. The least outline already
+holds more rows than 45% needs, so the utilization is 43.5%. The outlines
+that reach 45% all failed at routing: a keep-out corridor of 165 to 172 um
+overflowed at global route, and a south channel of 103 um moved the tracker
+macros against the grid's met4 straps and left 13 router markers at their
+south faces (runs ``r35`` to ``r37``). The miss is listed as open.
 
 5.2 Arrangement
 ---------------
@@ -401,39 +407,46 @@ north face. Table 5.2 gives the places.
      - Tracker low
      - Tracker high
    * - V, north
-     - ``u_sram_s`` at (430.10, 1,052.30)
+     - ``u_sram_s`` at (430.10, 1,049.60)
      - (970.14, 1,060.86)
      - (1,713.50, 1,060.86)
    * - DL, middle
-     - ``u_sram_sw`` at (430.10, 596.90)
+     - ``u_sram_sw`` at (430.10, 594.20)
      - (970.14, 591.66)
      - (1,713.50, 591.66)
    * - DR, south
-     - ``u_sram_se`` at (430.10, 141.50)
+     - ``u_sram_se`` at (430.10, 138.80)
      - (970.14, 122.46)
      - (1,713.50, 122.46)
 
 Channels are 60.26 um between macro columns and 52.66 um between tracker
 rows, and carry wires with a few rows of cells, with soft placement
 blockages over their mouths. Placement rows are held 16 um clear of each
-macro. The south channel is 120 um tall and the keep-out channel (from the
-keep-out to the first macro column) at least 180 um wide, because the
-egress FIFO and the 102 egress pins share that corner. The north band is
-at least 44 um tall, so that rows of at least 14 um stand north of every
-macro. No macro lies within 20 um of the die edge. The tracker macros' top
-edges lie 0.8 um above a multiple of 6.9 um, which routed cleanly on other
-sky130 blocks.
+macro, and 2 um north of the V row. The south channel is 120 um tall and
+the keep-out corridor (from the keep-out to the first macro column) 180 um
+wide, because every wire between the spine and the south channel passes
+it. The north strip is 26.8 um tall, the core margin and 14 um at least,
+because tap insertion drops rows in a narrower strip between a macro and
+the core edge. No macro lies within 20 um of the die edge. The tracker
+macros' top edges and the side-data macros' bottom edges lie 0.8 um above
+a multiple of 6.9 um, the gcell pitch; half-covered gcells along the side
+macros' port 0 faces overflowed (run ``r34``).
 
 Each SRAM's 32 read-capture flops are fixed in the first three rows north
 of its ``dout1`` pins before global placement, because the read data
-arrives after the falling edge and has half a cycle to reach them. The
-placement density target is 0.80, which keeps the refiner, selector and
-FIFO in the spine instead of spreading them through the channels (run
-``r07``).
+arrives after the falling edge and has half a cycle to reach them. For the
+V row these rows are the north strip. The placement density target is
+0.80, which keeps the refiner, selector and FIFO in the spine instead of
+spreading them through the channels (run ``r07``). The scan chains take
+horizontal bands of equal count and snake through 40 um columns within each
+half band, so that a chain crosses the keep-out corridor a few times and
+not at every flop (run ``r36``).
 
 Ingress pins (``s_axis_*``, ``clk_pix``, ``rst_pix_n``) are on the north
 edge over the spine, egress pins (``m_axis_*``, ``clk_fab``, ``rst_fab_n``)
-on the south edge east of the keep-out, and the test pins on the east edge.
+on the south edge east of the keep-out under the first two macro columns, so
+that the egress FIFO lies along the south channel, and the test pins on the
+east edge.
 Signals route on met1 to met4.
 
 6 Power
