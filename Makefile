@@ -149,6 +149,7 @@ checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
 	$(MAKE) stage-margins || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) port-slack || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

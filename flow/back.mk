@@ -192,6 +192,22 @@ $(CLOCKS_DIR)/clock_report.txt: $(foreach corner,$(BACK_CORNERS),$(CLOCKS_DIR)/$
 	cat $(foreach corner,$(BACK_CORNERS),$(CLOCKS_DIR)/clock_report_$(corner).txt) > $@
 
 # ----------------------------------------------------------------------------
+# Port slack by port group
+# ----------------------------------------------------------------------------
+
+PORTS_DIR     := $(BACK_RESULTS)/ports
+PORT_RUNS     := $(foreach mode,func shift,$(foreach corner,$(BACK_CORNERS),$(mode).$(corner)))
+
+.PHONY: port-slack
+port-slack: $(PORTS_DIR)/port_slack.txt
+
+$(PORTS_DIR)/%.done: scripts/port_slack.tcl $(BACK_COMMON) $(ECO_DIR)/eco.done | back-check-tools
+	$(call back_run,$(PORTS_DIR),$*,scripts/port_slack.tcl,PORT_MODE=$(word 1,$(subst ., ,$*)) PORT_CORNER=$(word 2,$(subst ., ,$*)))
+
+$(PORTS_DIR)/port_slack.txt: $(foreach run,$(PORT_RUNS),$(PORTS_DIR)/$(run).done)
+	cat $(foreach run,$(PORT_RUNS),$(PORTS_DIR)/port_slack_$(subst .,_,$(run)).txt) > $@
+
+# ----------------------------------------------------------------------------
 # Correlation checks
 # ----------------------------------------------------------------------------
 

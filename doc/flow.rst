@@ -1,0 +1,456 @@
+=====================================
+Occlusion-Fill Unit: Flow Set-up
+=====================================
+
+1 Flow
+======
+
+The occlusion-fill unit is built by ``make`` from its RTL to a routed block
+and its sign-off: technology set-up, synthesis at the slow corner,
+floorplan with scan swap, grid and pins, placement with scan stitching,
+clock tree, global and detailed routing, finishing, an ECO on the routed
+block, and the hand-off views. The tools' README gives the tool of each
+step. The settings are arranged by stage in ``flow/settings.tcl``
+(floorplan and placement) and ``flow/settings_back.tcl`` (clock tree,
+routing, ECO, views and stage margins). The technology set-up, the
+per-layer RC and the stage margins below can serve further blocks on the
+kit, but each margin and RC value was fitted on this block and must be
+checked again on a new one.
+
+The ECO starts from the finished block with its extracted parasitics. It
+repairs slew, setup and hold, and routes the changed cells again. It then
+runs up to three repair rounds on the extracted wires, each of which
+repairs slew, load and setup, routes the changes and extracts again, and is
+taken back when it makes timing or the design limits worse. The antenna
+repair of section 6 ends the stage. On the final run ``r41`` global routing
+left 1 gcell over the reduced capacity, within the limit of 30 that the
+routing stage allows, and the detailed route and the ECO ended with no
+router marker. The gcell stays listed as open.
+
+2 Technology Set-up
+===================
+
+``make tech`` runs ``tclsh flow/tech/make_tech.tcl build/tech``. The
+script reads only the installed sky130A kit under ``$PDK_ROOT`` and the
+lists in ``flow/tech/``, and it runs again whenever a list or one of the
+kit files that it read changes. It stops with an error when a kit file is
+missing, when a list pattern matches no cell of the kit (so a renamed cell
+is noticed), when a clock cell is missing or barred, when a role of the
+cell table is missing, or when a layer's direction differs from the
+technology LEF. Table 2.1 lists what it writes.
+
+.. list-table:: Table 2.1 Set-up outputs in ``build/tech/``
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tech.lef``, ``cells.lef``
+     - the kit's technology LEF, and the fd cell LEF with the ef spacer and
+       filler cells added
+   * - ``sky130_sram_*.lef``, ``sky130_sram_*.lib``
+     - the two SRAM macros' LEF and typical Liberty, edited as in
+       section 2.3
+   * - ``tracks.tcl``
+     - routing tracks of every layer
+   * - ``rc.tcl``, ``rc_min.tcl``
+     - per-layer and per-via RC of the slow and fast corner, for use before
+       routing
+   * - ``dont_use.txt``, ``synth_dont_use.txt``, ``clock_cells.txt``
+     - the cell lists expanded to cell names
+   * - ``tech.tcl``, ``setup.tcl``
+     - the paths, corners and cell roles, as an array for the back-end
+       stages and as plain variables for synthesis, floorplan and placement
+   * - ``manifest.txt``
+     - every kit file read, with its SHA-256 sum
+
+2.1 Cell lists
+--------------
+
+Table 2.2 gives each list in ``flow/tech/`` and its use.
+
+.. list-table:: Table 2.2 Lists
+   :header-rows: 1
+
+   * - List
+     - Purpose
+     - Used by
+   * - ``dont_use.txt``
+     - cells that no step may place
+     - synthesis and every layout stage
+   * - ``synth_dont_use.txt``
+     - cells kept from synthesis for later steps
+     - synthesis, added to the list above
+   * - ``clock_cells.txt``
+     - clock tree root, buffers, inverters and gates
+     - clock tree (root and buffers), set-up checks (all roles)
+   * - ``tech_cells.txt``
+     - site, tap, tie, antenna diode, port buffer, hold, decap and filler
+       cells, and the tap distance
+     - floorplan, placement, routing and finishing
+   * - ``layers.txt``
+     - layer directions and tracks, RC scales, via capacitance and the
+       layers of the wire estimate
+     - set-up of tracks and RC
+
+2.2 Removals and tightenings
+----------------------------
+
+The set-up only takes cells away and tightens values, with the one
+exception of section 2.3, so the kit's DRC, LVS and extraction decks still
+apply unchanged. Table 2.3 gives each removal and tightening with its
+reason. A cell name ending in ``*`` stands for every cell that begins so.
+
+.. list-table:: Table 2.3 Removals and tightenings
+   :header-rows: 1
+
+   * - Cells or value
+     - Change
+     - Reason
+   * - ``probe_p_*``, ``probec_p_*``
+     - barred
+     - probe points, with shapes on every metal
+   * - ``lpflow_*``
+     - barred
+     - power-domain cells, and the block has one supply
+   * - ``macro_sparecell``
+     - barred
+     - spare-cell cluster, which the block does not use
+   * - ``ebufn_*``, ``einvn_*``, ``einvp_*``
+     - barred
+     - tri-state drivers, and the block has no bus
+   * - ``dlx*``, ``dlr*``
+     - barred
+     - latches, and every store of the block is a flip-flop
+   * - ``dlclkp_*``
+     - barred
+     - clock gate without a test enable, where every gate takes
+       ``scan_en`` on its test enable
+   * - ``and2_0``
+     - barred
+     - beside a decap or ``o21ai`` cell it breaks rule npc.2 of the kit's
+       DRC deck (run ``r23``: 29 markers, each next to an ``and2_0``)
+   * - ``sdf*``, ``sedf*``
+     - kept from synthesis
+     - scan flops, swapped in after the floorplan
+   * - ``edf*``
+     - kept from synthesis
+     - enable flops, whose scan twin costs a multiplexer delay on every
+       path
+   * - ``dfbb*``
+     - kept from synthesis
+     - flops with both set and clear, which no register of the block
+       needs (the synthesized netlist of ``r41`` has only ``dfrtp``,
+       ``dfstp`` and ``dfxtp`` flops)
+   * - ``clkbuf_*``, ``clkinv_*``, ``clkinvlp_*``, ``clkdlybuf4s*``
+     - kept from synthesis
+     - clock tree cells, left to the clock tree
+   * - ``dlygate4sd*``, ``dlymetal6s*``
+     - kept from synthesis
+     - delay cells, left to hold repair
+   * - clock tree cells
+     - ``clkbuf_16`` root, ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``
+       buffers, ``clkinv_4`` and ``clkinv_8`` inverters, ``sdlclkp_1``,
+       ``_2`` and ``_4`` gates
+     - gates need a test enable, and the tree is built of clock cells of
+       drive 4 and up, whose clock slew met sign-off's 150 ps limit
+       (run ``r41``: 131 ps at tt_025C_1v80)
+   * - ``decap_12``
+     - left out of the decap cells
+     - the ef ``decap_12`` is a black box to LVS, so the n-well under it is
+       not extracted and splits ``VPWR`` (run ``r23``: 42 pieces)
+   * - tap distance
+     - 14 um between taps, staggered between rows
+     - keeps every cell well inside 15 um of a tap (run ``r41``: 13.8 um
+       at most)
+
+Two settings of the layout stages restrict cells further, and are listed
+here because they follow from the same DRC rule and the same antenna
+problem. Tie cells keep one free site on each side in every legalization,
+because ``conb_1`` beside some cells breaks npc.2 (``conb_padding``), and
+every net longer than 400 um is buffered, because long met4 runs into a
+small gate broke the side-area antenna rule at sign-off (runs ``r23`` and
+``r25``, ``max_wire_length``).
+
+2.3 SRAM views
+--------------
+
+The SRAM views are the one exception to the rule of section 2.2, and the
+set-up edits its copies of them. Every input pin of the macro LEF gets an
+antenna gate area of 0.06 um2, the figure of a small cell input, because
+the kit's LEF has no antenna figures and the router could not protect the
+macro inputs. The kit's Liberty limits the slew at the address and mask
+pins to 0.04 ns, which no cell meets and which stopped repair at the slow
+corner. That limit is dropped, and the constraints' design limit of 0.5 ns
+(``set_max_transition``) holds these pins instead. The sign-off
+configuration lists the same pins with the same reason. Only the typical
+view (TT, 1.8 V, 25 C) exists, and it serves every corner with a derate of
+10% on the SRAM cells in the constraints, so every figure that rests on it
+is an estimate.
+
+3 Layers
+========
+
+Table 3.1 gives each layer's direction, as the technology LEF states it,
+its tracks, as ``layers.txt`` sets them from the kit's pitches, and its use.
+Signals route on met1 to met4, the clock trees on met2 to met4 after
+placement, and met5 carries only the grid.
+
+.. list-table:: Table 3.1 Layers (um)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - x pitch, offset
+     - y pitch, offset
+     - Use
+   * - li1
+     - vertical
+     - 0.46, 0.23
+     - 0.34, 0.17
+     - inside cells only
+   * - met1
+     - horizontal
+     - 0.34, 0.17
+     - 0.34, 0.17
+     - signals, rails of 0.48 um
+   * - met2
+     - vertical
+     - 0.46, 0.23
+     - 0.46, 0.23
+     - signals, clocks, north and south pins
+   * - met3
+     - horizontal
+     - 0.68, 0.34
+     - 0.68, 0.34
+     - signals, clocks, east pins
+   * - met4
+     - vertical
+     - 0.92, 0.46
+     - 0.92, 0.46
+     - signals, clocks, straps of 1.6 um at 36.8 um
+   * - met5
+     - horizontal
+     - 3.40, 1.70
+     - 3.40, 1.70
+     - straps of 3.2 um at 55.2 um and the feed pins
+
+4 Layer RC
+==========
+
+Before routing the flow times the block with a per-layer R and C from
+``rc.tcl`` (ss_100C_1v60) and ``rc_min.tcl`` (ff_n40C_1v95), and from
+global routing on with the routed layers. Synthesis uses the slow file for
+its wire estimate. Placement and the clock tree estimate signal wires as
+the mean of met2 and met3, and clock wires as the mean of met3 and met4
+(``set_wire_rc``). After routing, timing uses extraction with the kit's
+OpenRCX rules alone.
+
+Each layer's C is read from the OpenRCX rule table of its metal over the
+layer below, in the corner's rules file: the wire's fringe capacitance plus
+twice its coupling to a neighbour at the gap of ``layers.txt``, the
+coupling taken linearly between the table's distances. Its R is the rule
+table's resistance. Both are then multiplied by the layer's ``c_scale`` and
+``r_scale``. The via resistances are the technology LEF's, one cut each,
+and the via capacitances are given in ``layers.txt``. The scales and the
+via capacitances are a least-squares fit of OpenRCX's net capacitance on
+the routed block of run ``r23``, with each net weighted by the inverse of
+its capacitance, because the rules alone read 31% low in total. li1 and
+met5 carry no signal wires and keep a scale of 1.000. Table 4.1 gives the
+values.
+
+.. list-table:: Table 4.1 Layer and via RC
+   :header-rows: 1
+
+   * - Layer
+     - Gap (um)
+     - c_scale
+     - r_scale
+     - C slow (fF/um)
+     - R slow (ohm/um)
+     - C fast (fF/um)
+     - R fast (ohm/um)
+   * - li1
+     - 0.51
+     - 1.000
+     - 1.000
+     - 0.0983
+     - 45.49
+     - 0.0864
+     - 25.57
+   * - met1
+     - 0.49
+     - 1.327
+     - 2.030
+     - 0.1884
+     - 1.690
+     - 0.1564
+     - 0.951
+   * - met2
+     - 0.63
+     - 1.243
+     - 2.014
+     - 0.1604
+     - 1.676
+     - 0.1313
+     - 0.943
+   * - met3
+     - 1.05
+     - 1.358
+     - 1.989
+     - 0.1961
+     - 0.2310
+     - 0.1639
+     - 0.1263
+   * - met4
+     - 1.50
+     - 1.418
+     - 1.994
+     - 0.1847
+     - 0.2315
+     - 0.1489
+     - 0.1266
+   * - met5
+     - 4.80
+     - 1.000
+     - 1.000
+     - 0.1738
+     - 0.0121
+     - 0.1213
+     - 0.0072
+
+The vias have one value for both corners. Table 4.2 gives them.
+
+.. list-table:: Table 4.2 Via RC, one cut
+   :header-rows: 1
+
+   * - Via
+     - R (ohm), technology LEF
+     - C (fF), fit on ``r23``
+   * - mcon
+     - 9.30
+     - 0
+   * - via
+     - 4.50
+     - 0.0826
+   * - via2
+     - 3.41
+     - 0.3941
+   * - via3
+     - 3.41
+     - 0.4219
+   * - via4
+     - 0.38
+     - 0
+
+On the final run ``r41`` these values give a total routed capacitance of
+434.40 pF against OpenRCX's 425.10 pF at the max corner, 2.2% high and
+within the 5% target. Of the 9,625 nets above 10 fF, 81.2% lie within 15%
+of OpenRCX, which misses the 90% target. Lone wires read high and wires
+between two neighbours read low, and no set of per-layer values follows
+both. The run record "Layer RC Correlation" gives the figures run by run
+and the analysis of the misses.
+
+5 Stage Margins
+===============
+
+Each stage reports a clk_pix setup WNS at ss_100C_1v60 before the block
+is routed, and each has a written margin, ``stage_margin`` in
+``flow/settings_back.tcl``. The margin is the stage's WNS minus the
+extracted WNS after routing, so the stage's WNS minus its margin predicts
+the routed figure. ``make stage-margins`` holds every stage to within
+0.3 ns of the routed WNS of the ECO stage. Table 5.1 gives the reports
+that are read.
+
+.. list-table:: Table 5.1 Stage reports
+   :header-rows: 1
+
+   * - Stage
+     - Report
+     - Timing
+   * - synthesis
+     - ``synth/paths.txt``, worst path launched by clk_pix
+     - ideal clocks, the synthesis wire estimate
+   * - placement
+     - ``place/place.log``, slack table with placement parasitics
+     - functional mode, ideal clocks, before the tree and repair
+   * - clock tree
+     - ``cts/cts_timing.rpt``
+     - built tree, after setup and hold repair, placement parasitics
+   * - routed
+     - ``eco/eco_timing.rpt``
+     - extracted, after the ECO round
+
+Each margin is the mean of the stage's difference from the routed WNS over
+runs ``r26``, ``r28``, ``r29`` and ``r30``, whose routed WNS lay between
++1.40 and +1.57 ns. Table 5.2 gives the margins with the spread that they
+were fitted on.
+
+.. list-table:: Table 5.2 Stage margins (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Stage minus routed, ``r26`` to ``r30``
+     - Margin
+   * - synthesis
+     - -0.58 to -1.11
+     - -0.83
+   * - placement
+     - -1.33 to -1.88
+     - -1.62
+   * - clock tree
+     - +0.36 to +0.54
+     - +0.46
+
+The margins were checked on run ``r31``, which was not among the fitted
+runs, and every stage landed within 0.28 ns of its routed WNS. They were
+checked again on the final run ``r41`` without refitting. Its routed
+clk_pix WNS is +1.416 ns, and Table 5.3 gives each stage's prediction.
+
+.. list-table:: Table 5.3 Check on run ``r41`` (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Stage WNS
+     - Margin
+     - Predicted routed WNS
+     - Off
+     - Result
+   * - synthesis
+     - +0.476
+     - -0.83
+     - +1.306
+     - -0.111
+     - within 0.3
+   * - placement
+     - -0.840
+     - -1.62
+     - +0.780
+     - -0.636
+     - missed
+   * - clock tree
+     - +2.013
+     - +0.46
+     - +1.553
+     - +0.136
+     - within 0.3
+
+The synthesis and clock-tree margins hold on ``r41``. The placement margin
+misses, and no refit would make it hold. Between two placement draws of
+the final settings the placement-stage WNS moved by 1.16 ns (+0.319 and
+-0.840 ns) while the routed WNS moved by 0.55 ns, so no single placement
+margin holds within 0.3 ns. The placement figure is therefore only a rough
+guide to the routed WNS, and the miss stays open.
+
+6 Antenna Repair
+================
+
+The router's antenna check divides a wire's area by the gate area of the
+whole net, while sign-off divides it by the gate area of each pin, so the
+router reads lower on a net with several gates. On the nets that sign-off
+flagged in run ``r38`` the two readings were 3.7 times apart (``net15130``,
+1,035.62 in the router against 3,866.97 at sign-off). The flow therefore
+repairs to 25% of each limit (``antenna_margin`` of 75 in
+``flow/settings_back.tcl``), with diodes at global route and again on the
+routed ECO, there with bridges first and diodes at the gates that remain.
+On ``r41`` the ECO's repair added 2,626 bridges on 1,942 nets and 175
+diodes, and sign-off finds no antenna fault.
