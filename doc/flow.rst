@@ -438,8 +438,12 @@ The synthesis and clock-tree margins hold on ``r41``. The placement margin
 misses, and no refit would make it hold. Between two placement draws of
 the final settings the placement-stage WNS moved by 1.16 ns (+0.319 and
 -0.840 ns) while the routed WNS moved by 0.55 ns, so no single placement
-margin holds within 0.3 ns. The placement figure is therefore only a rough
-guide to the routed WNS, and the miss stays open.
+margin holds within 0.3 ns. Refitted on ``r36`` (draw 1, routed +1.833 ns)
+and ``r38`` (draw 3, routed +1.281 ns), the margins would be -1.08 ns
+(synthesis), -1.82 ns (placement) and +0.42 ns (clock tree). Checked on
+``r41`` they land at +0.14, -0.44 and +0.18 ns, so the placement margin
+still misses, and the written margins are kept. The placement figure is
+therefore only a rough guide to the routed WNS, and the miss stays open.
 
 6 Antenna Repair
 ================
