@@ -392,6 +392,24 @@ capacity at global route. Area is the cell area at the floorplan.
      - 1
      - 0
      - 375,630 at 43.5%
+   * - ``r42``
+     - ``make signoff`` from a clean checkout of commit d923157
+     - sign-off and release
+     - +1.416 (extracted)
+     - +0.759
+     - +0.113
+     - 1
+     - 0
+     - 375,630 at 43.5%
+   * - ``r43``
+     - ``make signoff`` from a clean checkout of commit 649f291 (release 1.0)
+     - sign-off
+     - +1.416 (extracted)
+     - +0.759
+     - +0.113
+     - 1
+     - 0
+     - 375,630 at 43.5%
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -412,3 +430,9 @@ route. Runs ``r38`` to ``r41`` went through sign-off. Records of the runs
 from ``r26`` on are in ``r26_r31_slew_and_resets.rst``,
 ``r32_r37_floorplan.rst``, ``r38_r40_antenna_and_slew.rst`` and
 ``r41_signoff.rst``, and the layer RC record is ``rc_correlation.rst``.
+Run ``r42`` repeated ``r41`` from a clean checkout with the same figures,
+and both ``signoff run`` and ``signoff run --release`` on it ended SIGNOFF
+PASS with 29 checks passed. Run ``r43`` rebuilt the release commit (tag
+``v1.0``) from a clean checkout, ended SIGNOFF PASS with 29 checks passed
+and gave the same figures; its own checks missed the per-net RC
+correlation and the placement stage margin, as listed.
