@@ -28,7 +28,7 @@ gives the report's main lines.
    * - hold, func, ss / tt / ff
      - +0.506 / +0.204 / +0.108 ns, FIFO entry to the next entry's scan input
    * - setup, shift, ss / tt / ff
-     - +2.951 / +6.890 / +8.412 ns
+     - +1.235 / +5.652 / +7.507 ns
    * - hold, shift, ss / tt / ff
      - +0.506 / +0.204 / +0.108 ns
    * - DRC
@@ -48,6 +48,11 @@ gives the report's main lines.
      - 23,479 cells at synthesis, 42,017 placed, die 3,635,314 um2
 
 SRAM paths are estimates, because the SRAM timing views are typical only.
+
+The shift-mode setup figures of Table 1.1 were first entered from another
+run (+2.951, +6.890 and +8.412 ns). They were corrected from this build's
+report (``report.json``, ``setup_slack_shift_*``), which a second reading of
+the slack check on the same databases gave again.
 
 2 Project Checks
 ================
