@@ -191,6 +191,15 @@ $(CLOCKS_DIR)/%.done: scripts/clock_report.tcl $(BACK_COMMON) $(ECO_DIR)/eco.don
 $(CLOCKS_DIR)/clock_report.txt: $(foreach corner,$(BACK_CORNERS),$(CLOCKS_DIR)/$(corner).done)
 	cat $(foreach corner,$(BACK_CORNERS),$(CLOCKS_DIR)/clock_report_$(corner).txt) > $@
 
+# Tree levels, cells and delay shares, one session a corner
+DEPTH_DIR     := $(BACK_RESULTS)/clock_depth
+
+.PHONY: clock-depth
+clock-depth: $(foreach corner,$(BACK_CORNERS),$(DEPTH_DIR)/$(corner).done)
+
+$(DEPTH_DIR)/%.done: scripts/clock_depth.tcl $(BACK_COMMON) $(ECO_DIR)/eco.done | back-check-tools
+	$(call back_run,$(DEPTH_DIR),$*,scripts/clock_depth.tcl,CLOCK_CORNER=$*)
+
 # ----------------------------------------------------------------------------
 # Port slack by port group
 # ----------------------------------------------------------------------------
@@ -224,4 +233,4 @@ rc-classes: rc-correlation
 
 stage-margins: $(ECO_DIR)/eco.done
 	$(BACK_PYTHON) scripts/stage_margins.py --results $(BACK_RESULTS) \
-	    --settings flow/settings_back.tcl --routed $(ECO_DIR)/eco_timing.rpt
+	    --settings flow/stage_margins.tcl --routed $(ECO_DIR)/eco_timing.rpt

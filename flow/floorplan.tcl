@@ -142,11 +142,11 @@ set grid_top 0.0
 set column_tops {}
 foreach column_insts $columns {
     set bottom $south_channel
-    foreach inst $column_insts {
+    foreach inst $column_insts channel [concat $row_channels 0] {
         set height [lindex [inst_size $inst] 1]
         set top [snap_up [expr {$bottom + $height}] $sram_top_pitch $sram_top_offset]
         dict set macro_y [$inst getName] [expr {$top - $height}]
-        set bottom [expr {$top + $row_channel}]
+        set bottom [expr {$top + $channel}]
     }
     lappend column_tops $top
     set grid_top [expr {max($grid_top, $top)}]
@@ -220,7 +220,7 @@ proc cut_rows_in_box {x1 y1 x2 y2} {
 proc build_rows {die_width die_height} {
     global block dbu site site_width margin_x margin_y grid_insts macro_y
     global macro_dx grid_width macro_edge_gap macro_orient macro_halo channel_halo
-    global row_min_width north_halo keepout_x1 keepout_y1 keepout_x2 keepout_y2 site_name
+    global row_min_width north_halo sram_top_pitch sram_west_inset keepout_x1 keepout_y1 keepout_x2 keepout_y2 site_name
 
     foreach row [$block getRows] {
         odb::dbRow_destroy $row
@@ -230,6 +230,7 @@ proc build_rows {die_width die_height} {
         -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 
     set grid_x [expr {$margin_x + [snap_down [expr {$die_width - $macro_edge_gap - $grid_width - $margin_x}] $site_width]}]
+    set grid_x [snap_up $grid_x $sram_top_pitch [expr {-$sram_west_inset}]]
     foreach inst [concat {*}$grid_insts] {
         set name [$inst getName]
         $inst setPlacementStatus PLACED
@@ -368,6 +369,22 @@ foreach row_insts $grid_insts {
         create_blockage -region [list $x1 [expr {max($bottom - $mouth_depth, 0.0)}] $x2 $bottom] -soft
         create_blockage -region [list $x1 $top $x2 [expr {min($top + $mouth_depth, $die_height)}]] -soft
     }
+}
+
+# West mouths of the row channels and the south channel, where the spine's
+# wires turn east past the side-data column. Cells packed there took the
+# tracks that the turn needs (runs r44 to r46).
+set west_column [lmap row $grid_insts {lindex $row 0}]
+set west_face [um [[[lindex $west_column 0] getBBox] xMin]]
+set channel_tops [list [lindex $core_margin 1]]
+set channel_bottoms {}
+foreach inst [lreverse $west_column] {
+    lappend channel_bottoms [um [[$inst getBBox] yMin]]
+    lappend channel_tops [um [[$inst getBBox] yMax]]
+}
+foreach low [lrange $channel_tops 0 end-1] high $channel_bottoms {
+    create_blockage -region [list [expr {$west_face - $mouth_depth}] $low \
+        [expr {$west_face + $mouth_overhang}] $high] -soft
 }
 
 # Keep-out: no cells, no routing and no grid on any routing layer

@@ -34,8 +34,29 @@ add_pdn_connect -grid core -layers {met4 met5}
 # Macro grid
 # ----------------------------------------------------------------------------
 
-# Only met5 crosses the SRAMs, landing on the vertical met4 sides of their rings
-define_pdn_grid -name sram -macro -cells [list $tracker_master $side_master] -grid_over_boundary
+# Only met5 crosses the SRAMs, landing on the vertical met4 sides of their
+# rings. The core's met4 straps stop short of the faces by the grid halo:
+# where they ran up to the port 0 face, the router was left no room to reach
+# the met4 pins between them (13 markers in run r37). The halo keeps clear of
+# the rows, so it is the channel halo less one row, and above the V row the
+# north halo, whose rows hold the capture flops.
+set north_macros {}
+set other_macros {}
+foreach inst [concat {*}$grid_insts] {
+    if {$inst in [lindex $grid_insts 0]} {
+        lappend north_macros [$inst getName]
+    } else {
+        lappend other_macros [$inst getName]
+    }
+}
+set face_halo [expr {$channel_halo - $row_height}]
+
+define_pdn_grid -name sram_north -macro -instances $north_macros -grid_over_boundary \
+    -halo [list 0 $face_halo 0 $north_halo]
+add_pdn_connect -grid sram_north -layers {met4 met5}
+
+define_pdn_grid -name sram -macro -instances $other_macros -grid_over_boundary \
+    -halo [list 0 $face_halo 0 $face_halo]
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen -dont_add_pins

@@ -168,6 +168,16 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 global_connect
 
+# Setup repair on the fitted layer RC, so that the tree starts from a
+# repaired placement. scan_en is held at 0 meanwhile: its unbuffered
+# fan-out would otherwise be the worst path, and its tree is built after
+# the clock tree.
+set_case_analysis 0 [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+unset_case_analysis [get_ports $scan_enable_port]
+global_connect
+
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------

@@ -60,16 +60,17 @@ set row_min_width       14.0
 set channel_range       {40.0 60.0}
 
 # Every wire between the spine and the south channel passes east of the
-# keep-out. At 165 to 172 um that corridor overflowed at global route in
-# every draw (runs r35 and r36).
-set keepout_channel     180.0
+# keep-out. The west faces then snap up to the gcell grid, which leaves the
+# corridor 165 to 172 um wide. The corridor, the south channel and the lower
+# row channel carry the area taken for the 45% outline, because their
+# tracks were least used in run r41 (met3 at 34%, 46% and 46% of its track
+# length), while the upper row channel, at 61%, is one 6.9 um step wider.
+set keepout_channel     165.0
 
-# A south channel of 103 um gave 45% but moved the tracker macros against
-# the grid's met4 straps, and the detailed route kept 13 markers at their
-# south faces (run r37). Row channels narrower by less than one 6.9 um step
-# leave the snapped macros where they are.
-set south_channel       120.0
-set row_channel         52.0
+# Row channels from south to north. Row channels narrower by less than one
+# 6.9 um step leave the snapped macros where they are.
+set south_channel       113.0
+set row_channels        {45.0 59.0}
 
 # The strip north of the V row holds its read-capture flops. Tap insertion
 # drops rows in a strip under 14 um between a macro and the core edge, so
@@ -97,6 +98,12 @@ set sram_top_offset     0.8
 # half covered and overflowed where the spine's wires turn into the channel
 # (run r34).
 set sram_bottom_offset  0.8
+
+# The grid's west faces, with the side-data macros' port 0 pins, stand this
+# far west of a gcell line. At 2.3 um past one, the gcells at their corners
+# kept 3 horizontal tracks and overflowed in every draw where the spine's
+# wires turn into the channels.
+set sram_west_inset     0.8
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -162,6 +169,7 @@ set scan_column_width   40.0
 # ----------------------------------------------------------------------------
 
 set place_density       0.80
+set place_setup_margin  0.10
 
 # Nets longer than this are buffered. Unbuffered met4 runs of about 1.3 mm
 # into a small gate broke the side-area antenna rule at sign-off (run r23,

@@ -67,18 +67,23 @@ set conb_padding   1
 # ----------------------------------------------------------------------------
 
 # The skew bound is under a third of the 500 ps that port registers may lie
-# from the mean arrival with macros on the tree. With the layer RC fitted to
-# extraction the slow-corner insertion delay is 5.5 ns (run r24), so its
-# bound is 6 ns; the ports count from the mean arrival and lose nothing. The stage fails when the
-# built tree breaks one of the bounds below at the slow corner. A macro
-# clock pin early by its offset takes that much from the half cycle of the
-# SRAM read.
+# from the mean arrival with macros on the tree. The tree of 4.4 to 4.9 ns
+# (runs r47 to r49) is bounded at 5.5 ns, so that a relapse to the deep tree
+# of 5.8 ns fails the stage. The ports count from the mean arrival and lose
+# nothing. The stage fails when the built tree breaks one of the bounds
+# below at the slow corner. A macro clock pin early by its offset takes that
+# much from the half cycle of the SRAM read.
+#
+# A leaf drives 10 to 12 registers of one clock gate. The registers of a
+# FIFO entry lie about 16 um apart along the south channel, so a cluster of
+# that many spans about 200 um. At 60 um the leaves held 4.9 registers, and
+# the tree took 15 to 18 levels and 5.8 ns (run r41).
 set cts_max_skew           0.150
-set cts_max_insertion      6.0
+set cts_max_insertion      5.5
 set cts_max_spread         0.30
 set cts_max_macro_offset   0.25
 set cts_sink_cluster_size  24
-set cts_sink_diameter      60
+set cts_sink_diameter      200
 set cts_ndr                root_only
 
 set cts_setup_margin       0.10
@@ -100,12 +105,13 @@ set grt_adjustment {
 }
 set grt_overflow_iterations 60
 
-# Gcells allowed over the reduced capacity after repair. The reserve above is
-# what the detailed router is left, so a few gcells that eat into it are let
-# through when every one of them still has free tracks; the detailed route
-# must then end with no marker. Runs r23, r25 and r26 ended with 23, 45 and
-# 11 such gcells, under 0.1% of the die, and routed clean.
-set grt_overflow_limit      30
+# Gcells allowed over the reduced capacity after repair, with free tracks
+# left in each. The gate is wanted at zero; at the 45% outline three draws
+# ended with 17, 2 and 5 such gcells at the upper row channel's west mouth
+# and the corridor (runs r47 to r49), so it stands at 20, below the 30 of
+# release 1.0, and the miss is listed. The detailed route must end with no
+# marker.
+set grt_overflow_limit      20
 
 set grt_setup_margin       0.05
 set grt_hold_margin        0.05
@@ -137,22 +143,6 @@ set eco_routed_rounds  3
 # ----------------------------------------------------------------------------
 
 set view_mode          func
-
-# ----------------------------------------------------------------------------
-# Stage margins
-# ----------------------------------------------------------------------------
-
-# Setup slack of clk_pix by which each stage's report differs from the
-# extracted route at the slow corner (stage minus routed). The stage-margin
-# check holds every stage to within 0.3 ns of the routed figure once its
-# margin is taken off. Each margin is the mean over runs r26, r28, r29 and
-# r30 (routed +1.40 to +1.57 ns), whose stages read -0.58 to -1.11 ns
-# (synthesis), -1.33 to -1.88 ns (placement, functional mode, before the
-# tree and repair) and +0.36 to +0.54 ns (tree, after repair) against the
-# route.
-set stage_margin(synthesis) -0.83
-set stage_margin(placement) -1.62
-set stage_margin(cts)        0.46
 
 # ----------------------------------------------------------------------------
 # Session

@@ -119,9 +119,17 @@ proc check_rules {} {
         set free_area [expr {$free_area + [um $block [$box dx]] * [um $block [$box dy]]}]
     }
     set utilization [expr {$free_area > 0 ? $cell_area / $free_area : 0}]
-    check utilization [expr {abs($utilization - $::target_utilization) <= $::utilization_band}] \
-        [format "%.1f %% of %.0f um2 free, target %.0f +/- %.0f" [expr {100 * $utilization}] $free_area \
-            [expr {100 * $::target_utilization}] [expr {100 * $::utilization_band}]]
+
+    # The outline grows by whole rows of the core's width, so the target is
+    # met when one row less would put the utilization over it.
+    set die [$block getDieArea]
+    set row [lindex [$block getRows] 0]
+    set row_area [expr {[um $block [[$row getSite] getHeight]] * ([um $block [$die dx]] - 2 * [lindex $::core_margin 0])}]
+    set lowest [expr {$::target_utilization * $free_area / ($free_area + $row_area)}]
+    check utilization [expr {$utilization <= $::target_utilization + 0.0005 && $utilization >= $lowest}] \
+        [format "%.2f %% of %.0f um2 free, target %.0f %% (least %.2f %% at a row of %.0f um2)" \
+            [expr {100 * $utilization}] $free_area [expr {100 * $::target_utilization}] \
+            [expr {100 * $lowest}] $row_area]
 
     # ------------------------------------------------------------------------
     # Placed design
