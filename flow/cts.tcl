@@ -16,19 +16,13 @@ open_stage [setting IN_DB $results_dir/place/$design.odb] 0
 # register mean. Clock gates are part of the tree, each with its own subtree.
 set_placement_padding -masters [lindex $tech(tie_high) 0] -left $conb_padding -right $conb_padding
 
-# Options of the builder that go beyond the common ones come from the tools'
-# hook.
-set cts_tool_options {}
-run_hook cts_options
-
 clock_tree_synthesis \
     -root_buf                     [lindex $tech(clock_root) 0] \
     -buf_list                     $tech(clock_buffer) \
     -max_skew                     $cts_max_skew \
     -sink_clustering_size         $cts_sink_cluster_size \
     -sink_clustering_max_diameter $cts_sink_diameter \
-    -apply_ndr                    $cts_ndr \
-    {*}$cts_tool_options
+    -apply_ndr                    $cts_ndr
 
 detailed_placement
 report_cts -out_file $stage_dir/cts_tree.rpt

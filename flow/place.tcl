@@ -168,20 +168,23 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 global_connect
 
-# Setup repair on the fitted layer RC, so that the tree starts from a
-# repaired placement. scan_en is held at 0 meanwhile: its unbuffered
-# fan-out would otherwise be the worst path, and its tree is built after
-# the clock tree.
+# ----------------------------------------------------------------------------
+# Legalization and setup repair
+# ----------------------------------------------------------------------------
+
+detailed_placement
+
+# Setup repair on the fitted layer RC of the legal placement, so that the
+# tree starts from a repaired one. Before legalization the repair's gains
+# were lost again: one draw ended its repair at +1.40 ns and read -0.18 ns
+# once legalized (run r48). scan_en is held at 0 meanwhile, because its
+# unbuffered fan-out would otherwise be the worst path; its tree is built
+# after the clock tree.
 set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 global_connect
-
-# ----------------------------------------------------------------------------
-# Legalization
-# ----------------------------------------------------------------------------
-
 detailed_placement
 check_placement -report_file_name [file join $stage_dir check_placement.rpt]
 global_connect

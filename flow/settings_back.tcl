@@ -67,7 +67,7 @@ set conb_padding   1
 # ----------------------------------------------------------------------------
 
 # The skew bound is under a third of the 500 ps that port registers may lie
-# from the mean arrival with macros on the tree. The tree of 4.4 to 4.9 ns
+# from the mean arrival with macros on the tree. The tree of 4.6 to 5.3 ns
 # (runs r47 to r49) is bounded at 5.5 ns, so that a relapse to the deep tree
 # of 5.8 ns fails the stage. The ports count from the mean arrival and lose
 # nothing. The stage fails when the built tree breaks one of the bounds
@@ -107,11 +107,11 @@ set grt_overflow_iterations 60
 
 # Gcells allowed over the reduced capacity after repair, with free tracks
 # left in each. The gate is wanted at zero; at the 45% outline three draws
-# ended with 17, 2 and 5 such gcells at the upper row channel's west mouth
-# and the corridor (runs r47 to r49), so it stands at 20, below the 30 of
-# release 1.0, and the miss is listed. The detailed route must end with no
-# marker.
-set grt_overflow_limit      20
+# ended with 4, 2 and 5 such gcells at the upper row channel's west mouth,
+# the south channel's mouth and beside the side-data macros' west faces
+# (runs r47 to r49), so it stands at 10, against 30 in release 1.0, and the
+# miss is listed. The detailed route must end with no marker.
+set grt_overflow_limit      10
 
 set grt_setup_margin       0.05
 set grt_hold_margin        0.05
