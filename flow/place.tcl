@@ -177,7 +177,7 @@ detailed_placement
 # Setup repair on the fitted layer RC of the legal placement, so that the
 # tree starts from a repaired one. Before legalization the repair's gains
 # were lost again: one draw ended its repair at +1.40 ns and read -0.18 ns
-# once legalized (run r48). scan_en is held at 0 meanwhile, because its
+# once legalized (run r47). scan_en is held at 0 meanwhile, because its
 # unbuffered fan-out would otherwise be the worst path; its tree is built
 # after the clock tree.
 set_case_analysis 0 [get_ports $scan_enable_port]

@@ -61,16 +61,18 @@ set channel_range       {40.0 60.0}
 
 # Every wire between the spine and the south channel passes east of the
 # keep-out. The west faces then snap up to the gcell grid, which leaves the
-# corridor 165 to 172 um wide. The corridor, the south channel and the lower
-# row channel carry the area taken for the 45% outline, because their
-# tracks were least used in run r41 (met3 at 34%, 46% and 46% of its track
-# length), while the upper row channel, at 61%, is one 6.9 um step wider.
+# corridor 165 to 172 um wide. The corridor and the south channel carry the
+# area taken for the 45% outline, because their tracks were among the least
+# used in run r41 (met3 at 34% and 46% of its track length). The upper row
+# channel, at 61%, is one 6.9 um step wider. The lower one stays at 52 um:
+# at 45 um its rows were full, and the ECO's buffers were legalized up to
+# 460 um away (run r48, -5.8 and -32 ns in two of three draws).
 set keepout_channel     165.0
 
 # Row channels from south to north. Row channels narrower by less than one
 # 6.9 um step leave the snapped macros where they are.
-set south_channel       113.0
-set row_channels        {45.0 59.0}
+set south_channel       106.0
+set row_channels        {52.0 59.0}
 
 # The strip north of the V row holds its read-capture flops. Tap insertion
 # drops rows in a strip under 14 um between a macro and the core edge, so

@@ -67,8 +67,8 @@ set conb_padding   1
 # ----------------------------------------------------------------------------
 
 # The skew bound is under a third of the 500 ps that port registers may lie
-# from the mean arrival with macros on the tree. The tree of 4.6 to 5.3 ns
-# (runs r47 to r49) is bounded at 5.5 ns, so that a relapse to the deep tree
+# from the mean arrival with macros on the tree. The tree of 4.0 to 4.6 ns
+# (runs r50 to r52) is bounded at 5.5 ns, so that a relapse to the deep tree
 # of 5.8 ns fails the stage. The ports count from the mean arrival and lose
 # nothing. The stage fails when the built tree breaks one of the bounds
 # below at the slow corner. A macro clock pin early by its offset takes that
@@ -107,10 +107,10 @@ set grt_overflow_iterations 60
 
 # Gcells allowed over the reduced capacity after repair, with free tracks
 # left in each. The gate is wanted at zero; at the 45% outline three draws
-# ended with 4, 2 and 5 such gcells at the upper row channel's west mouth,
-# the south channel's mouth and beside the side-data macros' west faces
-# (runs r47 to r49), so it stands at 10, against 30 in release 1.0, and the
-# miss is listed. The detailed route must end with no marker.
+# ended with 20, 2 and 5 such gcells at the row channels' and the south
+# channel's west mouths and in the corridor (runs r50 to r52), so it stands
+# at 10, against 30 in release 1.0, and the miss is listed. The detailed
+# route must end with no marker.
 set grt_overflow_limit      10
 
 set grt_setup_margin       0.05
