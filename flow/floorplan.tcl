@@ -214,13 +214,21 @@ proc cut_rows_in_box {x1 y1 x2 y2} {
 # Rows for a given outline
 # ----------------------------------------------------------------------------
 
+# West edge of the macro grid: the east gap less the grid, snapped west
+# to a site and then to the gcell grid less the inset
+proc grid_west {die_width} {
+    global margin_x macro_edge_gap grid_width site_width sram_top_pitch sram_west_inset
+    set grid_x [expr {$margin_x + [snap_down [expr {$die_width - $macro_edge_gap - $grid_width - $margin_x}] $site_width]}]
+    return [snap_down $grid_x $sram_top_pitch [expr {-$sram_west_inset}]]
+}
+
 # Builds the rows, places the macros and cuts rows around macros and the
 # keep-out; returns the area left in rows.  The grid keeps to the east edge,
 # so the spine and the north band are the only dimensions that change.
 proc build_rows {die_width die_height} {
     global block dbu site site_width margin_x margin_y grid_insts macro_y
     global macro_dx grid_width macro_edge_gap macro_orient macro_halo channel_halo
-    global row_min_width north_halo sram_top_pitch sram_west_inset keepout_x1 keepout_y1 keepout_x2 keepout_y2 site_name
+    global row_min_width north_halo keepout_x1 keepout_y1 keepout_x2 keepout_y2 site_name
 
     foreach row [$block getRows] {
         odb::dbRow_destroy $row
@@ -229,8 +237,7 @@ proc build_rows {die_width die_height} {
         -die_area [list 0 0 $die_width $die_height] \
         -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 
-    set grid_x [expr {$margin_x + [snap_down [expr {$die_width - $macro_edge_gap - $grid_width - $margin_x}] $site_width]}]
-    set grid_x [snap_up $grid_x $sram_top_pitch [expr {-$sram_west_inset}]]
+    set grid_x [grid_west $die_width]
     foreach inst [concat {*}$grid_insts] {
         set name [$inst getName]
         $inst setPlacementStatus PLACED
@@ -292,6 +299,12 @@ proc outline_width {width} {
 # wanted. Otherwise the spine widens while the die is narrower than the
 # aspect target, and the north band grows a row at a time after that.
 set die_width  [outline_width $width_min]
+
+# The grid snaps west onto the gcell grid, so the die widens until the
+# corridor keeps its width
+while {[grid_west $die_width] < $keepout_x2 + $keepout_channel} {
+    set die_width [outline_width [expr {$die_width + $site_width}]]
+}
 set die_height [outline_height $height_min]
 lassign [build_rows $die_width $die_height] free_area
 for {set step 0} {$free_area < $free_target} {incr step} {

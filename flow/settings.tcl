@@ -101,11 +101,12 @@ set sram_top_offset     0.8
 # (run r34).
 set sram_bottom_offset  0.8
 
-# The grid's west faces, with the side-data macros' port 0 pins, stand this
-# far west of a gcell line. At 2.3 um past one, the gcells at their corners
-# kept 3 horizontal tracks and overflowed in every draw where the spine's
-# wires turn into the channels.
-set sram_west_inset     0.8
+# The grid's west faces, with the side-data macros' port 0 pins, stand two
+# sites west of a gcell line, the site step nearest the 0.8 um of the top
+# edges. At 2.3 um past one, the gcells at their corners kept 3 horizontal
+# tracks and overflowed in every draw where the spine's wires turn into the
+# channels (run r45).
+set sram_west_inset     0.92
 
 # ----------------------------------------------------------------------------
 # Macros
