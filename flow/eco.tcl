@@ -120,8 +120,8 @@ run_hook eco_routed
 # readings differ by 3.7 (1,035.62 against 3,866.97 on net15130), so the
 # repair works to 25% of each limit. Bridges come first, then diodes at the
 # gates that remain.
-repair_antennas [lindex $tech(diode) 0] -jumper_only -ratio_margin $antenna_margin
-repair_antennas [lindex $tech(diode) 0] -diode_only -ratio_margin $antenna_margin
+repair_antennas [lindex $tech(diode) 0] -jumper_only -ratio_margin $eco_antenna_margin
+repair_antennas [lindex $tech(diode) 0] -diode_only -ratio_margin $eco_antenna_margin
 detailed_route \
     -output_drc           $stage_dir/drc_antenna.rpt \
     -droute_end_iter      $drt_iterations \

@@ -138,6 +138,12 @@ set eco_slew_margin    30
 set eco_hold_margin    0.05
 set eco_routed_rounds  3
 
+# The ECO's antenna repair works to 15% of each limit. At 25% two met4 nets
+# from input buffers to hold buffers, each with a diode already, broke
+# sign-off's limit by up to 2.3% (run r55): the router counts the diode's
+# allowance higher than sign-off does.
+set eco_antenna_margin 85
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
