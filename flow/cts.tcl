@@ -11,11 +11,97 @@ open_stage [setting IN_DB $results_dir/place/$design.odb] 0
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The SRAM clock pins stay on the clk_pix net, so the builder balances them
-# with the register leaves; the clock report gives each pin's offset from the
-# register mean. Clock gates are part of the tree, each with its own subtree.
 set_placement_padding -masters [lindex $tech(tie_high) 0] -left $conb_padding -right $conb_padding
 
+# clk_pix regions
+#
+# The builder splits the sinks' box down to the cluster size and buffers
+# every branch, which over this die leaves chains of single-fanout buffers.
+# The sinks of the clk_pix net (registers, clock gates and SRAM pins) are
+# therefore put behind one root buffer per region of the spine and the
+# channels before the tree is built.
+set block [ord::get_db_block]
+
+set macros [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inst
+}]
+set spine_east  [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+set east_column [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+
+set side_spans [lsort -integer -index 0 [lmap inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] != $spine_east} continue
+    list [$box yMin] [$box yMax]
+}]]
+set spine_edges {}
+foreach lower [lrange $side_spans 0 end-1] upper [lrange $side_spans 1 end] {
+    lappend spine_edges [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+}
+set row_edges [lsort -integer [lmap inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] != $east_column} continue
+    expr {([$box yMin] + [$box yMax]) / 2}
+}]]
+
+set region_names(spine) {spine_south spine_middle spine_north}
+set region_names(east)  {south row_south row_north north}
+
+proc band_index {y edges} {
+    set index 0
+    foreach edge $edges {
+        if {$y < $edge} break
+        incr index
+    }
+    return $index
+}
+
+set clock_net [[$block findBTerm clk_pix] getNet]
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$x < $spine_east} {
+        set names $region_names(spine)
+        set index [band_index $y $spine_edges]
+    } else {
+        set names $region_names(east)
+        set index [band_index $y $row_edges]
+    }
+    set region [lindex $names [expr {min($index, [llength $names] - 1)}]]
+    lappend region_sinks($region) [list $iterm $x $y]
+}
+
+# Region buffers
+set root_master [[ord::get_db] findMaster [lindex $tech(clock_root) 0]]
+set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach region [concat $region_names(spine) $region_names(east)] {
+    if {![info exists region_sinks($region)]} continue
+    set sinks $region_sinks($region)
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+
+    set net [odb::dbNet_create $block clk_pix_$region]
+    $net setSigType CLOCK
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+
+    set buffer [odb::dbInst_create $block $root_master clk_pix_${region}_buffer]
+    $buffer setLocation [expr {int($x) / $site_width * $site_width}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm X] connect $net
+}
+detailed_placement
+
+# Whole tree from the port
+#
+# Without -clk_nets the builder keeps the region buffers as cells of its own
+# tree and may move sinks between them, and it balances gated branches and
+# SRAM pins with the register leaves. Listing the region nets instead gave
+# trees balanced only within each net (spread 0.6 to 3.6 ns).
 clock_tree_synthesis \
     -root_buf                     [lindex $tech(clock_root) 0] \
     -buf_list                     $tech(clock_buffer) \
