@@ -68,12 +68,11 @@ set conb_padding   1
 
 # The skew bound is under a third of the 500 ps that port registers may lie
 # from the mean arrival with macros on the tree. The stage fails when the
-# built tree breaks one of the bounds below at the slow corner. Over the
-# draws of the final outline the tree took 4.0 to 5.9 ns (runs r53 to r55
-# and the tree-stage runs of r49), because the builder's divisions land in
-# other places with each placement; the 6 ns bound of release 1.0 stays. A
-# macro clock pin early by its offset takes that much from the half cycle
-# of the SRAM read.
+# built tree breaks one of the bounds below at the slow corner. With the
+# region buffers of cts.tcl the tree took 4.4 to 5.0 ns over three draws
+# (runs r58, r59 and r61), and 4.3 to 5.9 ns without them; the 6 ns bound of
+# release 1.0 stays. A macro clock pin early by its offset takes that much
+# from the half cycle of the SRAM read.
 #
 # A leaf drives 10 to 12 registers of one clock gate. The registers of a
 # FIFO entry lie about 16 um apart along the south channel, so a cluster of
@@ -108,9 +107,10 @@ set grt_overflow_iterations 60
 
 # Gcells allowed over the reduced capacity after repair, with free tracks
 # left in each. The gate is wanted at zero. At the 45% outline three draws
-# ended with 1, 2 and 19 such gcells, the most at the upper row channel's
-# west mouth (runs r53 to r55), so it stands at 20, against 30 in release
-# 1.0, and the miss is listed. The detailed route must end with no marker.
+# ended with 6, 0 and 13 such gcells, the most at the upper row channel's
+# west mouth (runs r58, r59 and r61), so it stands at 20, against 30 in
+# release 1.0, and the miss is listed. The detailed route must end with no
+# marker.
 set grt_overflow_limit      20
 
 set grt_setup_margin       0.05
@@ -138,11 +138,12 @@ set eco_slew_margin    30
 set eco_hold_margin    0.05
 set eco_routed_rounds  3
 
-# The ECO's antenna repair works to 15% of each limit. At 25% two met4 nets
+# The ECO's antenna repair works to 10% of each limit. At 25% two met4 nets
 # from input buffers to hold buffers, each with a diode already, broke
 # sign-off's limit by up to 2.3% (run r55): the router counts the diode's
-# allowance higher than sign-off does.
-set eco_antenna_margin 85
+# allowance higher than sign-off does. At 15% a met3 net into an SRAM's
+# csb1 pin still broke it by 4.3% (run r61).
+set eco_antenna_margin 90
 
 # ----------------------------------------------------------------------------
 # Views
