@@ -220,15 +220,81 @@ high by 18.6% on average. The rule was therefore not adopted. A met4 track pitch
 well left 18,176 places where a wire touches another net after the ECO,
 which OpenRCX refused (RCX-0577).
 
-4 Status
+4 Attempt rc5 and Run r56: Long Nets on met3 and met4
+=====================================================
+
+The third kind of attempt changes the layers that the long nets use. On
+``r41`` the nets whose wires span 400 um or more were lone in 49% of cases,
+against 33% of shorter nets, and those 309 lone long nets read +25.8% with
+27.5% within (224 misses). They spread their runs over all four layers, and
+met4 was the least used layer at global route (19.8%), so a run there met
+few wires of its own layer. Most of them are buses that travel the same
+way. Attempt ``rc5`` held every signal net whose pins span 400 um or more
+to met3 and met4 from global route on (485 nets on ``r41``), so that the
+buses lie side by side on the upper pair. The figure that this could reach
+was known before the run: with every long-net miss removed it would be
+83.8%, because 846 misses (47%) are lone nets that span under 200 um,
+mostly in the western 300 um of the spine and the cell-free bands.
+
+The per-net layer range is the router's own command, so the change is a
+hook and two settings. Table 3 gives the result on the clock-tree database
+of ``r41`` (``rc5``) and on the final outline (``r56``, the flow of ``r55``
+with the change, 530 nets).
+
+.. list-table:: Table 3 Long nets on met3 and met4
+   :header-rows: 1
+
+   * - Figure
+     - ``r41``
+     - ``rc5``
+     - ``r55``
+     - ``r56``
+   * - nets above 10 fF within 15%
+     - 81.2%
+     - 81.9%
+     - 80.0%
+     - 80.9%
+   * - total capacitance error
+     - +2.2%
+     - +1.4%
+     - +2.4%
+     - +0.9%
+   * - lone nets spanning 400 um or more, misses
+     - 309, 224
+     - 178, 110
+     -
+     -
+   * - overflowed gcells at global route
+     - 1
+     - 20
+     - 19
+     - 19
+   * - clk_pix / clk_fab WNS after the ECO (ns)
+     - +1.416 / +0.759
+     - +1.853 / +1.132
+     - +1.640 / +1.272
+     - +1.406 / +1.259
+
+The lone long nets halved, but part of the gain came back as long nets that
+now crowd (misses from 10 to 58 on ``rc5``), and the short lone nets did
+not move. On the final outline the change gains 0.9 points and costs
+clk_pix 0.23 ns, so it is not in the flow.
+
+5 Status
 ========
 
-The per-net figure stays open at 81.2% on ``r41`` against the 90% target,
-and the total holds at +2.2%. The limit is neighbour density, as on
-``r31``. Lone wires read high and crowded wires read low, and no set of
-per-layer values follows both. The spacing rule of ``rc4`` (85.5%) still
-misses 90% and costs clk_pix 0.35 ns, so it is not in the flow.
+The per-net figure stays open at 80.2% on the final run ``r62`` against
+the 90% target, and the total holds at +2.8%. Between ``r55`` and ``r62``
+the figure moved with the layout alone: 80.0% on ``r55``, 79.4% on
+``r57`` (a stronger antenna repair in the ECO), 80.7% on ``r61`` (the
+clock tree's region buffers) and 80.2% on ``r62`` (the ECO's antenna repair
+to 10% of each limit). Three kinds of attempt have been made: fits
+of the per-layer values (70.9 to 83.6%), a spacing rule on long nets
+(``rc4``, 85.5%) and a layer range for long nets (``rc5`` and ``r56``,
+81.9% and 80.9%). The limit is neighbour density. Lone wires read high and
+crowded wires read low, the lone class holds most of the misses, and one
+constant per layer cannot follow both ends.
 
 Every figure comes from one routing of one placement per run, and only the
 max corner was correlated. Sign-off, DRC, LVS, the antenna check and the
-stage-margin check were not run on ``rc4``.
+stage-margin check were not run on ``rc4``, ``rc5`` or ``r56``.

@@ -278,6 +278,15 @@ def sample_metrics(layout, directions, layers, net_ids, region_codes):
     return own, neighbour, stripe, regions
 
 
+def wire_span(net):
+    """Half perimeter of the box around a net's wires, in um."""
+    xs = [x for _, x1, _, x2, _ in net["segments"] for x in (x1, x2)]
+    ys = [y for _, _, y1, _, y2 in net["segments"] for y in (y1, y2)]
+    if not xs:
+        return 0.0
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
 def upper_name(layer, directions):
     names = sorted((name for name in directions if re.fullmatch(r"met\d+", name)), key=lambda name: int(name[3:]))
     if layer not in names or names.index(layer) == len(names) - 1:
@@ -398,6 +407,9 @@ def classify(args):
     near = stripe / numpy.maximum(own, 1)
     fanout = numpy.array([max(layout["nets"][name]["pins"] - 1, 0) for name in names])
     vias = count.sum(axis=1)
+    span = numpy.array([wire_span(layout["nets"][name]) for name in names])
+    span_edges, span_labels = [0, 100, 200, 400], ["under 100", "100 to 200", "200 to 400", "400 and more"]
+    lone = numpy.where(share < 0.2, binned(span, span_edges, span_labels)[0], "")
 
     families = [
         ("length um", *binned(total, [0, 50, 100, 200, 400, 800],
@@ -407,6 +419,7 @@ def classify(args):
                              ["0 to 4", "5 to 9", "10 to 19", "20 to 39", "40 and more"])),
         ("fanout", *binned(fanout, [0, 2, 3, 5, 9, 17],
                            ["1", "2", "3 to 4", "5 to 8", "9 to 16", "17 and more"])),
+        ("wire span um", *binned(span, span_edges, span_labels)),
         ("region", numpy.array(REGIONS, dtype=object)[regions.argmax(axis=1)], REGIONS),
         ("near stripes", *binned(near, [0, 1e-9, 0.1, 0.3],
                                  ["none", "up to 10%", "10 to 30%", "over 30%"])),
@@ -415,6 +428,7 @@ def classify(args):
         ("coupling in OpenRCX", *binned(rcx_coupling / rcx_c, [0, 0.3, 0.4, 0.5, 0.6, 0.7],
                                         ["under 30%", "30 to 40%", "40 to 50%", "50 to 60%", "60 to 70%",
                                          "70% and more"])),
+        ("lone wires by span um", lone, span_labels),
         ("use", numpy.array([layout["nets"][name]["use"].lower() for name in names], dtype=object),
          ["signal", "clock"]),
     ]
@@ -423,12 +437,12 @@ def classify(args):
 
     if args.nets:
         with open(args.nets, "w") as handle:
-            handle.write("net\trcx_ff\tflow_ff\terror\tlength_um\tvias\tfanout\tneighbours\tstripes\tregion\tcoupling\n")
+            handle.write("net\trcx_ff\tflow_ff\terror\tlength_um\tvias\tfanout\tneighbours\tstripes\tregion\tcoupling\tspan_um\n")
             for index, name in enumerate(names):
                 handle.write(f"{name}\t{rcx_c[index]:.3f}\t{flow_c[index]:.3f}\t{error[index]:+.4f}\t"
                              f"{total[index]:.1f}\t{vias[index]}\t{fanout[index]}\t{share[index]:.3f}\t"
                              f"{near[index]:.3f}\t{REGIONS[regions[index].argmax()]}\t"
-                             f"{rcx_coupling[index] / rcx_c[index]:.3f}\n")
+                             f"{rcx_coupling[index] / rcx_c[index]:.3f}\t{span[index]:.1f}\n")
 
 
 def main():
