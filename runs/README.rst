@@ -410,6 +410,177 @@ capacity at global route. Area is the cell area at the floorplan.
      - 1
      - 0
      - 375,630 at 43.5%
+   * - ``r44``
+     - SRAM macro grids with a halo, so that the core's met4 straps stop short of the faces (south channel 103 um)
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - 375,630 at 45.0%
+   * - ``r45``
+     - outlines over three draws: corridor 172 with south channel 113 um, south channel 103 um, corridor 165 with the west faces off the gcell corners
+     - global route
+     - +1.04 to +1.38 (draws that passed the tree)
+     - +0.21 to +1.35
+     -
+     - 27 to 29; 9 to 20; 6 to 16
+     -
+     - 375,630 at 44.8 to 45.0%
+   * - ``r46``
+     - 200 um sink clusters, row channels 45 and 59 um, soft blockages at the west mouths, over three draws each
+     - global route
+     - +0.53 to +1.37
+     - +0.50 to +1.49
+     -
+     - 0 to 34
+     -
+     - 375,630 at 44.9%
+   * - ``r47``
+     - first routes of the 45 um lower channel, setup repair before legalization (draws 1 and 2)
+     - ECO
+     - +1.378, +0.974
+     - +1.056, +0.109
+     - +0.117
+     - 17, 2
+     - 0
+     - 375,630 at 44.9%
+   * - ``r48``
+     - setup repair on the legal placement, builder's default tree (draws 1 to 3)
+     - ECO
+     - -32.31 / -1,006.9, +1.902, -5.791 / -131.6
+     - +1.258, +0.491, +1.189
+     - +0.097
+     - 4, 2, 5
+     - 0
+     - 375,630 at 44.9%
+   * - ``r49``
+     - lower row channel 52 um and south channel 106 um; mouth blockages of 50% density and none
+     - placement, ECO
+     - -0.043 (draw 1 without blockages)
+     - +0.098
+     -
+     - 3, 6, 15 without blockages
+     - 0
+     - 375,630 at 45.0%
+   * - ``r50``
+     - final outline with the west faces 0.8 um short of a gcell line, draw 1, gate lifted
+     - ECO
+     - +1.857
+     - +1.322
+     - +0.109
+     - 20
+     - 0
+     - 375,630 at 45.0%
+   * - ``r51``
+     - as ``r50``, draw 2
+     - ECO
+     - +1.548
+     - +1.030
+     - +0.106
+     - 2
+     - 0
+     - 375,630 at 45.0%
+   * - ``r52``
+     - as ``r50``, draw 3 (``make``); sign-off failed IR (feed points at the old die edge) and record
+     - sign-off
+     - +1.812 (extracted)
+     - +0.577
+     - +0.117
+     - 5
+     - 0
+     - 375,630 at 45.0%
+   * - ``r53``
+     - committed flow, draw 1, tree spread bound and gate lifted
+     - ECO
+     - -2.906 / -48.152
+     - +1.363
+     - +0.095
+     - 1
+     - 0
+     - 375,630 at 44.9%
+   * - ``r54``
+     - committed flow, draw 2
+     - ECO
+     - +1.797
+     - +0.661
+     - +0.113
+     - 2
+     - 0
+     - 375,630 at 44.9%
+   * - ``r55``
+     - committed flow, draw 3 (``make``)
+     - sign-off
+     - +1.640 (extracted)
+     - +1.272
+     - +0.122
+     - 19
+     - 0
+     - 375,630 at 44.9%
+   * - ``r56``
+     - ``r55`` with nets spanning 400 um or more held to met3 and met4 (layer RC attempt)
+     - ECO
+     - +1.406
+     - +1.259
+     -
+     - 19
+     - 0
+     - 375,630 at 44.9%
+   * - ``r57``
+     - ``r55`` with the ECO's antenna repair to 15% of each limit
+     - sign-off
+     - +1.627 (extracted)
+     - +1.262
+     - +0.122
+     - 19
+     - 0
+     - 375,630 at 44.9%
+   * - ``r58``
+     - region buffers ahead of the clock tree, draw 1
+     - ECO
+     - -4.682 / -83.846
+     - +1.276
+     - +0.126
+     - 6
+     - 0
+     - 375,630 at 44.9%
+   * - ``r59``
+     - region buffers ahead of the clock tree, draw 2
+     - ECO
+     - +1.518
+     - +1.204
+     - +0.112
+     - 0
+     - 0
+     - 375,630 at 44.9%
+   * - ``r60``
+     - region buffers ahead of the clock tree, draw 3
+     - ECO
+     - +1.702
+     - +0.665
+     - +0.113
+     - 13
+     - 0
+     - 375,630 at 44.9%
+   * - ``r61``
+     - committed flow, draw 3 (``make``), as ``r60``
+     - sign-off
+     - +1.702 (extracted)
+     - +0.665
+     - +0.113
+     - 13
+     - 0
+     - 375,630 at 44.9%
+   * - ``r62``
+     - ``r61`` with the ECO's antenna repair to 10% of each limit
+     - sign-off
+     - +1.685 (extracted)
+     - +0.663
+     - +0.114
+     - 13
+     - 0
+     - 375,630 at 44.9%
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -436,3 +607,8 @@ PASS with 29 checks passed. Run ``r43`` rebuilt the release commit (tag
 ``v1.0``) from a clean checkout, ended SIGNOFF PASS with 29 checks passed
 and gave the same figures; its own checks missed the per-net RC
 correlation and the placement stage margin, as listed.
+
+Runs ``r44`` to ``r62`` took the outline to 45% and measured the spread of
+the flow over placement draws. Draws 1 to 3 are the global placer's seeds
+1 to 3, and the committed flow pins draw 3. Runs that list three figures
+give them by draw. Their record is ``r44_r62_outline_45.rst``.
