@@ -12,7 +12,7 @@ clock tree, global and detailed routing, finishing, an ECO on the routed
 block, and the hand-off views. The tools' README gives the tool of each
 step. The settings are arranged by stage in ``flow/settings.tcl``
 (floorplan and placement) and ``flow/settings_back.tcl`` (clock tree,
-routing, ECO, views and stage margins). The technology set-up, the
+routing, ECO and views), and the stage margins in ``flow/stage_margins.tcl``. The technology set-up, the
 per-layer RC and the stage margins below can serve further blocks on the
 kit, but each margin and RC value was fitted on this block and must be
 checked again on a new one.
@@ -22,10 +22,20 @@ repairs slew, setup and hold, and routes the changed cells again. It then
 runs up to three repair rounds on the extracted wires, each of which
 repairs slew, load and setup, routes the changes and extracts again, and is
 taken back when it makes timing or the design limits worse. The antenna
-repair of section 6 ends the stage. On the final run ``r41`` global routing
-left 1 gcell over the reduced capacity, within the limit of 30 that the
-routing stage allows, and the detailed route and the ECO ended with no
-router marker. The gcell stays listed as open.
+repair of section 6 ends the stage.
+
+Placement legalizes the placed and buffered netlist, repairs setup on the
+fitted layer RC of section 4 with ``scan_en`` held at 0, and legalizes the
+cells that the repair changed, so that the clock tree starts from a
+repaired placement. The clock tree stage puts the clk_pix sinks behind one
+buffer per region of the spine and the channels before the builder runs,
+and the sink clusters span up to 200 um, so that a leaf drives 10 to 12
+registers of one clock gate. Global routing
+must leave at most 20 gcells over the reduced capacity, each with free
+tracks, and the detailed route and the ECO must end with no router marker.
+On the final run ``r62`` global routing left 13 such gcells at the upper
+row channel's west mouth. The gate is wanted at zero, and the miss stays
+listed as open.
 
 2 Technology Set-up
 ===================
@@ -342,20 +352,20 @@ The vias have one value for both corners. Table 4.2 gives them.
      - 0.38
      - 0
 
-On the final run ``r41`` these values give a total routed capacitance of
-434.40 pF against OpenRCX's 425.10 pF at the max corner, 2.2% high and
-within the 5% target. Of the 9,625 nets above 10 fF, 81.2% lie within 15%
-of OpenRCX, which misses the 90% target. Lone wires read high and wires
+On the final run ``r62`` these values give a total routed capacitance of
+446.39 pF against OpenRCX's 434.06 pF at the max corner, 2.8% high and
+within the 5% target. Of the nets above 10 fF, 80.2% lie within 15% of
+OpenRCX, which misses the 90% target. Lone wires read high and wires
 between two neighbours read low, and no set of per-layer values follows
-both. The run record "Layer RC Correlation" gives the figures run by run
-and the analysis of the misses.
+both. The run record "Layer RC Correlation" gives the figures run by run,
+the analysis of the misses and the attempts to close them.
 
 5 Stage Margins
 ===============
 
 Each stage reports a clk_pix setup WNS at ss_100C_1v60 before the block
 is routed, and each has a written margin, ``stage_margin`` in
-``flow/settings_back.tcl``. The margin is the stage's WNS minus the
+``flow/stage_margins.tcl``. The margin is the stage's WNS minus the
 extracted WNS after routing, so the stage's WNS minus its margin predicts
 the routed figure. ``make stage-margins`` holds every stage to within
 0.3 ns of the routed WNS of the ECO stage. Table 5.1 gives the reports
@@ -372,7 +382,7 @@ that are read.
      - ideal clocks, the synthesis wire estimate
    * - placement
      - ``place/place.log``, slack table with placement parasitics
-     - functional mode, ideal clocks, before the tree and repair
+     - functional mode, ideal clocks, after setup repair and legalization
    * - clock tree
      - ``cts/cts_timing.rpt``
      - built tree, after setup and hold repair, placement parasitics
@@ -381,69 +391,39 @@ that are read.
      - extracted, after the ECO round
 
 Each margin is the mean of the stage's difference from the routed WNS over
-runs ``r26``, ``r28``, ``r29`` and ``r30``, whose routed WNS lay between
-+1.40 and +1.57 ns. Table 5.2 gives the margins with the spread that they
-were fitted on.
+runs ``r50``, ``r51`` and ``r54`` (placement draws 1, 2 and 2), whose routed
+WNS lay between +1.55 and +1.86 ns, and run ``r62`` (draw 3, with the
+region buffers of the clock tree) checks them.
+Table 5.2 gives the margins with the spread that they were fitted on and
+the check.
 
 .. list-table:: Table 5.2 Stage margins (ns)
    :header-rows: 1
 
    * - Stage
-     - Stage minus routed, ``r26`` to ``r30``
+     - Stage minus routed, fitted runs
      - Margin
+     - Off on ``r62``
    * - synthesis
-     - -0.58 to -1.11
-     - -0.83
+     - -1.38 to -1.07
+     - -1.26
+     - +0.051
    * - placement
-     - -1.33 to -1.88
-     - -1.62
+     - -0.49 to +0.42
+     - -0.14
+     - -0.032
    * - clock tree
-     - +0.36 to +0.54
-     - +0.46
+     - +0.06 to +0.24
+     - +0.14
+     - -0.197
 
-The margins were checked on run ``r31``, which was not among the fitted
-runs, and every stage landed within 0.28 ns of its routed WNS. They were
-checked again on the final run ``r41`` without refitting. Its routed
-clk_pix WNS is +1.416 ns, and Table 5.3 gives each stage's prediction.
-
-.. list-table:: Table 5.3 Check on run ``r41`` (ns)
-   :header-rows: 1
-
-   * - Stage
-     - Stage WNS
-     - Margin
-     - Predicted routed WNS
-     - Off
-     - Result
-   * - synthesis
-     - +0.476
-     - -0.83
-     - +1.306
-     - -0.111
-     - within 0.3
-   * - placement
-     - -0.840
-     - -1.62
-     - +0.780
-     - -0.636
-     - missed
-   * - clock tree
-     - +2.013
-     - +0.46
-     - +1.553
-     - +0.136
-     - within 0.3
-
-The synthesis and clock-tree margins hold on ``r41``. The placement margin
-misses, and no refit would make it hold. Between two placement draws of
-the final settings the placement-stage WNS moved by 1.16 ns (+0.319 and
--0.840 ns) while the routed WNS moved by 0.55 ns, so no single placement
-margin holds within 0.3 ns. Refitted on ``r36`` (draw 1, routed +1.833 ns)
-and ``r38`` (draw 3, routed +1.281 ns), the margins would be -1.08 ns
-(synthesis), -1.82 ns (placement) and +0.42 ns (clock tree). Checked on
-``r41`` they land at +0.14, -0.44 and +0.18 ns, so the placement margin
-still misses, and the written margins are kept. The placement figure is
-therefore only a rough guide to the routed WNS, and the miss stays open.
+Every stage holds on ``r62``. The placement figure scatters by 0.9 ns
+between draws while the routed figure scatters by 0.3 ns, and the two do
+not move together, so the placement margin misses two of the three fitted
+runs by 0.35 and 0.56 ns. It is a rough guide to the routed WNS, and the
+scatter is listed as a weakness. Release 1.0's margins (-0.83, -1.62 and
++0.46 ns) were fitted on a placement without setup repair and a tree of
+60 um clusters.
 
 6 Antenna Repair
 ================
@@ -457,4 +437,13 @@ repairs to 25% of each limit (``antenna_margin`` of 75 in
 ``flow/settings_back.tcl``), with diodes at global route and again on the
 routed ECO, there with bridges first and diodes at the gates that remain.
 On ``r41`` the ECO's repair added 2,626 bridges on 1,942 nets and 175
-diodes, and sign-off finds no antenna fault.
+diodes, and sign-off found no antenna fault.
+
+The router also counts a diode's allowance higher than sign-off does. On
+``r55`` two met4 nets from input buffers to hold buffers, each with a diode
+already, broke sign-off's side-area limit by 2.3% and 0.1%. The ECO's repair
+therefore works to a smaller share of each limit (``eco_antenna_margin``), while
+global route keeps 25%. At 15% a met3 net into an SRAM's ``csb1`` pin still
+broke the limit by 4.3% on ``r61``, so the ECO now works to 10% (margin 90).
+On ``r62`` it added 8,231 bridges and 1,293 diodes, and sign-off finds no
+antenna fault.

@@ -349,41 +349,45 @@ column (keep-out, three macros and four channels) fixes the height at about
 with a spine of about 120 um. The macros are therefore arranged more
 compactly, as the sketch allowed for a small netlist.
 
-The netlist of the final run (``r41``) has 23,479 cells and 0.318 mm2 of
+The netlist of the final run (``r62``) has 23,479 cells and 0.318 mm2 of
 cell area, and scan flops add 0.058 mm2. The outline is the least one
 whose rows hold the free area that 45% needs. It starts from the least
 outline that the macro grid and the channels of section 5.2 allow, widens
-the spine while the die is narrower than an aspect of 1.6, and then grows
-the north strip a row at a time. Table 5.1 derives it.
+the die until the keep-out corridor keeps its width once the grid has
+snapped to the gcell grid, widens the spine while the die is narrower than
+an aspect of 1.6, and then grows the north strip a row at a time. Table 5.1
+derives it.
 
-.. list-table:: Table 5.1 Outline of run r41
+.. list-table:: Table 5.1 Outline of run r62
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - die, 2,416.84 x 1,504.16 um (aspect 1.61)
-     - 3,635,314
+   * - die, 2,406.72 x 1,498.72 um (aspect 1.61)
+     - 3,606,999
    * - six 512x32 and three 256x32 macros
      - 2,279,368
    * - keep-out
      - 62,500
    * - halos, routing-only gaps, edge strips and core margin
-     - 429,304
+     - 429,192
    * - free area in rows
-     - 864,141
+     - 835,939
    * - free area that 45% needs
      - 834,734
    * - cells at the floorplan
      - 375,630
    * - utilization of the free area
-     - 43.5%
+     - 44.9%
 
-The die meets the die-area goal of 3,660,000 um2. The least outline already
-holds more rows than 45% needs, so the utilization is 43.5%. The outlines
-that reach 45% all failed at routing: a keep-out corridor of 165 to 172 um
-overflowed at global route, and a south channel of 103 um moved the tracker
-macros against the grid's met4 straps and left 13 router markers at their
-south faces (runs ``r35`` to ``r37``). The miss is listed as open.
+The die meets the die-area goal of 3,660,000 um2. One row of the core's
+width holds 6,491 um2, so the outline can come no closer to 45% than 0.35
+points, and the floorplan check holds the utilization between 44.65% and
+45%. The 29,000 um2 that release 1.0 held above 45% came from the regions
+whose tracks were least used in ``r41``: the keep-out corridor (180 to
+170 um) and the south channel (120 to about 106 um). The upper row channel,
+the most used, is one gcell step wider than the lower one (runs ``r44`` to
+``r55``).
 
 5.2 Arrangement
 ---------------
@@ -407,30 +411,37 @@ north face. Table 5.2 gives the places.
      - Tracker low
      - Tracker high
    * - V, north
-     - ``u_sram_s`` at (430.10, 1,049.60)
-     - (970.14, 1,060.86)
-     - (1,713.50, 1,060.86)
+     - ``u_sram_s`` at (419.98, 1,042.70)
+     - (960.02, 1,053.96)
+     - (1,703.38, 1,053.96)
    * - DL, middle
-     - ``u_sram_sw`` at (430.10, 594.20)
-     - (970.14, 591.66)
-     - (1,713.50, 591.66)
+     - ``u_sram_sw`` at (419.98, 580.40)
+     - (960.02, 577.86)
+     - (1,703.38, 577.86)
    * - DR, south
-     - ``u_sram_se`` at (430.10, 138.80)
-     - (970.14, 122.46)
-     - (1,713.50, 122.46)
+     - ``u_sram_se`` at (419.98, 125.00)
+     - (960.02, 108.66)
+     - (1,703.38, 108.66)
 
-Channels are 60.26 um between macro columns and 52.66 um between tracker
-rows, and carry wires with a few rows of cells, with soft placement
-blockages over their mouths. Placement rows are held 16 um clear of each
-macro, and 2 um north of the V row. The south channel is 120 um tall and
-the keep-out corridor (from the keep-out to the first macro column) 180 um
-wide, because every wire between the spine and the south channel passes
-it. The north strip is 26.8 um tall, the core margin and 14 um at least,
-because tap insertion drops rows in a narrower strip between a macro and
-the core edge. No macro lies within 20 um of the die edge. The tracker
-macros' top edges and the side-data macros' bottom edges lie 0.8 um above
-a multiple of 6.9 um, the gcell pitch; half-covered gcells along the side
-macros' port 0 faces overflowed (run ``r34``).
+Channels are 60.26 um between macro columns, 52.66 um between the DR and
+DL tracker rows and 59.56 um between the DL and V rows, and carry wires
+with a few rows of cells. Soft placement blockages cover the mouths of the
+column gaps and, 50 um into the spine and 40 um into the channel, the west
+mouths of the row channels and the south channel. Placement rows are held
+16 um clear of each macro, and 2 um north of the V row. The south channel
+is 108.66 um tall under the trackers and the keep-out corridor (from the
+keep-out to the first macro column) 170 um wide, because every wire between
+the spine and the south channel passes it. The north strip is 28.2 um tall,
+the core margin and 14 um at least, because tap insertion drops rows in a
+narrower strip between a macro and the core edge. No macro lies within
+20 um of the die edge. The tracker macros' top edges and the side-data
+macros' bottom edges lie 0.8 um above a multiple of 6.9 um, the gcell
+pitch, and the west faces of the first column two sites (0.92 um) short of
+one. Half-covered gcells along the side macros' port 0 faces overflowed
+(run ``r34``), and slivers of macro at the corners of their west faces
+left gcells with 3 horizontal tracks (run ``r45``). The core grid's met4
+straps stop 13.28 um short of the macros' faces, and 2 um above the V row,
+so that the router can reach the met4 pins of port 0 (run ``r44``).
 
 Each SRAM's 32 read-capture flops are fixed in the first three rows north
 of its ``dout1`` pins before global placement, because the read data
