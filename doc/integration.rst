@@ -13,21 +13,27 @@ stream on ``clk_fab``. The interface specification gives the stream formats
 and the behaviour at the ports, and the design specification gives the
 floorplan and clocking.
 
-The die is 2,416.84 x 1,504.16 um (3,635,314 um2). The logic spine runs
+The die is 2,406.72 x 1,498.72 um (3,606,999 um2). The logic spine runs
 along the west edge, and the nine macros form a grid of three rows east of
 it. The read-capture flops of the northern macro row are placed in a strip
-of 26.8 um along the north edge. The synthesized netlist has 23,479 cells,
-and the routed netlist 42,017 cells besides the macros, without taps, decap
+of 28.2 um along the north edge. The synthesized netlist has 23,479 cells,
+and the routed netlist 41,521 cells besides the macros, without taps, decap
 and filler.
 
-Every figure in these notes is taken from run ``r41``, the final routed
-run, and names it. Sign-off gave SIGNOFF PASS on ``r41`` with 29 checks
-passed. Four items that the project checks with its own scripts stay listed
-as open on ``r41``: the utilization of the free area (43.5% against 45%),
-the per-net layer RC correlation (81.2% of nets within 15% against 90%),
-the placement stage margin, and 1 gcell over the reduced capacity at global
-route, after which the detailed route is clean. The last three concern the
-flow and not the routed block.
+Every figure in these notes is taken from run ``r62``, the final routed
+run, and names it. Run ``r62`` keeps the placement, clock tree, pins, scan
+chains and feed points of ``r61``. Its ECO stage repairs antennas to 10%
+of each limit in place of 15%, because one net of ``r61`` into an SRAM
+``csb1`` pin failed the antenna check. Sign-off gave SIGNOFF PASS on ``r62``, with 29 checks
+passed. Two items that the project checks with its own scripts stay listed
+as open on ``r62``:
+
+- the per-net layer RC correlation, with 80.2% of the nets above 10 fF
+  within 15% of OpenRCX against 90%,
+- 13 gcells over the reduced capacity at the global route, after which the
+  detailed route is clean.
+
+Both concern the flow and not the routed block.
 
 2 Views
 =======
@@ -79,10 +85,10 @@ stage's routed DEF and GDS: the abstract's size, pins and obstructions, the
 instances and port bits of both netlists, the clocks and case analysis of
 each mode's constraints, the nets of each SPEF, the layout's cells, and the
 setup and clock-to-output arcs of each timing view against the block's own
-port paths at that corner, within 5 ps. On ``r41`` every item passed, as
+port paths at that corner, within 5 ps. On ``r62`` every item passed, as
 Table 2.2 gives.
 
-.. list-table:: Table 2.2 View check (run ``r41``)
+.. list-table:: Table 2.2 View check (run ``r62``)
    :header-rows: 1
 
    * - Item
@@ -90,37 +96,41 @@ Table 2.2 gives.
    * - files
      - 16 of 16 views and inputs present
    * - abstract, size
-     - 2,416.84 x 1,504.16 um, ``CLASS BLOCK``
+     - 2,406.72 x 1,498.72 um, ``CLASS BLOCK``
    * - abstract, pins
      - the 256 signal and 2 supply pins of the DEF (134 met2 north, 102 met2
        south, 20 met3 east, supplies with 99 shapes)
    * - abstract, obstructions
      - met1 to met4 blocked over the die except the 250 x 250 um keep-out
    * - netlist
-     - 42,026 instances and 256 port bits as routed, 64,429 taps, decap and
+     - 41,530 instances and 256 port bits as routed, 60,466 taps, decap and
        filler cells left out
    * - netlist with supplies
-     - 106,455 instances and 258 port bits as routed
+     - 101,996 instances and 258 port bits as routed
    * - constraints, ``func``
      - ``clk_pix`` 12.86 ns, ``clk_fab`` 11.11 ns, ``scan_en`` and
        ``test_mode`` at 0
    * - constraints, ``shift``
      - both clocks 50 ns, ``scan_en`` and ``test_mode`` at 1
    * - parasitics, three corners
-     - 43,310 nets, every one of the 43,298 routed nets of the DEF, total
-       capacitance rising from the fast to the typical to the slow corner
+     - 41,695 nets, every one of the 41,683 routed nets of the DEF, total
+       capacitance rising from the fast (371.52 pF) to the typical
+       (420.69 pF) to the slow corner (467.25 pF)
    * - timing, ss_100C_1v60
-     - 129 input setup arcs within 0.1 ps, 109 clock-to-output arcs within
-       3.8 ps (``scan_out[7]``)
+     - 129 input setup arcs within 0.2 ps, 109 clock-to-output arcs within
+       2.7 ps (``scan_out[1]``)
    * - timing, ff_n40C_1v95
-     - 129 input setup arcs within 0.1 ps, 109 clock-to-output arcs within
-       1.5 ps (``m_axis_tdata[22]``)
+     - 129 input setup arcs within 0.2 ps, 109 clock-to-output arcs within
+       1.9 ps (``scan_out[4]``)
    * - layout
-     - 543 cells, top cell ``ofu``, every one of the 218 masters of the DEF
+     - 549 cells, top cell ``ofu``, every one of the 222 masters of the DEF
        laid out
 
-The check leaves out the 14 ports that have no setup or clock-to-output
-path, among them the two resets, whose paths are bounded by a path delay.
+On ``r55`` and ``r57`` the check had failed by one arc of the slow view,
+whose clock-to-output arc of ``s_axis_tready`` lay 7.2 ps above the routed
+path against 5 ps (pessimistic), and the cause was not analysed. The check
+leaves out the 14 ports that have no setup or clock-to-output path, among
+them the two resets, whose paths are bounded by a path delay.
 
 3 Clocks
 ========
@@ -161,9 +171,9 @@ minus the least insertion delay of a set of sinks, and the offset is the
 largest distance of a sink from the mean of all the clock's registers. A
 register faces a port group when it captures from one of the group's inputs
 or launches to one of its outputs. Synchronizer stages count as registers,
-and clock gates do not. Table 3.2 gives the figures of run ``r41``.
+and clock gates do not. Table 3.2 gives the figures of run ``r62``.
 
-.. list-table:: Table 3.2 Insertion delay and skew (ns, run ``r41``)
+.. list-table:: Table 3.2 Insertion delay and skew (ns, run ``r62``)
    :header-rows: 1
 
    * - Clock
@@ -179,141 +189,215 @@ and clock gates do not. Table 3.2 gives the figures of run ``r41``.
      - ss_100C_1v60
      - registers
      - 9,145
-     - 5.584
-     - 5.807
-     - 6.030
-     - 0.446
-     - 0.223
+     - 4.972
+     - 5.220
+     - 5.481
+     - 0.509
+     - 0.260
    * -
      -
      - SRAM clock pins
      - 18
-     - 5.654
-     - 5.728
-     - 5.910
-     - 0.256
-     - 0.154
+     - 4.994
+     - 5.223
+     - 5.443
+     - 0.449
+     - 0.227
    * -
      -
      - ``s_axis_*`` registers
      - 153
-     - 5.632
-     - 5.691
-     - 5.719
-     - 0.087
-     - 0.176
+     - 5.069
+     - 5.116
+     - 5.185
+     - 0.116
+     - 0.151
    * -
      -
      - scan registers
      - 16
-     - 5.663
-     - 5.802
-     - 5.987
-     - 0.324
-     - 0.180
+     - 5.087
+     - 5.233
+     - 5.375
+     - 0.288
+     - 0.155
    * - ``clk_pix``
      - ff_n40C_1v95
      - registers
      - 9,145
-     - 2.022
-     - 2.102
-     - 2.173
-     - 0.151
-     - 0.080
+     - 1.802
+     - 1.884
+     - 1.997
+     - 0.195
+     - 0.113
    * -
      -
      - SRAM clock pins
      - 18
-     - 2.040
-     - 2.083
-     - 2.124
-     - 0.084
-     - 0.062
+     - 1.807
+     - 1.888
+     - 1.938
+     - 0.131
+     - 0.076
    * -
      -
      - ``s_axis_*`` registers
      - 153
-     - 2.044
-     - 2.069
-     - 2.083
-     - 0.038
-     - 0.058
+     - 1.822
+     - 1.847
+     - 1.863
+     - 0.042
+     - 0.062
    * -
      -
      - scan registers
      - 16
-     - 2.052
-     - 2.104
-     - 2.159
-     - 0.106
-     - 0.057
+     - 1.827
+     - 1.896
+     - 1.965
+     - 0.138
+     - 0.082
    * - ``clk_fab``
      - ss_100C_1v60
      - registers
      - 140
-     - 1.644
-     - 1.691
-     - 1.750
-     - 0.106
-     - 0.059
+     - 1.503
+     - 1.525
+     - 1.551
+     - 0.048
+     - 0.026
    * -
      -
      - ``m_axis_*`` registers
      - 106
-     - 1.644
-     - 1.681
-     - 1.722
-     - 0.078
-     - 0.047
+     - 1.503
+     - 1.525
+     - 1.551
+     - 0.048
+     - 0.026
    * -
      -
      - scan registers
      - 2
-     - 1.721
-     - 1.721
-     - 1.721
+     - 1.510
+     - 1.510
+     - 1.510
      - 0.000
-     - 0.030
+     - 0.015
    * - ``clk_fab``
      - ff_n40C_1v95
      - registers
      - 140
-     - 0.602
-     - 0.621
-     - 0.640
-     - 0.038
-     - 0.019
+     - 0.564
+     - 0.571
+     - 0.578
+     - 0.013
+     - 0.007
    * -
      -
      - ``m_axis_*`` registers
      - 106
-     - 0.602
-     - 0.618
-     - 0.640
-     - 0.038
-     - 0.019
+     - 0.564
+     - 0.570
+     - 0.578
+     - 0.013
+     - 0.007
    * -
      -
      - scan registers
      - 2
-     - 0.639
-     - 0.639
-     - 0.640
+     - 0.569
+     - 0.569
+     - 0.569
      - 0.000
-     - 0.018
+     - 0.002
 
 The SRAM clock pins are the ``clk0`` and ``clk1`` pins of the nine macros.
-The earliest of them (``u_vtrack_dr.u_sram_hi.u_macro/clk0``) lies 0.154 ns
-before the register mean at ss_100C_1v60 in ``r41``, and that much is
+The earliest of them (``u_side_delay.u_sram_s.u_macro/clk1``) lies 0.227 ns
+before the register mean at ss_100C_1v60 in ``r62``, and that much is
 taken from the half cycle in which read data reaches its capture flops. The
 scan registers are the first and last flop of each chain, and the two of
-chain 8 are also ``m_axis`` registers. The same register and SRAM figures
-came out of the ECO stage's own report, in which both corners are loaded in
-one session.
+chain 8 are also ``m_axis`` registers. The ECO stage's own report, in which
+both corners are loaded in one session, gave the same register figures and
+the same SRAM figures within 1 ps.
 
-Sign-off extracts the block itself and measured, on ``r41``, port registers
-at most 0.192 ns (``clk_pix``) and 0.051 ns (``clk_fab``) from a register
-mean of 5.922 ns and 1.726 ns at ss_100C_1v60, against its limit of 0.5 ns.
+Sign-off extracts the block itself and measured, on ``r62``, port registers
+at most 0.183 ns (``clk_pix``) and 0.027 ns (``clk_fab``) from a register
+mean of 5.334 ns and 1.540 ns at ss_100C_1v60, against its limit of 0.5 ns.
+
+3.2 Tree depth
+--------------
+
+``make clock-depth`` runs ``scripts/clock_depth.tcl`` on the ECO stage's
+database, one corner a session, and gives each clock's tree level by level,
+its clock gates, the root path to the register nearest the mean and the
+shares of the mean insertion delay. Table 3.3 compares the clk_pix tree of
+release 1.0 (``r41``) with that of ``r62`` at ss_100C_1v60.
+
+.. list-table:: Table 3.3 clk_pix tree at ss_100C_1v60
+   :header-rows: 1
+
+   * - Figure
+     - ``r41``
+     - ``r62``
+   * - cells from port to register
+     - 15 to 18
+     - 13 to 15
+   * - tree buffers, leaf buffers, registers a leaf
+     - 2,358, 1,874, 4.9
+     - 1,549, 1,015, 9.0
+   * - root trunk, port to first branch
+     - 1.038 ns
+     - 1.112 ns
+   * - clock gates (83)
+     - 0.346 ns
+     - 0.300 ns
+   * - buffers that drive a single tree cell
+     - 2.004 ns
+     - 1.297 ns
+   * - branching levels
+     - 2.419 ns
+     - 2.511 ns
+   * - mean insertion delay
+     - 5.807 ns
+     - 5.220 ns
+
+The depth that the sinks need follows from the ss Liberty and the layout.
+The farthest registers are those of a FIFO entry at the east end of the
+south channel, about 3,600 um from the clock pin, and 93% of the registers
+lie behind the 83 clock gates. A root buffer at the pin and its wire take
+0.55 ns, one 1 mm stage to the spine 0.45 ns, three branching levels of
+fanout 5 to the gates and the ungated leaves 1.0 ns, the gate 0.38 ns, and
+a three-cell subtree over a FIFO entry's 1.6 mm 1.07 ns. A tree of about 9
+cells and 3.4 ns (26% of the period) therefore serves every sink, against
+the 13 to 15 cells and 5.2 ns measured on ``r62``.
+
+Left to itself, the tree builder divides the sinks' box, which spans the
+die, down to the cluster diameter, and puts a buffer on every branch of
+every division. Two thirds of the die is macro, so most divisions leave one
+branch empty, and the other branch's buffer drives a single cell. Clusters
+of 200 um in place of 60 um halved the leaf buffers and tree buffers and
+took 1,455 hold buffers out of the block (3,689 against 5,144 on ``r57``
+against ``r41``), but they did not reduce the depth.
+
+The flow therefore places one clock buffer per region on the ``clk_pix``
+net before the builder runs. The regions are the three bands of the spine
+between the side-data macros, the south channel, the two row channels and
+the north band. The builder then builds the whole tree from the port in one
+call and keeps those buffers in its tree. On ``r62`` the mean insertion
+delay is 5.220 ns against 6.121 ns on ``r57``, a path takes 13 to 15 cells
+against 15 to 19, and the buffers that drive a single tree cell take
+1.297 ns (24.8% of the mean) against 2.067 ns (33.8%). The block holds
+4,517 hold buffers on ``r62``, against 5,144 on ``r41``.
+
+The depth is now set by the 32 entry gates of the egress FIFO. They drive
+registers spread over 1.6 mm of the south channel, and their subtrees of 4
+to 6 levels set the depth to which the rest of the tree is balanced. The
+tree therefore stays above the 3.4 ns and 9 cells derived above, and its
+depth stays listed as an open item in the release notes. Over three
+placement draws the tree stage took 4.54, 4.36 and 5.04 ns (runs ``r58``,
+``r59`` and ``r61``, whose placement ``r62`` keeps), all within the stage's
+bounds.
 
 4 Resets
 ========
@@ -349,8 +433,8 @@ high.
 
 The constraints count every port delay from the clock's arrival at a
 reference register, the one nearest the mean arrival of all the clock's
-registers (5.807 ns for ``clk_pix`` and 1.691 ns for ``clk_fab`` at
-ss_100C_1v60 in ``r41``, Table 3.2). An input delay of 5.8 ns therefore
+registers (5.220 ns for ``clk_pix`` and 1.525 ns for ``clk_fab`` at
+ss_100C_1v60 in ``r62``, Table 3.2). An input delay of 5.8 ns therefore
 lets the data reach the pin at most 5.8 ns after the clock edge reaches the
 block's registers on average, and the parent balances its own clock to
 that arrival. Every ``m_axis`` output and ``s_axis_tready`` come from flops.
@@ -410,12 +494,12 @@ output delay is 0 in both modes. ``scan_en`` and ``test_mode`` are held
 constant in each mode (0 in ``func``, 1 in ``shift``), so no path from them
 is timed. The reset pins have no input delay (section 4).
 
-Table 5.2 gives the worst slack that the budgets leave in run ``r41``,
+Table 5.2 gives the worst slack that the budgets leave in run ``r62``,
 timed with the ECO stage's SPEF, setup at ss_100C_1v60 and hold at
 ff_n40C_1v95, as ``make port-slack`` reports it (one mode and one corner a
 session, ``build/ofu/ports/port_slack.txt``).
 
-.. list-table:: Table 5.2 Port slack (ns, run ``r41``)
+.. list-table:: Table 5.2 Port slack (ns, run ``r62``)
    :header-rows: 1
 
    * - Ports
@@ -423,32 +507,32 @@ session, ``build/ofu/ports/port_slack.txt``).
      - Setup, ``shift``
      - Hold, both modes
    * - ``s_axis`` inputs
-     - 2.090
-     - 25.030
-     - 0.188
+     - 1.766
+     - 24.706
+     - 0.292
    * - ``s_axis_tready``
-     - 4.567
-     - 27.507
-     - 0.385
+     - 4.956
+     - 27.896
+     - 0.082
    * - ``m_axis_tready``
-     - 1.668
-     - 26.058
-     - 0.221
-   * - ``m_axis`` outputs
-     - 3.421
-     - 27.811
-     - 0.206
-   * - ``scan_in``
-     - 3.132
-     - 25.416
-     - 0.241
-   * - ``scan_out``
-     - 3.902
-     - 26.186
+     - 1.290
+     - 25.680
      - 0.254
+   * - ``m_axis`` outputs
+     - 3.388
+     - 27.778
+     - 0.222
+   * - ``scan_in``
+     - 3.023
+     - 25.307
+     - 0.371
+   * - ``scan_out``
+     - 3.210
+     - 25.494
+     - 0.052
    * - ``rst_pix_n``, ``rst_fab_n`` (11.1 ns bound)
-     - 9.792
-     - 1.074
+     - 9.573
+     - 3.118
      -
 
 6 Pins
@@ -460,10 +544,10 @@ under the first two macro columns, and the test pins on the east edge
 between the northern and middle macro rows.
 Within its span the pin placer orders the pins by the logic that they
 connect to, so bits are not in index order, and the abstract gives each
-pin's place. Table 6.1 gives the spans of run ``r41``. The north and south
+pin's place. Table 6.1 gives the spans of run ``r62``. The north and south
 pins are 0.14 x 0.485 um on met2, and the east pins 0.8 x 0.3 um on met3.
 
-.. list-table:: Table 6.1 Pin map by edge (run ``r41``, um)
+.. list-table:: Table 6.1 Pin map by edge (run ``r62``, um)
    :header-rows: 1
 
    * - Edge
@@ -471,21 +555,21 @@ pins are 0.14 x 0.485 um on met2, and the east pins 0.8 x 0.3 um on met3.
      - Layer
      - Span
      - Least pitch
-   * - north, y = 1,504.16
+   * - north, y = 1,498.72
      - ``clk_pix``, ``rst_pix_n``, ``s_axis_*`` (134 pins)
      - met2
-     - x = 40.71 to 419.75
+     - x = 40.71 to 409.63
      - 0.92
    * - south, y = 0
      - ``clk_fab``, ``rst_fab_n``, ``m_axis_*`` (102 pins)
      - met2
-     - x = 281.75 to 1,652.55
+     - x = 280.83 to 1,642.43
      - 0.92
-   * - east, x = 2,416.84
+   * - east, x = 2,406.72
      - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
        (20 pins)
      - met3
-     - y = 1,018.98 to 1,044.82
+     - y = 1,005.38 to 1,042.10
      - 1.36
    * - west, x = 0
      - none
@@ -494,8 +578,8 @@ pins are 0.14 x 0.485 um on met2, and the east pins 0.8 x 0.3 um on met3.
      -
 
 The unused bits ``s_axis_tdata[127:116]`` are the twelve pins at the west
-end of the north span (x = 40.71 to 50.83). ``clk_pix`` is at x = 187.91 on
-the north edge and ``clk_fab`` at x = 943.23 on the south edge. The supply
+end of the north span (x = 40.71 to 50.83). ``clk_pix`` is at x = 191.59 on
+the north edge and ``clk_fab`` at x = 911.95 on the south edge. The supply
 pins are listed in section 9.
 
 7 Keep-out
@@ -510,7 +594,7 @@ and placement rows stop 10 um short of it. The abstract leaves the square
 out of every layer's obstruction, so the chip can place the monitor there
 and route to it. Only the monitor and the chip's own wires may use the
 square. They can reach it over the west and south die edges, where the
-block has no pins next to it: the nearest south pin is at x = 281.75, and
+block has no pins next to it: the nearest south pin is at x = 280.83, and
 the nearest west feed point at y = 273.08.
 
 8 Test
@@ -523,9 +607,9 @@ the ``clk_fab`` flops, so no chain changes clock and no lockup latch is
 needed. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Placement
 stitches each chain through 40 um columns within a horizontal band of the
 die, which keeps its hops short. Table 8.1 gives the chain lengths of run
-``r41``, which the project's scan shift test passed a pattern through.
+``r62``, which the project's scan shift test passed a pattern through.
 
-.. list-table:: Table 8.1 Scan chains (run ``r41``)
+.. list-table:: Table 8.1 Scan chains (run ``r62``)
    :header-rows: 1
 
    * - Chains
@@ -558,13 +642,13 @@ inside the block. The grid has met1 rails, met4 straps and met5 straps, and
 it ends in 3.2 x 3.2 um met5 pins at the strap ends on the east and west
 die edges. The parent feeds the block at those pins only. The straps south
 of the keep-out reach only the east edge. Table 9.1 gives the feed points of
-run ``r41``, which are also the sources of the block's own IR-drop analysis.
+run ``r62``, which are also the sources of the block's own IR-drop analysis.
 
-.. list-table:: Table 9.1 Feed points (met5 pin centres, run ``r41``, um)
+.. list-table:: Table 9.1 Feed points (met5 pin centres, run ``r62``, um)
    :header-rows: 1
 
    * - Net
-     - East edge, x = 2,415.24
+     - East edge, x = 2,405.12
      - West edge, x = 1.60
      - Points
    * - ``VPWR``
@@ -581,13 +665,14 @@ run ``r41``, which are also the sources of the block's own IR-drop analysis.
 
 The specification's limit is 3% static drop per rail (54 mV at 1.8 V).
 The drops of the block and the chip add, so the chip may use what the block
-leaves of it. Sign-off analysed ``r41`` at the power of section 9.3
-(129.0 mW, about 72 mA per rail), with every feed point held at an ideal
+leaves of it. Sign-off analysed ``r62`` at the power of section 9.3
+(129.6 mW, about 72 mA per rail), with every feed point held at an ideal
 supply. Table 9.2 gives the block's drop and the part of the 54 mV left to
-the chip between its supply and the feed points. These figures are estimates, because the power rests on the
-specification's SRAM figures and a typical-only SRAM view.
+the chip between its supply and the feed points. These figures are
+estimates, because the power rests on the specification's SRAM figures and
+a typical-only SRAM view.
 
-.. list-table:: Table 9.2 Static IR drop (run ``r41``, estimate)
+.. list-table:: Table 9.2 Static IR drop (run ``r62``, estimate)
    :header-rows: 1
 
    * - Rail
@@ -596,14 +681,14 @@ specification's SRAM figures and a typical-only SRAM view.
      - Worst point
      - Left to the chip
    * - ``VPWR``
-     - 7.44 mV (0.413%)
-     - 13.8%
-     - ``u_vtrack_dr.u_sram_lo`` at (1,311.69, 330.73)
-     - 46.6 mV
+     - 7.28 mV (0.405%)
+     - 13.5%
+     - ``u_vtrack_dr.u_sram_lo`` at (1,301.57, 316.93)
+     - 46.7 mV
    * - ``VGND``
-     - 6.67 mV (0.370%)
-     - 12.3%
-     - ``u_vtrack_dl.u_sram_lo`` at (1,311.69, 799.93)
+     - 6.67 mV (0.371%)
+     - 12.4%
+     - ``u_vtrack_dr.u_sram_lo`` at (1,301.57, 316.93)
      - 47.3 mV
 
 The block's drop holds only if the chip feeds every point of Table 9.1 at
@@ -613,7 +698,7 @@ as one fed at both ends (design specification, section 6).
 9.3 Power figures
 -----------------
 
-Sign-off took the power of ``r41`` at tt_025C_1v80 on the testbench's
+Sign-off took the power of ``r62`` at tt_025C_1v80 on the testbench's
 workload run (161.6 us of both passes at full rate), with extracted
 parasitics. Each SRAM's figure is what its typical view gives on that
 activity plus the specification's figure for the macro, which sign-off adds
@@ -621,7 +706,7 @@ to every instance (8 mW for each 512x32 and 5 mW for each 256x32 macro).
 Table 9.3 gives the figures, and every row that holds the SRAMs is an
 estimate.
 
-.. list-table:: Table 9.3 Power (run ``r41``, tt_025C_1v80)
+.. list-table:: Table 9.3 Power (run ``r62``, tt_025C_1v80)
    :header-rows: 1
 
    * - Part
@@ -648,7 +733,7 @@ estimate.
      -
      -
      -
-     - 12.6 mW
+     - 13.2 mW
    * - flip-flops
      -
      -
@@ -658,12 +743,12 @@ estimate.
      -
      -
      -
-     - 3.5 mW
+     - 3.6 mW
    * - block (estimate)
      -
      -
      -
-     - 129.0 mW
+     - 129.6 mW
 
 Leakage is 0.14 mW of the total. Glitch power is not counted, because the
 activity comes from a simulation without cell delays.
