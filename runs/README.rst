@@ -581,6 +581,15 @@ capacity at global route. Area is the cell area at the floorplan.
      - 13
      - 0
      - 375,630 at 44.9%
+   * - ``r63``
+     - ``make signoff`` from a clean checkout of commit e47d528 (release 1.1)
+     - sign-off
+     - +1.685 (extracted)
+     - +0.663
+     - +0.114
+     - 13
+     - 0
+     - 375,630 at 44.9%
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -611,4 +620,8 @@ correlation and the placement stage margin, as listed.
 Runs ``r44`` to ``r62`` took the outline to 45% and measured the spread of
 the flow over placement draws. Draws 1 to 3 are the global placer's seeds
 1 to 3, and the committed flow pins draw 3. Runs that list three figures
-give them by draw. Their record is ``r44_r62_outline_45.rst``.
+give them by draw. Their record is ``r44_r62_outline_45.rst``. Run ``r63`` rebuilt the
+release commit (tag ``v1.1``) from a clean checkout, gave a routed DEF
+equal to that of ``r62``, and ended SIGNOFF PASS with 30 checks passed,
+the lock included; its own checks missed only the per-net RC correlation,
+as listed.

@@ -192,19 +192,16 @@ negative TNS before the route.
 
 Draw 1 closed timing through the detailed route (+1.300 ns) and lost it in
 the ECO. Its routed design had 132 drivers over the slew limit less the
-ECO's margin, and the ECO's slew repair put 507 buffers on 423 nets. Their
-1,306 nets were routed again through the upper row channel at its gap to
-the tracker column, which global route read at 167% of what the router can
-fill, and the route came back at -3.05 ns::
-
-   [WARNING GRT-9012] 1% of the die asks for more than detailed routing can
-   fill, up to 167% near (952.2, 1007.4) um.
-   [INFO RCX-0910] Routed: setup slack -3.052, total -48.585, hold slack
-   -0.132, pins at or over limits 284.
+ECO's margin. The ECO's slew repair put 507 buffers on 423 nets and its
+hold repair added 2,150 hold buffers, so 3,000 cells changed and 5,341 nets
+were routed again. Global route read the upper row channel near its gap to
+the tracker column, at (1,021.2, 1,007.4) um, at 183% of what the detailed
+router can fill, and the route came back at -2.880 ns (TNS -47.2 ns), which
+the ECO's later rounds could not recover.
 
 The same ECO without its hold margin changed 123 and 126 cells of draws 2
-and 3 instead of 1,678 and 1,589, and left draw 1 at -3.05 ns, so the hold
-margin is not the cause and stays.
+and 3 instead of 1,678 and 1,589, and still left draw 1 at -3.05 ns after
+the route, so the hold margin is not the cause and stays.
 
 No draw reached zero overflow. The tree's insertion delay spread over
 1.6 ns between draws and broke a bound in one, and one draw missed timing
