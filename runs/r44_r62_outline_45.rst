@@ -337,7 +337,10 @@ Two other forms failed at the tree stage. Building the region nets by
 and building them bottom up in three calls left gates with deep and shallow
 subtrees 0.3 to 0.7 ns apart inside a region. Table 9.1 gives the three
 draws with the region buffers. Run ``r61`` is draw 3 built by ``make`` and
-signed off, with the same figures as the private run ``r60``.
+signed off, with the same figures as the private run ``r60``. Placement and
+tree figures use placement parasitics, the global route its own, and the
+routed figures the ECO's extraction. TNS was zero at every stage of every
+draw up to the ECO, for both clocks.
 
 .. list-table:: Table 9.1 Draws with region buffers (clk_pix at ss_100C_1v60 unless named, ns)
    :header-rows: 1
