@@ -134,7 +134,7 @@ report_stage_clocks $stage_dir/cts_clocks_tree.rpt
 # repaired once more at the end.
 repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
 run_hook cts_repair
 

@@ -40,7 +40,7 @@ global_route -start_incremental
 # clk_pix slack, so setup is repaired again after it.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -case_ports
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 # Hold buffers on long scan paths leave some pins over the slew limit (run
 # r26: 15 pins, up to 1.02 ns at a FIFO entry's scan input). A second slew

@@ -38,7 +38,7 @@ if {"global" in $steps} {
     # and the route then overflowed on 30 % of the die.
     global_route -start_incremental
     repair_timing -setup -setup_margin $grt_setup_margin
-    repair_timing -hold -hold_margin $grt_hold_margin
+    repair_hold $grt_hold_margin
     run_hook route_global
     detailed_placement
     global_route -end_incremental

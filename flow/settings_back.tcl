@@ -86,8 +86,14 @@ set cts_sink_cluster_size  24
 set cts_sink_diameter      200
 set cts_ndr                root_only
 
+# Hold is repaired only where it misses the margin (tools' hold_repair
+# hook): on placement parasitics at no margin, on global-route parasitics
+# to 0.08 ns and on the extracted route to 0.03 ns. From global route to
+# the routed block the worst hold slack at ff_n40C_1v95 fell by 33 to 74 ps
+# over three draws (run r68), so the ECO mends a few ends. Sign-off read hold
+# 7 ps below the ECO's own figure on run r62.
 set cts_setup_margin       0.10
-set cts_hold_margin        0.10
+set cts_hold_margin        0.00
 set cts_slew_margin        20
 set cts_cap_margin         20
 
@@ -114,7 +120,7 @@ set grt_overflow_iterations 60
 set grt_overflow_limit      20
 
 set grt_setup_margin       0.05
-set grt_hold_margin        0.05
+set grt_hold_margin        0.08
 set grt_repair_limit_ns    0.30
 
 # The router's antenna check reads about 3.7 times lower than sign-off's on
@@ -133,9 +139,12 @@ set drt_time_limit  [setting ROUTE_TIME_LIMIT 7200]
 # ECO
 # ----------------------------------------------------------------------------
 
+# Slew is repaired to 10% inside the limit. At 30% the ECO buffered 145
+# nets, and one chain of them on the FIFO's read multiplexer cost clk_fab
+# 3.7 ns on one draw (run r66).
 set eco_setup_margin   0.05
-set eco_slew_margin    30
-set eco_hold_margin    0.05
+set eco_slew_margin    10
+set eco_hold_margin    0.03
 set eco_routed_rounds  3
 
 # The ECO's antenna repair works to 10% of each limit. At 25% two met4 nets
@@ -202,6 +211,19 @@ proc run_hook {name} {
     if {[file exists $path]} {
         puts "hook: $path"
         uplevel #0 [list source $path]
+    }
+}
+
+# Hold repair to a stage's margin. The tools' hold_repair hook, where there
+# is one, runs the repair in place of the plain command, with the margin in
+# ::hold_margin.
+proc repair_hold {margin} {
+    set ::hold_margin $margin
+    set hook [file join [setting BACK_HOOKS $::root_dir/tools/hooks] hold_repair.tcl]
+    if {[file exists $hook]} {
+        run_hook hold_repair
+    } else {
+        repair_timing -hold -hold_margin $margin
     }
 }
 
