@@ -200,6 +200,20 @@ clock-depth: $(foreach corner,$(BACK_CORNERS),$(DEPTH_DIR)/$(corner).done)
 $(DEPTH_DIR)/%.done: scripts/clock_depth.tcl $(BACK_COMMON) $(ECO_DIR)/eco.done | back-check-tools
 	$(call back_run,$(DEPTH_DIR),$*,scripts/clock_depth.tcl,CLOCK_CORNER=$*)
 
+# Hold buffers by class of the ends they serve, at the fast corner
+HOLD_DIR      := $(BACK_RESULTS)/hold
+
+.PHONY: hold-classes census
+hold-classes: $(HOLD_DIR)/hold.done
+
+$(HOLD_DIR)/hold.done: scripts/hold_classes.tcl $(BACK_COMMON) $(ECO_DIR)/eco.done | back-check-tools
+	$(call back_run,$(HOLD_DIR),hold,scripts/hold_classes.tcl,)
+
+# Cells by function, synthesized against routed
+census: $(ECO_DIR)/eco.done
+	$(BACK_PYTHON) scripts/cell_census.py $(BACK_RESULTS)/synth/$(BACK_DESIGN).v \
+	    $(ECO_DIR)/$(BACK_DESIGN).v --csv $(BACK_RESULTS)/census.csv
+
 # ----------------------------------------------------------------------------
 # Port slack by port group
 # ----------------------------------------------------------------------------
