@@ -47,7 +47,7 @@ include tools/tools.mk
 
 TECH_INPUTS  := $(sort $(wildcard flow/tech/*))
 TECH_OUTPUTS := $(addprefix $(TECH_DIR)/, tech.tcl setup.tcl tech.lef cells.lef tracks.tcl \
-                  rc.tcl rc_min.tcl dont_use.txt synth_dont_use.txt \
+                  rc.tcl rc_min.tcl rc_nom.tcl dont_use.txt synth_dont_use.txt \
                   clock_cells.txt manifest.txt \
                   sky130_sram_2kbyte_1rw1r_32x512_8.lef sky130_sram_2kbyte_1rw1r_32x512_8.lib \
                   sky130_sram_1kbyte_1rw1r_32x256_8.lef sky130_sram_1kbyte_1rw1r_32x256_8.lib)

@@ -17,28 +17,87 @@ report_stage_timing $stage_dir/eco_timing_before.rpt
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Placement before the round
+# Changes and their wires
 # ----------------------------------------------------------------------------
 
-clear_rows
-
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
 }
+
+# Legalises the cells that are new or resized since the snapshot and
+# routes the nets on them again. Only those cells may move: the others are
+# locked while the placer legalises, and released again after. Filler may
+# close the tie cells' padding afterwards, so it is set only around this
+# legalisation.
+proc place_and_route_changes {snapshot} {
+    global tech conb_padding stage_dir drt_iterations drt_time_limit bottom_layer top_layer
+    set changed {}
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne $now} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set tie_cell [lindex $tech(tie_high) 0]
+    set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
+    detailed_placement
+    set_placement_padding -masters $tie_cell -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+
+    if {[llength $changed]} {
+        detailed_route \
+            -output_drc           $stage_dir/drc_route.rpt \
+            -droute_end_iter      $drt_iterations \
+            -droute_time_limit    $drt_time_limit \
+            -bottom_routing_layer $bottom_layer \
+            -top_routing_layer    $top_layer \
+            -verbose              1
+    }
+    list [llength $changed] [dict size $touched]
+}
+
+lassign [split $signal_layers -] bottom_layer top_layer
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
+clear_rows
+set before [cell_snapshot]
 global_route -start_incremental
 
 # Slew on the extracted wires: the routed block of run r25 had 93 pins over
 # the 0.5 ns limit at the slow corner, most behind long nets and antenna
-# diodes. test_mode, which crosses the die under case analysis, is repaired
-# too (run r29: 0.90 ns at the reset synchronizer's bypass). On an early trial without setup margin this repair cost 1.2 ns of
+# diodes. On an early trial without setup margin this repair cost 1.2 ns of
 # clk_pix slack, so setup is repaired again after it.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -case_ports
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 
@@ -48,67 +107,8 @@ repair_hold $eco_hold_margin
 # 1.2 ns that setup repair did not win back (run r27), so it is not run.
 run_hook eco_repair
 
-# Only new and resized cells may move: the others are locked while the
-# placer legalises, and released again after.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-# Filler may close the tie cells' padding afterwards, so it is set only
-# around this legalisation.
-set tie_cell [lindex $tech(tie_high) 0]
-set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
-detailed_placement
-set_placement_padding -masters $tie_cell -left 0 -right 0
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-puts "eco: [llength $changed] cells new, resized or moved"
-
-# Wires of every net on a changed cell are routed again.
-set touched [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $touched] nets to route again"
-
-global_route -end_incremental
-
-# ----------------------------------------------------------------------------
-# Routing and fill
-# ----------------------------------------------------------------------------
-
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route \
-    -output_drc           $stage_dir/drc_route.rpt \
-    -droute_end_iter      $drt_iterations \
-    -droute_time_limit    $drt_time_limit \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer    $top_layer \
-    -verbose              1
-
-# Slew on the extracted wires after hold repair. Its hold buffers drive long
-# scan hops, and a few functional nets are rerouted longer than estimated
-# (run r38: 75 pins over at ss_100C_1v60, up to 0.93 ns).
-run_hook eco_routed
+lassign [place_and_route_changes $before] changed_cells routed_nets
+puts "eco: $changed_cells cells new, resized or moved, $routed_nets nets routed again"
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -118,17 +118,65 @@ run_hook eco_routed
 # net, and sign-off by that of each pin, so a net with several gates reads
 # lower in the router. On the two nets that sign-off flagged in run r38 the
 # readings differ by 3.7 (1,035.62 against 3,866.97 on net15130), so the
-# repair works to 25% of each limit. Bridges come first, then diodes at the
-# gates that remain.
-repair_antennas [lindex $tech(diode) 0] -jumper_only -ratio_margin $eco_antenna_margin
-repair_antennas [lindex $tech(diode) 0] -diode_only -ratio_margin $eco_antenna_margin
-detailed_route \
-    -output_drc           $stage_dir/drc_antenna.rpt \
-    -droute_end_iter      $drt_iterations \
-    -droute_time_limit    $drt_time_limit \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer    $top_layer \
-    -verbose              1
+# repair works well inside each limit, as on the detailed routes. Most
+# diodes are in place from there, so this round serves the nets that the
+# ECO changed. Bridges come first, then diodes at the gates that remain.
+proc repair_and_route_antennas {} {
+    global tech drt_antenna_margin stage_dir drt_iterations drt_time_limit bottom_layer top_layer
+    repair_antennas [lindex $tech(diode) 0] -jumper_only -ratio_margin $drt_antenna_margin
+    repair_antennas [lindex $tech(diode) 0] -diode_only -ratio_margin $drt_antenna_margin
+    detailed_route \
+        -output_drc           $stage_dir/drc_antenna.rpt \
+        -droute_end_iter      $drt_iterations \
+        -droute_time_limit    $drt_time_limit \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer    $top_layer \
+        -verbose              1
+}
+repair_and_route_antennas
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+# Slew on the extracted wires after hold repair, with the ECO's diodes in
+# place. Its hold buffers drive long scan hops, and a few functional nets
+# are rerouted longer than estimated (run r38: 75 pins over at
+# ss_100C_1v60, up to 0.93 ns). Diodes added after this repair took a pin
+# to 0.5051 ns at sign-off on draw 3 of run r80.
+run_hook eco_routed
+
+# ----------------------------------------------------------------------------
+# Last passes on the extracted wires
+# ----------------------------------------------------------------------------
+
+# Slew, and the case ports' nets with their case values lifted, once more
+# where either is over its margin. The routed repair ends with pins over
+# its own margin (21 pins over 0.40 ns on draw 3 of run r85, one of which
+# read 0.5051 ns at sign-off behind four diodes), and it sees no slew on
+# the case ports' nets, where a buffer added at global route can route long
+# (draw 1 of run r76: test_mode at 0.787 ns). One pass is made: further
+# passes on draw 1, which crowds its upper row channel, cost it up to
+# 7.1 ns of clk_pix slack (runs r81 and r82).
+extract_corners $stage_dir
+lassign [case_port_slews] case_worst case_target
+set limit [sta::max_slew_check_limit]
+set worst [expr {$limit - [sta::max_slew_check_slack]}]
+set target [expr {$limit * (1.0 - $eco_slew_margin / 100.0)}]
+puts [format "eco: worst slew %.3f ns against %.3f ns, case port nets %.3f ns against %.3f ns" \
+    $worst $target $case_worst $case_target]
+if {$worst > $target || $case_worst > $case_target} {
+    set snapshot [cell_snapshot]
+    global_route -start_incremental
+    repair_case_port_nets
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    lassign [place_and_route_changes $snapshot] pass_cells pass_nets
+    puts "eco: last pass, $pass_cells cells, $pass_nets nets routed again"
+    if {[check_antennas] > 0} {
+        repair_and_route_antennas
+    }
+}
 
 fill_rows
 global_connect
@@ -151,9 +199,48 @@ extract_corners $stage_dir
 report_stage_timing $stage_dir/eco_timing.rpt
 report_stage_clocks $stage_dir/eco_clocks.rpt
 
+# Whole stage against the routed block it started from: the first round
+# above, the rounds of the routed repair and the antenna repair, fill left
+# out
+set stage_new 0
+set stage_resized 0
+set stage_moved 0
+set stage_diodes 0
+set diode_master [lindex $tech(diode) 0]
+set now_names [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILL_* $name]} continue
+    dict set now_names $name 1
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+        if {$master eq $diode_master} {
+            incr stage_diodes
+        } else {
+            incr stage_new
+        }
+        continue
+    }
+    lassign [dict get $before $name] old_master old_location
+    if {$old_master ne $master} {
+        incr stage_resized
+    } elseif {$old_location ne [$inst getLocation]} {
+        incr stage_moved
+    }
+}
+set stage_removed 0
+dict for {name record} $before {
+    if {![dict exists $now_names $name]} {
+        incr stage_removed
+    }
+}
+
 set channel [open $stage_dir/eco_result.rpt w]
 puts $channel [format "changed_cells      %d\nrouted_nets        %d\nrouter_markers     %d\nantenna_violations %d" \
-    [llength $changed] [dict size $touched] $markers $antennas]
+    $changed_cells $routed_nets $markers $antennas]
+puts $channel [format "stage_new          %d\nstage_resized      %d\nstage_moved        %d\nstage_removed      %d\nstage_diodes       %d\nstage_changed      %d" \
+    $stage_new $stage_resized $stage_moved $stage_removed $stage_diodes \
+    [expr {$stage_new + $stage_resized + $stage_moved + $stage_removed}]]
 close $channel
 
 if {$markers > 0 || $antennas > 0} {

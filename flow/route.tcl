@@ -37,6 +37,7 @@ if {"global" in $steps} {
     # clock-tree stage: repair_design here buffered 2,178 nets of this block,
     # and the route then overflowed on 30 % of the die.
     global_route -start_incremental
+    repair_case_port_nets
     repair_timing -setup -setup_margin $grt_setup_margin
     repair_hold $grt_hold_margin
     run_hook route_global
@@ -102,6 +103,18 @@ if {"detail" in $steps} {
         -top_routing_layer    $top_layer \
         -verbose              1
     run_hook route_detail
+
+    # Antennas on the detailed routes, bridges first, then diodes at the
+    # gates that remain
+    repair_antennas [lindex $tech(diode) 0] -jumper_only -ratio_margin $drt_antenna_margin
+    repair_antennas [lindex $tech(diode) 0] -diode_only -ratio_margin $drt_antenna_margin
+    detailed_route \
+        -output_drc           $stage_dir/drc_antenna.rpt \
+        -droute_end_iter      $drt_iterations \
+        -droute_time_limit    $drt_time_limit \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer    $top_layer \
+        -verbose              1
 
     # The database goes out before extraction, which drops the router's
     # patches.

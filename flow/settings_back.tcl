@@ -32,20 +32,27 @@ proc tech_files {key} {
 # Corners
 # ----------------------------------------------------------------------------
 
-# Setup is repaired and judged at the slow corner, hold at both. The SRAMs
-# have a typical view only, which serves both corners under the SDC's derate.
-set setup_corner $tech(corner_slow)
-set hold_corner  $tech(corner_fast)
-set corners      [list $setup_corner $hold_corner]
+# Setup is repaired and judged at the slow corner, hold at all three. The
+# SRAMs have a typical view only, which serves every corner under the SDC's
+# derate, so a late SRAM clock pin costs hold most at the typical corner:
+# draw 1 of run r77 met hold at ff_n40C_1v95 and missed it at tt_025C_1v80
+# by 0.0216 ns at sign-off, into an SRAM address pin.
+set setup_corner   $tech(corner_slow)
+set hold_corner    $tech(corner_fast)
+set typical_corner $tech(corner_typical)
+set corners        [list $setup_corner $hold_corner $typical_corner]
 
-set corner_lib($setup_corner)  [tech_files lib_slow]
-set corner_lib($hold_corner)   [tech_files lib_fast]
+set corner_lib($setup_corner)    [tech_files lib_slow]
+set corner_lib($hold_corner)     [tech_files lib_fast]
+set corner_lib($typical_corner)  [tech_files lib_typical]
 
-set corner_rcx($setup_corner)  [tech_files rcx_max]
-set corner_rcx($hold_corner)   [tech_files rcx_min]
+set corner_rcx($setup_corner)    [tech_files rcx_max]
+set corner_rcx($hold_corner)     [tech_files rcx_min]
+set corner_rcx($typical_corner)  [tech_files rcx_nom]
 
-set corner_rc($setup_corner)   [tech_files rc]
-set corner_rc($hold_corner)    [tech_files rc_min]
+set corner_rc($setup_corner)     [tech_files rc]
+set corner_rc($hold_corner)      [tech_files rc_min]
+set corner_rc($typical_corner)   [tech_files rc_nom]
 
 # ----------------------------------------------------------------------------
 # Layers
@@ -70,16 +77,18 @@ set conb_padding   1
 # from the mean arrival with macros on the tree. The stage fails when the
 # built tree breaks one of the bounds below at the slow corner. With the
 # region buffers of cts.tcl the tree took 4.4 to 5.0 ns over three draws
-# (runs r58, r59 and r61), and 4.3 to 5.9 ns without them; the 6 ns bound of
-# release 1.0 stays. A macro clock pin early by its offset takes that much
-# from the half cycle of the SRAM read.
+# (runs r58, r59 and r61), and 4.3 to 5.9 ns without them. Five draws of
+# release 1.2 took 4.36 to 5.05 ns (runs r68 and r69), so the bound is
+# 5.5 ns. The sinks need about 3.4 ns (integration notes, tree depth), and
+# the builder's own top levels take the rest. A macro clock pin early by its
+# offset takes that much from the half cycle of the SRAM read.
 #
 # A leaf drives 10 to 12 registers of one clock gate. The registers of a
 # FIFO entry lie about 16 um apart along the south channel, so a cluster of
 # that many spans about 200 um. At 60 um the leaves held 4.9 registers, and
 # the tree took 15 to 18 levels and 5.8 ns (run r41).
 set cts_max_skew           0.150
-set cts_max_insertion      6.0
+set cts_max_insertion      5.5
 set cts_max_spread         0.30
 set cts_max_macro_offset   0.25
 set cts_sink_cluster_size  24
@@ -88,10 +97,12 @@ set cts_ndr                root_only
 
 # Hold is repaired only where it misses the margin (tools' hold_repair
 # hook): on placement parasitics at no margin, on global-route parasitics
-# to 0.08 ns and on the extracted route to 0.03 ns. From global route to
+# to 0.08 ns and on the extracted route to 0.06 ns. From global route to
 # the routed block the worst hold slack at ff_n40C_1v95 fell by 33 to 74 ps
 # over three draws (run r68), so the ECO mends a few ends. Sign-off read hold
-# 7 ps below the ECO's own figure on run r62.
+# 7 ps below the ECO's own figure on run r62, but up to 37 ps below it at
+# ff_n40C_1v95 and 31 ps at tt_025C_1v80 on draws 3 and 1 of run r79, where
+# the ECO worked to 0.03 ns.
 set cts_setup_margin       0.10
 set cts_hold_margin        0.00
 set cts_slew_margin        20
@@ -135,24 +146,38 @@ set drt_threads     [setting ROUTE_THREADS 8]
 set drt_iterations  64
 set drt_time_limit  [setting ROUTE_TIME_LIMIT 7200]
 
+# Antenna repair on the detailed routes, and again after the ECO, works to
+# 10% of each limit. At 25% two met4 nets from input buffers to hold
+# buffers, each with a diode already, broke sign-off's limit by up to 2.3%
+# (run r55): the router counts the diode's allowance higher than sign-off
+# does. At 15% a met3 net into an SRAM's csb1 pin still broke it by 4.3%
+# (run r61). The repair comes before the ECO, so that the ECO's slew repair
+# sees the diodes' load. After the ECO it added 1,373 diodes on draw 3
+# (run r72).
+set drt_antenna_margin 90
+
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 
-# Slew is repaired to 10% inside the limit. At 30% the ECO buffered 145
-# nets, and one chain of them on the FIFO's read multiplexer cost clk_fab
-# 3.7 ns on one draw (run r66).
-set eco_setup_margin   0.05
-set eco_slew_margin    10
-set eco_hold_margin    0.03
-set eco_routed_rounds  3
+# Ports that the flow's constraints hold at 0. Their nets are repaired at
+# global route and, on extracted wires, in the ECO's last pass
+# (repair_case_port_nets). Once ahead of the ECO alone, at
+# 10%, left a new clkbuf_2 on test_mode that routed to 0.5204 ns at
+# sign-off on draw 1 (run r74). The margin covers the spread between the
+# flow's extraction and sign-off's.
+set flow_case_ports        test_mode
+set case_port_slew_margin  20
 
-# The ECO's antenna repair works to 10% of each limit. At 25% two met4 nets
-# from input buffers to hold buffers, each with a diode already, broke
-# sign-off's limit by up to 2.3% (run r55): the router counts the diode's
-# allowance higher than sign-off does. At 15% a met3 net into an SRAM's
-# csb1 pin still broke it by 4.3% (run r61).
-set eco_antenna_margin 90
+# Slew is repaired to 20% inside the limit. At 10% a pin read 0.5441 ns at
+# sign-off on draw 1 of run r78, 21% over the flow's target, and at 30% the
+# ECO buffered 145 nets, one chain of which on the FIFO's read multiplexer
+# cost clk_fab 3.7 ns on one draw (run r66).
+set eco_setup_margin   0.05
+set eco_slew_margin    20
+
+set eco_hold_margin    0.06
+set eco_routed_rounds  3
 
 # ----------------------------------------------------------------------------
 # Views
@@ -225,6 +250,80 @@ proc repair_hold {margin} {
     } else {
         repair_timing -hold -hold_margin $margin
     }
+}
+
+# The nets of the ports that the flow's constraints hold constant, and the
+# nets behind buffers and inverters on them
+proc case_port_nets {} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set queue {}
+    foreach port [get_ports $::flow_case_ports] {
+        lappend queue [[$block findBTerm [get_name $port]] getNet]
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match *__buf_* $master] && ![string match *__inv_* $master] &&
+                ![string match *__clkbuf_* $master]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    dict keys $nets
+}
+
+# Slew and load repair of the case ports' nets. The timer carries no slew
+# on a net held constant, while sign-off judges its slew all the same: run
+# r70 left test_mode at 0.6465 ns at the reset synchronizer's bypass, where
+# the flow read 0.051 ns. The case values are lifted for this repair alone,
+# and every other net is kept out of it: lifted for a whole repair, they let
+# it buffer 300 cells on draw 1, which then ended clk_pix at -1.242 ns (run
+# r71).
+proc repair_case_port_nets {} {
+    set free [dict create]
+    foreach name [case_port_nets] {
+        dict set free $name 1
+    }
+    set kept {}
+    foreach net [get_nets *] {
+        if {![dict exists $free [get_name $net]]} {
+            lappend kept $net
+        }
+    }
+    puts "case ports: [dict size $free] nets repaired, [llength $kept] kept"
+    set ports [get_ports $::flow_case_ports]
+    set_dont_touch $kept
+    unset_case_analysis $ports
+    repair_design -slew_margin $::case_port_slew_margin -cap_margin $::case_port_slew_margin
+    set_case_analysis 0 $ports
+    unset_dont_touch $kept
+}
+
+# Worst slew on the case ports' nets with their case values lifted, and the
+# slew that their repair works to: the design's limit (the SDC's
+# max_transition) less the margin
+proc case_port_slews {} {
+    set ports [get_ports $::flow_case_ports]
+    unset_case_analysis $ports
+    set worst 0.0
+    foreach name [case_port_nets] {
+        foreach pin [get_pins -of_objects [get_nets $name]] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    set target [expr {[sta::max_slew_check_limit] * (1.0 - $::case_port_slew_margin / 100.0)}]
+    set_case_analysis 0 $ports
+    list $worst $target
 }
 
 proc clock_tree_built {} {

@@ -108,9 +108,6 @@ if {$view_corner eq ""} {
 
 # The typical corner serves the power analysis only, so it gets no timing
 # view.
-set typical_corner $tech(corner_typical)
-set corner_rcx($typical_corner) [tech_files rcx_nom]
-
 if {$view_corner eq $typical_corner} {
     read_db $in_db
     extract_parasitics -ext_model_file $corner_rcx($view_corner)
@@ -123,7 +120,7 @@ if {$view_corner eq $typical_corner} {
 # ----------------------------------------------------------------------------
 
 if {$view_corner ni $corners} {
-    error "VIEW_CORNER $view_corner is none of $corners $typical_corner"
+    error "VIEW_CORNER $view_corner is none of $corners"
 }
 set corners [list $view_corner]
 

@@ -5,7 +5,7 @@
 # tclsh flow/tech/make_tech.tcl OUT_DIR writes these fixed names:
 #   tech.lef cells.lef <macro>.lef <macro>.lib     LEF and SRAM run-time views
 #   tech.tcl setup.tcl                             paths and cells, for Tcl
-#   tracks.tcl rc.tcl rc_min.tcl                   tracks, estimate RC
+#   tracks.tcl rc.tcl rc_min.tcl rc_nom.tcl        tracks, estimate RC
 #   dont_use.txt synth_dont_use.txt clock_cells.txt   cell names
 #   manifest.txt                                   kit files read, with sums
 #
@@ -75,7 +75,8 @@ set macros {
 
 set kit_files [list $kit_tlef $cell_dir/lef/sky130_fd_sc_hd.lef $cell_dir/lef/sky130_ef_sc_hd.lef \
                     $cell_dir/gds/sky130_fd_sc_hd.gds \
-                    $rcx_dir/rules.openrcx.sky130A.max.calibre $rcx_dir/rules.openrcx.sky130A.min.calibre]
+                    $rcx_dir/rules.openrcx.sky130A.max.calibre $rcx_dir/rules.openrcx.sky130A.min.calibre \
+                    $rcx_dir/rules.openrcx.sky130A.nom.calibre]
 foreach {role corner} $corners {
     lappend kit_files $cell_lib/sky130_fd_sc_hd__$corner.lib
 }
@@ -267,7 +268,7 @@ foreach via {mcon via via2 via3 via4} {
 write_file $out/tracks.tcl $tracks
 
 # One file a corner, from that corner's OpenRCX rules
-foreach corner {max min} {
+foreach corner {max min nom} {
     set rules [read_file $rcx_dir/rules.openrcx.sky130A.$corner.calibre]
     set layer_rc "# Units: pF and kohm per um, kohm per cut\n"
     foreach row $rc_rows {
@@ -280,7 +281,7 @@ foreach corner {max min} {
     append layer_rc $via_rc
     append layer_rc "set_wire_rc -signal -layers {$signal_layers}\n"
     append layer_rc "set_wire_rc -clock  -layers {$clock_layers}\n"
-    write_file $out/[dict get {max rc.tcl min rc_min.tcl} $corner] $layer_rc
+    write_file $out/[dict get {max rc.tcl min rc_min.tcl nom rc_nom.tcl} $corner] $layer_rc
 }
 
 # ----------------------------------------------------------------------------
@@ -309,6 +310,7 @@ foreach corner {max min nom} {
 }
 dict set values rc             $out/rc.tcl
 dict set values rc_min         $out/rc_min.tcl
+dict set values rc_nom         $out/rc_nom.tcl
 dict set values tracks         $out/tracks.tcl
 dict set values layers         $layer_rows
 foreach role {site tap tie_high tie_low diode port_buffer tap_distance} {
