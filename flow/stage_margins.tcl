@@ -8,14 +8,11 @@
 # margin is taken off. The margins sit apart from the stage settings, so
 # that a refit redoes no stage.
 #
-# Each margin is the mean over runs r50, r51 and r54 (draws 1, 2 and 2,
-# routed +1.857, +1.548 and +1.797 ns), whose stages read +0.476 ns
-# (synthesis), +1.500, +1.965 and +1.311 ns (placement, repaired and
-# legalized) and +1.964, +1.792 and +1.858 ns (tree, after repair). Run r61
-# (draw 3, with the region buffers of the clock tree) checks them. The
-# placement figure scatters by 0.9 ns over the draws while the route
-# scatters by 0.3 ns, so the placement margin holds on r61 and r50 but not
-# on r51 and r54.
-set stage_margin(synthesis) -1.26
-set stage_margin(placement) -0.14
-set stage_margin(cts)        0.14
+# Each margin is the mean over draws 2 and 3 of run r86 (routed +1.666 and
+# +1.540 ns), whose stages read +0.476 ns (synthesis), +1.311 and
+# +1.513 ns (placement, repaired and legalized) and +1.678 and +1.942 ns
+# (tree, after repair at three corners). Draw 1 is left out, because its
+# ECO ended at -1.823 ns. Draws 4 and 5 (run r88) check them.
+set stage_margin(synthesis) -1.13
+set stage_margin(placement) -0.19
+set stage_margin(cts)        0.21
