@@ -155,9 +155,11 @@ run_hook eco_routed
 # its own margin (21 pins over 0.40 ns on draw 3 of run r85, one of which
 # read 0.5051 ns at sign-off behind four diodes), and it sees no slew on
 # the case ports' nets, where a buffer added at global route can route long
-# (draw 1 of run r76: test_mode at 0.787 ns). One pass is made: further
-# passes on draw 1, which crowds its upper row channel, cost it up to
-# 7.1 ns of clk_pix slack (runs r81 and r82).
+# (draw 1 of run r76: test_mode at 0.787 ns). Hold is repaired in the pass
+# as well: without it, draw 5 of run r88 ended at -0.0658 ns at
+# ff_n40C_1v95, where the routed repair had left +0.039 ns. One pass is
+# made: further passes on draw 1, which crowds its upper row channel, cost
+# it up to 7.1 ns of clk_pix slack (runs r81 and r82).
 extract_corners $stage_dir
 lassign [case_port_slews] case_worst case_target
 set limit [sta::max_slew_check_limit]
@@ -171,6 +173,7 @@ if {$worst > $target || $case_worst > $case_target} {
     repair_case_port_nets
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing -setup -setup_margin $eco_setup_margin
+    repair_hold $eco_hold_margin
     lassign [place_and_route_changes $snapshot] pass_cells pass_nets
     puts "eco: last pass, $pass_cells cells, $pass_nets nets routed again"
     if {[check_antennas] > 0} {
