@@ -590,6 +590,133 @@ capacity at global route. Area is the cell area at the floorplan.
      - 13
      - 0
      - 375,630 at 44.9%
+   * - ``r64``
+     - tree stage of draw 3: a clock gate per 14-bit slice of each FIFO entry
+       (RTL), gates copied by the tree builder or by location (300 um),
+       egress pins under one macro column; not kept
+     - clock tree
+     - 4.46 to 5.28 ns of insertion (Table 4.1 of the record)
+     - -
+     - -
+     - -
+     - -
+     - 375,630 at 44.9%
+   * - ``r65``
+     - tree stage of draws 1 to 3 with the slices and location copies, region
+       buffers on or off, 200 or 300 um clusters, clock pin moved; not kept
+     - clock tree
+     - 3.80 to 6.15 ns of insertion (Table 4.2 of the record)
+     - -
+     - -
+     - -
+     - -
+     - 375,630 at 44.9%
+   * - ``r66``
+     - location copies, hold repaired only where it misses (tree 0, global
+       route 0.05, ECO 0.02 ns), ECO slew margin 30%
+     - ECO
+     - draws 2, 3: +1.934, +1.777
+     - +0.232, -2.354
+     - +0.043, +0.019
+     - 71, 11, 2 (draw 1 stopped)
+     - 0
+     - 375,630 at 44.9%
+   * - ``r67``
+     - ``r66`` with chains grouped by clock net, global route 0.08 and ECO
+       0.03 ns of hold margin, ECO slew margin 10%
+     - ECO
+     - draws 2, 3: +1.729, +1.412
+     - +0.228, +1.310
+     - +0.029, +0.039
+     - 259, 13, 18 (draw 1 stopped)
+     - 0
+     - 375,630 at 44.9%
+   * - ``r68``
+     - committed flow of release 1.2 (``r62`` with the hold repair and ECO
+       settings of ``r67``), draws 1 to 3
+     - ECO
+     - +0.120, +1.543, +1.933
+     - +1.770, +1.471, +1.383
+     - +0.040, +0.046, +0.037
+     - 10, 0, 6
+     - 0
+     - 375,630 at 44.9%
+   * - ``r69``
+     - as ``r68``, draws 4 to 6
+     - ECO
+     - +2.048, +1.599, +1.472
+     - +1.816, +1.303, +1.528
+     - +0.056, +0.032, +0.039
+     - 1, 1, 2
+     - 0
+     - 375,630 at 44.9%
+   * - ``r70``
+     - committed flow, draw 3 (``make``), as draw 3 of ``r68``
+     - sign-off
+     - +1.933 (extracted)
+     - +1.383
+     - +0.037
+     - 6
+     - 0
+     - 375,630 at 44.9%
+   * - ``r71`` to ``r85``
+     - ECO trials on draws 1 to 3: ``test_mode``'s nets repaired with the
+       case lifted, antennas on the detailed routes, hold at tt_025C_1v80,
+       port hold margin, ECO margins and last passes (Table 3.2 of the
+       record)
+     - sign-off slew and slack
+     - Table 3.2
+     - Table 3.2
+     - Table 3.2
+     - 6 to 16 on draw 3
+     - 0
+     - 375,630 at 44.9%
+   * - ``r86``
+     - committed flow of release 1.2 before the last pass's hold repair,
+       draws 1 to 3
+     - sign-off slew and slack
+     - -1.823 / -6.367, +1.666, +1.540
+     - +1.233, +1.510, +1.324
+     - +0.057, +0.060, +0.061
+     - 8, 4, 9
+     - 0
+     - 375,630 at 44.9%
+   * - ``r87``
+     - own clk_pix trunk and gate sections, draws 1 to 3; not kept
+     - ECO
+     - -0.872, +1.791, +2.120
+     - +1.406, +1.250, +1.685
+     - +0.031 to +0.044
+     - 7, 1, 2
+     - 0
+     - 375,630 at 44.9%
+   * - ``r88``
+     - as ``r86``, draws 4 and 5
+     - ECO
+     - +1.820, +1.607
+     - +1.785, +1.544
+     - +0.060, -0.066
+     - 0, 1
+     - 0
+     - 375,630 at 44.9%
+   * - ``r89``
+     - committed flow, draw 3 (``make gds views``), as draw 3 of ``r86``
+     - sign-off
+     - +1.540 (extracted)
+     - +1.324
+     - +0.061
+     - 9
+     - 0
+     - 375,630 at 44.9%
+   * - ``r90``
+     - committed flow with the last pass's hold repair, draws 1 to 5
+     - ECO
+     - -1.823 / -6.367, +1.666, +1.540, +1.820, +1.607
+     - +1.233, +1.510, +1.324, +1.785, +1.544
+     - +0.057 to +0.062
+     - 8, 4, 9, 0, 1
+     - 0
+     - 375,630 at 44.9%
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -625,3 +752,8 @@ release commit (tag ``v1.1``) from a clean checkout, gave a routed DEF
 equal to that of ``r62``, and ended SIGNOFF PASS with 30 checks passed,
 the lock included; its own checks missed only the per-net RC correlation,
 as listed.
+
+Runs ``r64`` to ``r90`` took the hold buffers out of the block, brought the
+ECO to a small last step on four of five draws, closed the gaps between the
+flow and sign-off that the draws showed, and tried to shorten the clk_pix
+tree. Their record is ``r64_r90_hold_tree.rst``.
