@@ -17,12 +17,30 @@ per-layer RC and the stage margins below can serve further blocks on the
 kit, but each margin and RC value was fitted on this block and must be
 checked again on a new one.
 
+Setup is repaired and judged at ss_100C_1v60. Hold is repaired at
+ff_n40C_1v95 and tt_025C_1v80, because the SRAMs have typical views only
+and a late SRAM clock pin costs hold most at the typical corner. Hold is
+repaired only at the ends under a stage's margin: none at the clock tree,
+0.08 ns at global route and 0.06 ns in the ECO. The flow's constraints
+time port hold against minimum delays 0.10 ns below sign-off's, because
+the flow picks each budget's reference register over all of its corners
+and sign-off at each corner alone. ``test_mode`` is held at 0 by case
+analysis, so the timer carries no slew on its nets. Those nets are
+repaired with the case value lifted and every other net held, at global
+route and again on extracted wires at the end of the ECO.
+
 The ECO starts from the finished block with its extracted parasitics. It
-repairs slew, setup and hold, and routes the changed cells again. It then
-runs up to three repair rounds on the extracted wires, each of which
-repairs slew, load and setup, routes the changes and extracts again, and is
-taken back when it makes timing or the design limits worse. The antenna
-repair of section 6 ends the stage.
+repairs slew to 20% inside each limit, setup and hold, and routes the
+changed cells again. Its antenna round (section 6) follows, then up to
+three repair rounds on the extracted wires, each of which repairs slew,
+load and setup, routes the changes and extracts again, and is taken back
+when it makes timing or the design limits worse. A last pass repairs
+slew, setup and hold once more where a pin, or a ``test_mode`` net, is
+over its margin on the extracted wires. The stage reports every cell that
+it added, resized, moved or removed. On the final run ``r89`` it changed
+216 cells and added 9 diodes. Draw 1 of the placement is the exception:
+there the ECO changes 731 cells and loses clk_pix timing (run ``r90``), as
+the run record "Hold Buffers, ECO and the Clock Tree" gives.
 
 Placement legalizes the placed and buffered netlist, repairs setup on the
 fitted layer RC of section 4 with ``scan_en`` held at 0, and legalizes the
@@ -33,9 +51,9 @@ and the sink clusters span up to 200 um, so that a leaf drives 10 to 12
 registers of one clock gate. Global routing
 must leave at most 20 gcells over the reduced capacity, each with free
 tracks, and the detailed route and the ECO must end with no router marker.
-On the final run ``r62`` global routing left 13 such gcells at the upper
-row channel's west mouth. The gate is wanted at zero, and the miss stays
-listed as open.
+On the final run ``r89`` global routing left 9 such gcells (13 on ``r62``
+at the upper row channel's west mouth). The gate is wanted at zero, and
+the miss stays listed as open.
 
 2 Technology Set-up
 ===================
@@ -62,9 +80,9 @@ technology LEF. Table 2.1 lists what it writes.
        section 2.3
    * - ``tracks.tcl``
      - routing tracks of every layer
-   * - ``rc.tcl``, ``rc_min.tcl``
-     - per-layer and per-via RC of the slow and fast corner, for use before
-       routing
+   * - ``rc.tcl``, ``rc_min.tcl``, ``rc_nom.tcl``
+     - per-layer and per-via RC of the slow, fast and typical corner, for
+       use before routing
    * - ``dont_use.txt``, ``synth_dont_use.txt``, ``clock_cells.txt``
      - the cell lists expanded to cell names
    * - ``tech.tcl``, ``setup.tcl``
@@ -248,7 +266,8 @@ placement, and met5 carries only the grid.
 ==========
 
 Before routing the flow times the block with a per-layer R and C from
-``rc.tcl`` (ss_100C_1v60) and ``rc_min.tcl`` (ff_n40C_1v95), and from
+``rc.tcl`` (ss_100C_1v60), ``rc_min.tcl`` (ff_n40C_1v95) and
+``rc_nom.tcl`` (tt_025C_1v80, from the nominal rules), and from
 global routing on with the routed layers. Synthesis uses the slow file for
 its wire estimate. Placement and the clock tree estimate signal wires as
 the mean of met2 and met3, and clock wires as the mean of met3 and met4
@@ -352,10 +371,10 @@ The vias have one value for both corners. Table 4.2 gives them.
      - 0.38
      - 0
 
-On the final run ``r62`` these values give a total routed capacitance of
-446.39 pF against OpenRCX's 434.06 pF at the max corner, 2.8% high and
-within the 5% target. Of the nets above 10 fF, 80.2% lie within 15% of
-OpenRCX, which misses the 90% target. Lone wires read high and wires
+On the final run ``r89`` these values give a total routed capacitance of
+432.38 pF against OpenRCX's 417.41 pF at the max corner, 3.6% high and
+within the 5% target. Of the nets above 10 fF, 79.1% lie within 15% of
+OpenRCX (80.2% on ``r62``), which misses the 90% target. Lone wires read high and wires
 between two neighbours read low, and no set of per-layer values follows
 both. The run record "Layer RC Correlation" gives the figures run by run,
 the analysis of the misses and the attempts to close them.
@@ -391,11 +410,10 @@ that are read.
      - extracted, after the ECO round
 
 Each margin is the mean of the stage's difference from the routed WNS over
-runs ``r50``, ``r51`` and ``r54`` (placement draws 1, 2 and 2), whose routed
-WNS lay between +1.55 and +1.86 ns, and run ``r62`` (draw 3, with the
-region buffers of the clock tree) checks them.
-Table 5.2 gives the margins with the spread that they were fitted on and
-the check.
+draws 2 and 3 of run ``r86`` (routed +1.666 and +1.540 ns), and draws 4 and
+5 (run ``r88``), which the fit did not see, check them. Table 5.2 gives the
+margins with the spread that they were fitted on and the check on the final
+run.
 
 .. list-table:: Table 5.2 Stage margins (ns)
    :header-rows: 1
@@ -403,27 +421,30 @@ the check.
    * - Stage
      - Stage minus routed, fitted runs
      - Margin
-     - Off on ``r62``
+     - Off on ``r88``
+     - Off on ``r89``
    * - synthesis
-     - -1.38 to -1.07
-     - -1.26
-     - +0.051
+     - -1.19 to -1.06
+     - -1.13
+     - -0.214, -0.001
+     - +0.066
    * - placement
-     - -0.49 to +0.42
-     - -0.14
-     - -0.032
+     - -0.36 to -0.03
+     - -0.19
+     - +0.041, +0.292
+     - +0.163
    * - clock tree
-     - +0.06 to +0.24
-     - +0.14
-     - -0.197
+     - +0.01 to +0.40
+     - +0.21
+     - -0.051, +0.159
+     - +0.192
 
-Every stage holds on ``r62``. The placement figure scatters by 0.9 ns
-between draws while the routed figure scatters by 0.3 ns, and the two do
-not move together, so the placement margin misses two of the three fitted
-runs by 0.35 and 0.56 ns. It is a rough guide to the routed WNS, and the
-scatter is listed as a weakness. Release 1.0's margins (-0.83, -1.62 and
-+0.46 ns) were fitted on a placement without setup repair and a tree of
-60 um clusters.
+Every stage holds on the checked draws. Draw 1 of the same flow misses by
+up to 3.6 ns, because its ECO loses clk_pix timing, so the margins are a
+guide only while the ECO holds. Release 1.1's margins (-1.26, -0.14 and
++0.14 ns) were fitted before hold repair was confined to the ends that
+miss, and its tree margin read 0.446 ns off once the hold buffers were
+gone.
 
 6 Antenna Repair
 ================
@@ -433,17 +454,16 @@ whole net, while sign-off divides it by the gate area of each pin, so the
 router reads lower on a net with several gates. On the nets that sign-off
 flagged in run ``r38`` the two readings were 3.7 times apart (``net15130``,
 1,035.62 in the router against 3,866.97 at sign-off). The flow therefore
-repairs to 25% of each limit (``antenna_margin`` of 75 in
-``flow/settings_back.tcl``), with diodes at global route and again on the
-routed ECO, there with bridges first and diodes at the gates that remain.
-On ``r41`` the ECO's repair added 2,626 bridges on 1,942 nets and 175
-diodes, and sign-off found no antenna fault.
+repairs with diodes at global route to 25% of each limit (``antenna_margin``
+of 75 in ``flow/settings_back.tcl``).
 
 The router also counts a diode's allowance higher than sign-off does. On
 ``r55`` two met4 nets from input buffers to hold buffers, each with a diode
-already, broke sign-off's side-area limit by 2.3% and 0.1%. The ECO's repair
-therefore works to a smaller share of each limit (``eco_antenna_margin``), while
-global route keeps 25%. At 15% a met3 net into an SRAM's ``csb1`` pin still
-broke the limit by 4.3% on ``r61``, so the ECO now works to 10% (margin 90).
-On ``r62`` it added 8,231 bridges and 1,293 diodes, and sign-off finds no
-antenna fault.
+already, broke sign-off's side-area limit by 2.3% and 0.1%, and at 15% a
+met3 net into an SRAM's ``csb1`` pin still broke it by 4.3% on ``r61``. The
+repair on the detailed routes therefore works to 10% of each limit
+(``drt_antenna_margin`` of 90), with bridges first and diodes at the gates
+that remain. It runs at the end of detailed routing, so that the ECO's slew
+repair sees the diodes' load, and the ECO repeats it for the nets that it
+changed. On ``r89`` the ECO added 9 diodes (1,373 on draw 3 of ``r72``,
+when the repair ran only in the ECO), and sign-off finds no antenna fault.

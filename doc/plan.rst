@@ -349,7 +349,8 @@ column (keep-out, three macros and four channels) fixes the height at about
 with a spine of about 120 um. The macros are therefore arranged more
 compactly, as the sketch allowed for a small netlist.
 
-The netlist of the final run (``r62``) has 23,479 cells and 0.318 mm2 of
+The netlist of the final runs (``r62`` of release 1.1 and ``r89`` of
+release 1.2, on the same outline) has 23,479 cells and 0.318 mm2 of
 cell area, and scan flops add 0.058 mm2. The outline is the least one
 whose rows hold the free area that 45% needs. It starts from the least
 outline that the macro grid and the channels of section 5.2 allow, widens
