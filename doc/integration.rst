@@ -17,20 +17,24 @@ The die is 2,406.72 x 1,498.72 um (3,606,999 um2). The logic spine runs
 along the west edge, and the nine macros form a grid of three rows east of
 it. The read-capture flops of the northern macro row are placed in a strip
 of 28.2 um along the north edge. The synthesized netlist has 23,479 cells,
-and the routed netlist 41,521 cells besides the macros, without taps, decap
-and filler.
+and the routed netlist of run ``r89`` 37,272 cells besides the macros,
+without taps, decap and filler.
 
-Every figure in these notes is taken from run ``r62``, the final routed
-run, and names it. Run ``r62`` keeps the placement, clock tree, pins, scan
-chains and feed points of ``r61``. Its ECO stage repairs antennas to 10%
-of each limit in place of 15%, because one net of ``r61`` into an SRAM
-``csb1`` pin failed the antenna check. Sign-off gave SIGNOFF PASS on ``r62``, with 29 checks
-passed. Two items that the project checks with its own scripts stay listed
-as open on ``r62``:
+Every figure in these notes is taken from run ``r89``, the final routed
+run of release 1.2, and names it. Run ``r89`` keeps the floorplan, pins,
+placement draw, scan chains and feed points of ``r62`` (release 1.1), and
+its flow differs from the clock tree on. Hold is repaired only at the ends
+that miss a stage's margin, at ff_n40C_1v95 and tt_025C_1v80. Antennas are
+repaired to 10% of each limit on the detailed routes, ahead of the ECO,
+and the ECO ends with one pass on extracted wires. The flow also repairs
+port hold against least delays 0.10 ns below those of sign-off
+(section 5). Sign-off gave SIGNOFF PASS on ``r89``, with 29 checks passed.
+Two items that the project checks with its own scripts stay listed as open
+on ``r89``:
 
-- the per-net layer RC correlation, with 80.2% of the nets above 10 fF
+- the per-net layer RC correlation, with 79.1% of the nets above 10 fF
   within 15% of OpenRCX against 90%,
-- 13 gcells over the reduced capacity at the global route, after which the
+- 9 gcells over the reduced capacity at the global route, after which the
   detailed route is clean.
 
 Both concern the flow and not the routed block.
@@ -85,10 +89,10 @@ stage's routed DEF and GDS: the abstract's size, pins and obstructions, the
 instances and port bits of both netlists, the clocks and case analysis of
 each mode's constraints, the nets of each SPEF, the layout's cells, and the
 setup and clock-to-output arcs of each timing view against the block's own
-port paths at that corner, within 5 ps. On ``r62`` every item passed, as
+port paths at that corner, within 5 ps. On ``r89`` every item passed, as
 Table 2.2 gives.
 
-.. list-table:: Table 2.2 View check (run ``r62``)
+.. list-table:: Table 2.2 View check (run ``r89``)
    :header-rows: 1
 
    * - Item
@@ -103,32 +107,37 @@ Table 2.2 gives.
    * - abstract, obstructions
      - met1 to met4 blocked over the die except the 250 x 250 um keep-out
    * - netlist
-     - 41,530 instances and 256 port bits as routed, 60,466 taps, decap and
+     - 37,281 instances and 256 port bits as routed, 62,504 taps, decap and
        filler cells left out
    * - netlist with supplies
-     - 101,996 instances and 258 port bits as routed
+     - 99,785 instances and 258 port bits as routed
    * - constraints, ``func``
      - ``clk_pix`` 12.86 ns, ``clk_fab`` 11.11 ns, ``scan_en`` and
        ``test_mode`` at 0
    * - constraints, ``shift``
      - both clocks 50 ns, ``scan_en`` and ``test_mode`` at 1
    * - parasitics, three corners
-     - 41,695 nets, every one of the 41,683 routed nets of the DEF, total
-       capacitance rising from the fast (371.52 pF) to the typical
-       (420.69 pF) to the slow corner (467.25 pF)
+     - 37,327 nets, every one of the 37,315 routed nets of the DEF, total
+       capacitance rising from the fast (357.12 pF) to the typical
+       (404.00 pF) to the slow corner (448.34 pF)
    * - timing, ss_100C_1v60
-     - 129 input setup arcs within 0.2 ps, 109 clock-to-output arcs within
-       2.7 ps (``scan_out[1]``)
+     - 129 input setup arcs within 0.1 ps, 109 clock-to-output arcs within
+       3.2 ps (``scan_out[0]``)
    * - timing, ff_n40C_1v95
-     - 129 input setup arcs within 0.2 ps, 109 clock-to-output arcs within
-       1.9 ps (``scan_out[4]``)
+     - 129 input setup arcs within 0.1 ps, 109 clock-to-output arcs within
+       1.3 ps (``m_axis_tdata[52]``)
    * - layout
-     - 549 cells, top cell ``ofu``, every one of the 222 masters of the DEF
+     - 550 cells, top cell ``ofu``, every one of the 222 masters of the DEF
        laid out
 
 On ``r55`` and ``r57`` the check had failed by one arc of the slow view,
 whose clock-to-output arc of ``s_axis_tready`` lay 7.2 ps above the routed
-path against 5 ps (pessimistic), and the cause was not analysed. The check
+path against 5 ps. Views written again from the databases of ``r55`` to
+``r62`` show that the late arcs lie above the routed paths by an excess in
+the propagated clock part, which grows with the clk_pix tree (1.7 to
+7.8 ps on clk_pix outputs, at most 2.9 ps on clk_fab outputs). The excess
+is pessimistic for the parent. Its cause inside the view writer was not
+found, so a later run can fail the check by a few picoseconds. The check
 leaves out the 14 ports that have no setup or clock-to-output path, among
 them the two resets, whose paths are bounded by a path delay.
 
@@ -171,9 +180,9 @@ minus the least insertion delay of a set of sinks, and the offset is the
 largest distance of a sink from the mean of all the clock's registers. A
 register faces a port group when it captures from one of the group's inputs
 or launches to one of its outputs. Synchronizer stages count as registers,
-and clock gates do not. Table 3.2 gives the figures of run ``r62``.
+and clock gates do not. Table 3.2 gives the figures of run ``r89``.
 
-.. list-table:: Table 3.2 Insertion delay and skew (ns, run ``r62``)
+.. list-table:: Table 3.2 Insertion delay and skew (ns, run ``r89``)
    :header-rows: 1
 
    * - Clock
@@ -189,141 +198,143 @@ and clock gates do not. Table 3.2 gives the figures of run ``r62``.
      - ss_100C_1v60
      - registers
      - 9,145
-     - 4.972
-     - 5.220
-     - 5.481
-     - 0.509
-     - 0.260
+     - 5.029
+     - 5.235
+     - 5.428
+     - 0.399
+     - 0.206
    * -
      -
      - SRAM clock pins
      - 18
-     - 4.994
-     - 5.223
-     - 5.443
-     - 0.449
-     - 0.227
+     - 5.050
+     - 5.258
+     - 5.435
+     - 0.385
+     - 0.200
    * -
      -
      - ``s_axis_*`` registers
      - 153
-     - 5.069
-     - 5.116
-     - 5.185
-     - 0.116
-     - 0.151
+     - 5.111
+     - 5.145
+     - 5.227
+     - 0.115
+     - 0.124
    * -
      -
      - scan registers
      - 16
-     - 5.087
-     - 5.233
-     - 5.375
-     - 0.288
-     - 0.155
+     - 5.130
+     - 5.247
+     - 5.348
+     - 0.219
+     - 0.113
    * - ``clk_pix``
      - ff_n40C_1v95
      - registers
      - 9,145
-     - 1.802
-     - 1.884
-     - 1.997
-     - 0.195
-     - 0.113
+     - 1.821
+     - 1.891
+     - 1.979
+     - 0.158
+     - 0.088
    * -
      -
      - SRAM clock pins
      - 18
-     - 1.807
-     - 1.888
-     - 1.938
-     - 0.131
-     - 0.076
+     - 1.826
+     - 1.901
+     - 1.954
+     - 0.128
+     - 0.065
    * -
      -
      - ``s_axis_*`` registers
      - 153
-     - 1.822
-     - 1.847
-     - 1.863
-     - 0.042
-     - 0.062
+     - 1.837
+     - 1.859
+     - 1.881
+     - 0.045
+     - 0.054
    * -
      -
      - scan registers
      - 16
-     - 1.827
-     - 1.896
-     - 1.965
-     - 0.138
-     - 0.082
+     - 1.843
+     - 1.904
+     - 1.959
+     - 0.116
+     - 0.068
    * - ``clk_fab``
      - ss_100C_1v60
      - registers
      - 140
-     - 1.503
-     - 1.525
-     - 1.551
-     - 0.048
-     - 0.026
+     - 1.429
+     - 1.450
+     - 1.467
+     - 0.037
+     - 0.020
    * -
      -
      - ``m_axis_*`` registers
      - 106
-     - 1.503
-     - 1.525
-     - 1.551
-     - 0.048
-     - 0.026
+     - 1.429
+     - 1.451
+     - 1.467
+     - 0.037
+     - 0.020
    * -
      -
      - scan registers
      - 2
-     - 1.510
-     - 1.510
-     - 1.510
+     - 1.453
+     - 1.454
+     - 1.454
      - 0.000
-     - 0.015
+     - 0.004
    * - ``clk_fab``
      - ff_n40C_1v95
      - registers
      - 140
-     - 0.564
-     - 0.571
-     - 0.578
-     - 0.013
-     - 0.007
+     - 0.538
+     - 0.546
+     - 0.551
+     - 0.014
+     - 0.008
    * -
      -
      - ``m_axis_*`` registers
      - 106
-     - 0.564
-     - 0.570
-     - 0.578
-     - 0.013
-     - 0.007
+     - 0.538
+     - 0.546
+     - 0.551
+     - 0.014
+     - 0.008
    * -
      -
      - scan registers
      - 2
-     - 0.569
-     - 0.569
-     - 0.569
+     - 0.548
+     - 0.549
+     - 0.549
      - 0.000
-     - 0.002
+     - 0.003
 
 The SRAM clock pins are the ``clk0`` and ``clk1`` pins of the nine macros.
-The earliest of them (``u_side_delay.u_sram_s.u_macro/clk1``) lies 0.227 ns
-before the register mean at ss_100C_1v60 in ``r62``, and that much is
+The earliest of them (``u_side_delay.u_sram_s.u_macro/clk1``) lies 0.185 ns
+before the register mean at ss_100C_1v60 in ``r89``, and that much is
 taken from the half cycle in which read data reaches its capture flops. The
 scan registers are the first and last flop of each chain, and the two of
 chain 8 are also ``m_axis`` registers. The ECO stage's own report, in which
-both corners are loaded in one session, gave the same register figures and
-the same SRAM figures within 1 ps.
+all three corners are loaded in one session, gave the same register and
+SRAM figures.
 
-Sign-off extracts the block itself and measured, on ``r62``, port registers
-at most 0.183 ns (``clk_pix``) and 0.027 ns (``clk_fab``) from a register
-mean of 5.334 ns and 1.540 ns at ss_100C_1v60, against its limit of 0.5 ns.
+Sign-off extracts the block itself and measured, on ``r89``, port registers
+at most 0.150 ns (``clk_pix``) and 0.019 ns (``clk_fab``) from a register
+mean of 5.379 ns and 1.474 ns at ss_100C_1v60, against its limit of 0.5 ns.
+The worst register clock slew that it read at tt_025C_1v80 is 116 ps,
+against its limit of 150 ps.
 
 3.2 Tree depth
 --------------
@@ -331,36 +342,55 @@ mean of 5.334 ns and 1.540 ns at ss_100C_1v60, against its limit of 0.5 ns.
 ``make clock-depth`` runs ``scripts/clock_depth.tcl`` on the ECO stage's
 database, one corner a session, and gives each clock's tree level by level,
 its clock gates, the root path to the register nearest the mean and the
-shares of the mean insertion delay. Table 3.3 compares the clk_pix tree of
-release 1.0 (``r41``) with that of ``r62`` at ss_100C_1v60.
+shares of the mean insertion delay. Table 3.3 gives both trees of ``r89``
+at ss_100C_1v60 beside the clk_pix tree of release 1.1 (``r62``). The
+database of ``r62`` is no longer kept, so its level count cannot be
+measured and is not given.
 
-.. list-table:: Table 3.3 clk_pix tree at ss_100C_1v60
+.. list-table:: Table 3.3 Clock trees at ss_100C_1v60
    :header-rows: 1
 
    * - Figure
-     - ``r41``
-     - ``r62``
+     - clk_pix, ``r62``
+     - clk_pix, ``r89``
+     - clk_fab, ``r89``
+   * - tree levels
+     -
+     - 16
+     - 4
    * - cells from port to register
-     - 15 to 18
      - 13 to 15
+     - 13 to 15
+     - 4
    * - tree buffers, leaf buffers, registers a leaf
-     - 2,358, 1,874, 4.9
      - 1,549, 1,015, 9.0
+     - 1,549, 1,015, 9.0
+     - 21, 14, 10.0
    * - root trunk, port to first branch
-     - 1.038 ns
-     - 1.112 ns
-   * - clock gates (83)
-     - 0.346 ns
-     - 0.300 ns
+     - 1.112 ns (21.3%)
+     - 1.131 ns (21.6%)
+     - 0.405 ns (27.9%)
+   * - clock gates (83 on clk_pix, none on clk_fab)
+     - 0.300 ns (5.7%)
+     - 0.299 ns (5.7%)
+     - 0 ns
    * - buffers that drive a single tree cell
-     - 2.004 ns
-     - 1.297 ns
+     - 1.297 ns (24.8%)
+     - 1.312 ns (25.1%)
+     - 0 ns
    * - branching levels
-     - 2.419 ns
-     - 2.511 ns
+     - 2.511 ns (48.1%)
+     - 2.493 ns (47.6%)
+     - 1.045 ns (72.1%)
    * - mean insertion delay
-     - 5.807 ns
      - 5.220 ns
+     - 5.235 ns
+     - 1.450 ns
+
+The last level of the clk_pix tree of ``r89`` is a single buffer in front
+of one SRAM clock pin (``u_vtrack_dr.u_sram_hi.u_macro/clk0``), so no
+register lies more than 15 cells from the port. Every level of the clk_fab
+tree branches.
 
 The depth that the sinks need follows from the ss Liberty and the layout.
 The farthest registers are those of a FIFO entry at the east end of the
@@ -370,7 +400,7 @@ lie behind the 83 clock gates. A root buffer at the pin and its wire take
 fanout 5 to the gates and the ungated leaves 1.0 ns, the gate 0.38 ns, and
 a three-cell subtree over a FIFO entry's 1.6 mm 1.07 ns. A tree of about 9
 cells and 3.4 ns (26% of the period) therefore serves every sink, against
-the 13 to 15 cells and 5.2 ns measured on ``r62``.
+the 13 to 15 cells and 5.2 ns measured on ``r89``.
 
 Left to itself, the tree builder divides the sinks' box, which spans the
 die, down to the cluster diameter, and puts a buffer on every branch of
@@ -384,20 +414,121 @@ The flow therefore places one clock buffer per region on the ``clk_pix``
 net before the builder runs. The regions are the three bands of the spine
 between the side-data macros, the south channel, the two row channels and
 the north band. The builder then builds the whole tree from the port in one
-call and keeps those buffers in its tree. On ``r62`` the mean insertion
-delay is 5.220 ns against 6.121 ns on ``r57``, a path takes 13 to 15 cells
+call and keeps those buffers in its tree. On ``r89`` the mean insertion
+delay is 5.235 ns against 6.121 ns on ``r57``, a path takes 13 to 15 cells
 against 15 to 19, and the buffers that drive a single tree cell take
-1.297 ns (24.8% of the mean) against 2.067 ns (33.8%). The block holds
-4,517 hold buffers on ``r62``, against 5,144 on ``r41``.
+1.312 ns (25.1% of the mean) against 2.067 ns (33.8%).
 
-The depth is now set by the 32 entry gates of the egress FIFO. They drive
-registers spread over 1.6 mm of the south channel, and their subtrees of 4
-to 6 levels set the depth to which the rest of the tree is balanced. The
-tree therefore stays above the 3.4 ns and 9 cells derived above, and its
-depth stays listed as an open item in the release notes. Over three
-placement draws the tree stage took 4.54, 4.36 and 5.04 ns (runs ``r58``,
-``r59`` and ``r61``, whose placement ``r62`` keeps), all within the stage's
-bounds.
+On ``r62`` the depth was put down to the 32 entry gates of the egress FIFO,
+which drive registers spread over 1.6 mm of the south channel. A gate per
+14-bit slice of each entry in the RTL, and copies of every gate whose
+registers span more than 300 um, cut those subtrees to one leaf level. Over
+three draws and five settings the tree stage then took 3.80 to 6.15 ns,
+and no setting lowered it on every draw (runs ``r64`` and ``r65``). The
+builder's own upper levels set the depth, and neither change was kept.
+
+A trunk built by script in place of the builder's upper levels was tried
+in run ``r87`` and not kept. It gave each of the seven region buffers a
+clkbuf_16 at the ``clk_pix`` pin, with a repeater every 1.5 mm, and split
+the registers behind each wide clock gate into sections of at most 24
+registers within 300 um, each behind a clkbuf_16. The builder then built
+only the subtrees, and clkbuf_4 pads balanced the registers on placement
+parasitics. Table 3.4 gives the three draws of ``r87`` against the
+builder's tree on draw 3.
+
+.. list-table:: Table 3.4 Scripted trunk, run ``r87`` (ns at ss_100C_1v60)
+   :header-rows: 1
+
+   * - Draw
+     - Mean insertion delay, tree stage to ECO
+     - Spread after the ECO
+     - Cells a path
+     - clk_pix WNS after the ECO
+     - Gcells over at global route
+     - Clock pins over 150 ps at tt_025C_1v80
+   * - 3, builder's tree
+     - 5.041 to 5.180
+     - 0.477
+     - 13 to 15
+     - +1.914
+     - 6
+     - 0
+   * - 1
+     - 3.391 to 3.496
+     - 0.519
+     - 7 to 11
+     - -0.872
+     - 7
+     - 649
+   * - 2
+     - 3.537 to 3.600
+     - 0.536
+     - 7 to 11
+     - +1.791
+     - 1
+     - 669
+   * - 3
+     - 3.402 to 3.500
+     - 0.664
+     - 7 to 11
+     - +2.120
+     - 2
+     - 569
+
+The trunk came close to the 3.4 ns and 9 cells derived above on every
+draw. Its sections of 300 um, however, left 569 to 669 register clock pins
+over the 150 ps clock slew that sign-off allows at tt_025C_1v80 (read with
+the typical Liberty on the slow extraction, so pessimistically), while
+sections of 200 um or less kept the slew but overflowed draw 1 beside the
+keep-out by 138 to 385 gcells. The balance was made on placement
+parasitics, so routing widened the spread to 0.52 to 0.66 ns, and on
+draw 1 a path between the sections of two gates missed setup by 0.872 ns.
+Sign-off did not run on ``r87``.
+
+The flow keeps the builder's tree, and its depth stays listed as an open
+item in the release notes. The tree stage's bound on the mean insertion
+delay is now 5.5 ns in place of 6.0 ns (``flow/settings_back.tcl``), above
+the 4.36 to 5.04 ns that the tree stage took over the five draws of the
+final flow (run ``r90``). On ``r89`` it took 5.040 ns.
+
+The block holds 242 hold buffers on ``r89`` against 4,517 on ``r62``,
+because the flow now repairs hold only at the ends under a stage's margin
+(0 at the tree stage, 0.08 ns at global route and 0.06 ns in the ECO).
+Table 3.5 gives them by the class of the ends that they serve, as ``make
+hold-classes`` reports them at ff_n40C_1v95.
+
+.. list-table:: Table 3.5 Hold buffers by class
+   :header-rows: 1
+
+   * - Class
+     - ``r62``
+     - ``r89``
+   * - scan hop
+     - 3,775
+     - 125
+   * - FIFO entry
+     - 160
+     - 16
+   * - synchronizer
+     - 7
+     - 2
+   * - port path
+     - 14
+     - 79
+   * - SRAM pin
+     - 10
+     - 0
+   * - functional
+     - 551
+     - 20
+   * - all
+     - 4,517
+     - 242
+
+The port paths are the one class that grew, because the flow repairs port
+hold against lower least delays than the constraints give (section 5).
+Sign-off met hold on ``r89`` in both modes, with a worst slack of
++0.035 ns at ff_n40C_1v95 and +0.064 ns at tt_025C_1v80.
 
 4 Resets
 ========
@@ -433,8 +564,8 @@ high.
 
 The constraints count every port delay from the clock's arrival at a
 reference register, the one nearest the mean arrival of all the clock's
-registers (5.220 ns for ``clk_pix`` and 1.525 ns for ``clk_fab`` at
-ss_100C_1v60 in ``r62``, Table 3.2). An input delay of 5.8 ns therefore
+registers (5.235 ns for ``clk_pix`` and 1.450 ns for ``clk_fab`` at
+ss_100C_1v60 in ``r89``, Table 3.2). An input delay of 5.8 ns therefore
 lets the data reach the pin at most 5.8 ns after the clock edge reaches the
 block's registers on average, and the parent balances its own clock to
 that arrival. Every ``m_axis`` output and ``s_axis_tready`` come from flops.
@@ -494,12 +625,18 @@ output delay is 0 in both modes. ``scan_en`` and ``test_mode`` are held
 constant in each mode (0 in ``func``, 1 in ``shift``), so no path from them
 is timed. The reset pins have no input delay (section 4).
 
-Table 5.2 gives the worst slack that the budgets leave in run ``r62``,
+The flow repairs port hold against least delays of -0.10 ns, which only its
+own constraints carry, and the views' constraints keep 0. Sign-off picks
+each budget's reference register at each corner alone and the flow over all
+of its corners at once, so the two can pick registers some tens of
+picoseconds apart.
+
+Table 5.2 gives the worst slack that the budgets leave in run ``r89``,
 timed with the ECO stage's SPEF, setup at ss_100C_1v60 and hold at
 ff_n40C_1v95, as ``make port-slack`` reports it (one mode and one corner a
 session, ``build/ofu/ports/port_slack.txt``).
 
-.. list-table:: Table 5.2 Port slack (ns, run ``r62``)
+.. list-table:: Table 5.2 Port slack (ns, run ``r89``)
    :header-rows: 1
 
    * - Ports
@@ -507,32 +644,32 @@ session, ``build/ofu/ports/port_slack.txt``).
      - Setup, ``shift``
      - Hold, both modes
    * - ``s_axis`` inputs
-     - 1.766
-     - 24.706
-     - 0.292
+     - 2.008
+     - 24.948
+     - 0.202
    * - ``s_axis_tready``
-     - 4.956
-     - 27.896
-     - 0.082
+     - 4.878
+     - 27.818
+     - 0.232
    * - ``m_axis_tready``
-     - 1.290
-     - 25.680
-     - 0.254
+     - 1.323
+     - 25.713
+     - 0.235
    * - ``m_axis`` outputs
-     - 3.388
-     - 27.778
-     - 0.222
+     - 3.307
+     - 27.697
+     - 0.236
    * - ``scan_in``
-     - 3.023
-     - 25.307
-     - 0.371
+     - 3.255
+     - 25.539
+     - 0.191
    * - ``scan_out``
-     - 3.210
-     - 25.494
-     - 0.052
+     - 2.748
+     - 25.032
+     - 0.207
    * - ``rst_pix_n``, ``rst_fab_n`` (11.1 ns bound)
-     - 9.573
-     - 3.118
+     - 10.017
+     - 1.243
      -
 
 6 Pins
@@ -544,10 +681,10 @@ under the first two macro columns, and the test pins on the east edge
 between the northern and middle macro rows.
 Within its span the pin placer orders the pins by the logic that they
 connect to, so bits are not in index order, and the abstract gives each
-pin's place. Table 6.1 gives the spans of run ``r62``. The north and south
+pin's place. Table 6.1 gives the spans of run ``r89``. The north and south
 pins are 0.14 x 0.485 um on met2, and the east pins 0.8 x 0.3 um on met3.
 
-.. list-table:: Table 6.1 Pin map by edge (run ``r62``, um)
+.. list-table:: Table 6.1 Pin map by edge (run ``r89``, um)
    :header-rows: 1
 
    * - Edge
@@ -607,9 +744,9 @@ the ``clk_fab`` flops, so no chain changes clock and no lockup latch is
 needed. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Placement
 stitches each chain through 40 um columns within a horizontal band of the
 die, which keeps its hops short. Table 8.1 gives the chain lengths of run
-``r62``, which the project's scan shift test passed a pattern through.
+``r89``, which the project's scan shift test passed a pattern through.
 
-.. list-table:: Table 8.1 Scan chains (run ``r62``)
+.. list-table:: Table 8.1 Scan chains (run ``r89``)
    :header-rows: 1
 
    * - Chains
@@ -642,9 +779,9 @@ inside the block. The grid has met1 rails, met4 straps and met5 straps, and
 it ends in 3.2 x 3.2 um met5 pins at the strap ends on the east and west
 die edges. The parent feeds the block at those pins only. The straps south
 of the keep-out reach only the east edge. Table 9.1 gives the feed points of
-run ``r62``, which are also the sources of the block's own IR-drop analysis.
+run ``r89``, which are also the sources of the block's own IR-drop analysis.
 
-.. list-table:: Table 9.1 Feed points (met5 pin centres, run ``r62``, um)
+.. list-table:: Table 9.1 Feed points (met5 pin centres, run ``r89``, um)
    :header-rows: 1
 
    * - Net
@@ -665,14 +802,14 @@ run ``r62``, which are also the sources of the block's own IR-drop analysis.
 
 The specification's limit is 3% static drop per rail (54 mV at 1.8 V).
 The drops of the block and the chip add, so the chip may use what the block
-leaves of it. Sign-off analysed ``r62`` at the power of section 9.3
+leaves of it. Sign-off analysed ``r89`` at the power of section 9.3
 (129.6 mW, about 72 mA per rail), with every feed point held at an ideal
 supply. Table 9.2 gives the block's drop and the part of the 54 mV left to
 the chip between its supply and the feed points. These figures are
 estimates, because the power rests on the specification's SRAM figures and
 a typical-only SRAM view.
 
-.. list-table:: Table 9.2 Static IR drop (run ``r62``, estimate)
+.. list-table:: Table 9.2 Static IR drop (run ``r89``, estimate)
    :header-rows: 1
 
    * - Rail
@@ -698,7 +835,7 @@ as one fed at both ends (design specification, section 6).
 9.3 Power figures
 -----------------
 
-Sign-off took the power of ``r62`` at tt_025C_1v80 on the testbench's
+Sign-off took the power of ``r89`` at tt_025C_1v80 on the testbench's
 workload run (161.6 us of both passes at full rate), with extracted
 parasitics. Each SRAM's figure is what its typical view gives on that
 activity plus the specification's figure for the macro, which sign-off adds
@@ -706,7 +843,7 @@ to every instance (8 mW for each 512x32 and 5 mW for each 256x32 macro).
 Table 9.3 gives the figures, and every row that holds the SRAMs is an
 estimate.
 
-.. list-table:: Table 9.3 Power (run ``r62``, tt_025C_1v80)
+.. list-table:: Table 9.3 Power (run ``r89``, tt_025C_1v80)
    :header-rows: 1
 
    * - Part
@@ -733,7 +870,7 @@ estimate.
      -
      -
      -
-     - 13.2 mW
+     - 13.1 mW
    * - flip-flops
      -
      -
