@@ -717,6 +717,15 @@ capacity at global route. Area is the cell area at the floorplan.
      - 8, 4, 9, 0, 1
      - 0
      - 375,630 at 44.9%
+   * - ``r91``
+     - ``make signoff`` from a clean checkout of commit c67f261 (release 1.2)
+     - sign-off
+     - +1.540 (extracted)
+     - +1.324
+     - +0.061
+     - 9
+     - 0
+     - 375,630 at 44.9%
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -756,4 +765,9 @@ as listed.
 Runs ``r64`` to ``r90`` took the hold buffers out of the block, brought the
 ECO to a small last step on four of five draws, closed the gaps between the
 flow and sign-off that the draws showed, and tried to shorten the clk_pix
-tree. Their record is ``r64_r90_hold_tree.rst``.
+tree. Their record is ``r64_r90_hold_tree.rst``. Run ``r91`` rebuilt the
+release commit c67f261 (tag ``v1.2``) from a clean checkout with the lock
+beside it, gave a routed DEF equal to that of ``r89`` and the same
+figures, and ended SIGNOFF PASS with 30 checks passed, the lock and the
+record included; ``signoff run --release`` on it passed with 30 checks. Its
+own checks missed only the per-net RC correlation, as listed.
