@@ -134,3 +134,78 @@ from the review of the floorplan change after the first synthesis.
        outline is 2,416.84 x 1,523.20 um (aspect 1.59) at 43.4%, the least
        that the grid allows once the channels route.
      - floorplan check script, runs ``r01`` to ``r25``
+
+2 Review of the Zero-Rule ECO
+=============================
+
+The specification change of release 1.3, the zero-disparity rule, and the
+plan of its ECO were read against the requirements before the RTL patch,
+with concrete cases worked through the RTL and the routed netlist of
+release 1.2. Table 2.1 lists the five faults found, the fix taken and the
+test or run that covers each. The review found no fault in the function:
+mismatched passes, a configuration with bit 31 set mid-row or rejected,
+each reset in mid-pass, the unfilled rule hole in pass two and the next
+state of every changed register were worked through and held.
+
+.. list-table:: Table 2.1 Review findings of the zero-rule ECO
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The plan decoded status bit 94 from the FIFO's last bit with two
+       gates after the output register, believing bit 94 to be a tie. The
+       routed netlist holds the whole bit 94 path (write register, 32
+       entries, output register), so the gates were needless. They made
+       ``m_axis_tlast`` and bit 94 no longer driven by flops, added
+       wires of 1.1 to 1.3 mm, and left about 40 registers with no match
+       in the resynthesized reference.
+     - serious
+     - The egress writes the rule as bit 94 of the status word, with one
+       ``a21o`` at the write register's input; the FIFO and the ports are
+       unchanged.
+     - sign-off equivalence of the changed block; bench runs of the
+       status word
+   * - 2
+     - The rule register joins chain 5, but no step wrote a new chain
+       list: the scan shift would shift 1,141 bits through 1,142 flops,
+       and the floorplan check would find a flop in no chain.
+     - serious
+     - The ECO script writes the changed block's chain list, with the
+       rule register at chain 5, position 716, and the scan checks read
+       it.
+     - scan shift and floorplan checks of the changed block (chain 5,
+       1,142 flops)
+   * - 3
+     - The goals' derivation took every filler cell as 8 sites wide,
+       left out the refill beside repair buffers and miscounted the nets,
+       so a correct ECO could fail them.
+     - serious
+     - Goals derived again from the netlist difference (the ECO
+       specification, Table 5.1); sign-off's comparison leaves filler
+       and decap out of its counts.
+     - sign-off goals of the changed block
+   * - 4
+     - The plan placed the ingress next to the FIFO entries, which lie
+       650 to 1,350 um south, and the port gates beside the port buffers,
+       where the script's placement rule would not put them.
+     - minor
+     - Placement text corrected; the port gates are gone with fault 1.
+     - placement report of the ECO script
+   * - 5
+     - The frozen block's per-net RC correlation and global route overflow
+       miss, and an ECO of under 100 nets cannot mend them, so the ECO's
+       targets as written could not pass.
+     - serious
+     - The ECO's configuration carries both items in the pending list with
+       the figures of the changed block, and release 1.3 inherits them.
+     - pending list; the ECO's own checks
+
+The review also noted that a source written for release 1.2 that set
+configuration bit 31, then reserved and ignored, now gets the rule. The
+specification asks from now on that reserved bits be written as 0, and the
+release notes say so.
