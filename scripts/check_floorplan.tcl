@@ -19,6 +19,23 @@ proc check {rule passed detail} {
     }
 }
 
+# A routed wire's path points, read with the wire decoder, since the
+# wire's own bounding box is not readable from Tcl
+proc wire_in_box {wire x1 y1 x2 y2} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set inside 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+        lassign [$decoder getPoint] x y
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            set inside 1
+            break
+        }
+    }
+    return $inside
+}
+
 proc load_def {path} {
     if {![file exists $path]} {
         error "$path is missing"
@@ -165,11 +182,8 @@ proc check_rules {} {
             }
         }
         set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            set wire_box [$wire getBBox]
-            if {$wire_box ne "" && [overlaps $wire_box $kx1 $ky1 $kx2 $ky2]} {
-                lappend inside "wire of [$net getName]"
-            }
+        if {$wire ne "NULL" && [wire_in_box $wire $kx1 $ky1 $kx2 $ky2]} {
+            lappend inside "wire of [$net getName]"
         }
     }
     check keep-out [expr {[llength $inside] == 0}] \
