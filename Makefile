@@ -40,6 +40,7 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/back.mk
+-include eco/zero_rule/zero_rule.mk
 
 # ----------------------------------------------------------------------------
 # Technology set-up
@@ -112,17 +113,28 @@ equivalence: $(EQUIV_DIR)/passed
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) --early $(PLACED_DEF)
 
-.PHONY: check-design
+.PHONY: check-design check-design-zero-rule
 check-design: tech
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
 
-# Whole rebuild from the committed files, then every check; the project's
-# own checks run even where sign-off fails.
+# The ECO's bench on the patched copies
+check-design-zero-rule: zero-rule-src
+	signoff run $(ZR_SIGNOFF) --only design,bench -j $(THREADS) --out $(ZR_DIR)/signoff-ci
+
+# Whole rebuild from the committed files, the frozen block and then its
+# zero-rule ECO, and every check of both; the project's own checks run even
+# where sign-off fails.
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD) $(TECH_DIR)
+	rm -rf $(BUILD) $(TECH_DIR) $(ZR_DIR)
 	$(MAKE) gds views
-	status=0; signoff run $(SIGNOFF) || status=1; $(MAKE) checks || status=1; exit $$status
+	$(MAKE) zero-rule-src zero-rule-synth zero-rule
+	status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) checks || status=1; \
+	signoff run $(ZR_SIGNOFF) || status=1; \
+	$(MAKE) zero-rule-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # The project's own checks
@@ -157,7 +169,7 @@ checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
 # ----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: check-tools check-design proof
+ci: check-tools check-design check-design-zero-rule proof
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -165,4 +177,4 @@ ci: check-tools check-design proof
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD) $(TECH_DIR)
+	rm -rf $(BUILD) $(TECH_DIR) $(ZR_DIR)
