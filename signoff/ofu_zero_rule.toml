@@ -48,6 +48,18 @@ figure = "nets_rerouted"
 max    = 166
 
 # ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+
+# A bench takes twelve runs. The design file holds the released bench's main
+# runs and one of each test of the change; these are the other seeds.
+[[extra_bench]]
+top      = "ofu_tb"
+files    = ["build/zero_rule/src/model/ofu_model_pkg.sv", "build/zero_rule/src/tb/ofu_tb.sv"]
+plusargs = ["+test=stalls +seed=1", "+test=edges +seed=2", "+test=resets +seed=3", "+test=resets +seed=4",
+            "+test=zero_edges +seed=2", "+test=zero_clear +seed=2", "+test=zero_switch +seed=2", "+test=zero_resets +seed=2"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

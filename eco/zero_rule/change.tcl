@@ -334,7 +334,6 @@ foreach inst $new_cells {
     puts $placement_report [format "%-32s %-28s %9.2f %9.2f %7.2f" [$inst getName] \
         [[$inst getMaster] getName] [expr {$x / double($unit)}] [expr {$y / double($unit)}] $distance]
 }
-puts $placement_report "removed [llength $removed_fill]: [lsort $removed_fill]"
 close $placement_report
 puts "change: [llength $removed_fill] filler and decap cells removed"
 
@@ -438,9 +437,13 @@ foreach inst [$block getInsts] {
 }
 puts "change: $restored cells moved by the repair put back"
 index_rows $repaired
+set placement_report [open $stage_dir/placement.rpt a]
 foreach inst $repaired {
     set target [cell_center $inst]
-    place_in_fill $inst $target
+    set distance [place_in_fill $inst $target]
+    lassign [cell_center $inst] x y
+    puts $placement_report [format "%-32s %-28s %9.2f %9.2f %7.2f" [$inst getName] \
+        [[$inst getMaster] getName] [expr {$x / double($unit)}] [expr {$y / double($unit)}] $distance]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -449,6 +452,7 @@ foreach inst $repaired {
     }
     lappend new_cells $inst
 }
+close $placement_report
 puts "change: repair changed [llength $repaired] cells"
 set channel [open $stage_dir/repair.rpt w]
 foreach inst $repaired {
@@ -534,9 +538,39 @@ extract_corners $stage_dir
 report_stage_timing $stage_dir/timing.rpt
 report_stage_clocks $stage_dir/clocks.rpt
 
+# Slack at the ends that the change feeds
+set ends [list "$rule_name/D" "$neighbour/SCD" "$entry/D" "$flag/D" "$token/D" "$info/D" "$word/D"]
+set channel [open $stage_dir/changed_ends.rpt w]
+foreach corner $corners {
+    foreach end $ends {
+        foreach {kind delay} {setup max hold min} {
+            with_output_to_variable report [list \
+                report_checks -to [get_pins $end] -path_delay $delay -scenes $corner -format end -digits 4]
+            set slack ""
+            foreach line [split $report \n] {
+                if {[regexp {([-0-9.]+)\s+\((?:MET|VIOLATED)\)\s*$} $line -> value]} {
+                    set slack $value
+                }
+            }
+            if {$slack eq ""} {
+                error "change: no $kind path to $end at $corner"
+            }
+            puts $channel [format "%-14s %-5s %-40s %s" $corner $kind $end $slack]
+        }
+    }
+}
+close $channel
+
+set fill_added 0
+foreach inst [$block getInsts] {
+    if {[string match FILL_ZERO_RULE_* [$inst getName]]} {
+        incr fill_added
+    }
+}
 set channel [open $stage_dir/change_result.rpt w]
-puts $channel [format "cells_new          %d\nfill_removed       %d\nnets_routed        %d\noverflow_gcells    %d\nrouter_markers     %d\nantenna_violations %d" \
-    [llength $new_cells] [llength $removed_fill] [dict size $touched] $overflow $markers $antennas]
+puts $channel [format "cells_new          %d\nfill_removed       %d\nfill_added         %d\nnets_routed        %d\noverflow_gcells    %d\nrouter_markers     %d\nantenna_violations %d" \
+    [llength [lsort -unique [lmap inst $new_cells {$inst getName}]]] [llength $removed_fill] $fill_added \
+    [dict size $touched] $overflow $markers $antennas]
 close $channel
 
 if {$markers > 0 || $antennas > 0} {

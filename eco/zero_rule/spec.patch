@@ -83,7 +83,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  5.1 Candidates
  --------------
-@@ -474,6 +488,42 @@
+@@ -474,6 +488,46 @@
  exact in these widths: d_a * t_b + d_b * t_a below 2^18, p below 2^12 and
  P below 2^14.
  
@@ -114,8 +114,12 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +
 +The rule belongs to the configuration: it applies to the pixels accepted
 +while that configuration is in force, and reset clears it with the rest of
-+the configuration. With bit 31 clear, every word equals the word that the
-+unit gives without the rule (release 1.2) for the same beats.
++the configuration. Where no accepted configuration sets bit 31, every word
++equals the word that the unit gives without the rule (release 1.2) for the
++same beats. A period with the rule shows it in its status word (bit 94)
++and in the no pass one flag of a pass two without it (bit 93), so those
++words differ from release 1.2's even where the next configuration clears
++bit 31.
 +
 +Pass one and pass two are configured separately, and each pass applies its
 +own rule. A pass two whose rule differs from that of the period before it
@@ -126,7 +130,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  6 Resets
  ========
  
-@@ -489,7 +539,8 @@
+@@ -489,7 +543,8 @@
  6.1 ``rst_pix_n`` alone
  -----------------------
  
@@ -136,7 +140,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  frame in progress is abandoned, and beats and words in flight are discarded.
  The ``clk_fab`` side sees the reset through a synchronizer, at most three
  ``clk_fab`` cycles after ``rst_pix_n`` falls. Until then it may still present
-@@ -582,7 +633,13 @@
+@@ -582,7 +637,13 @@
     * - pass two without pass one
       - processed as usual, with the side words as given
       - no pass one

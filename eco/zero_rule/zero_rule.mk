@@ -103,6 +103,7 @@ zero-rule-views: $(ZR_VIEWS)/views.done $(foreach corner,$(BACK_CORNERS) $(VIEWS
 # if any did.
 zero-rule-checks: $(ZR_SRC)/applied $(ZR_LAYOUT)/change.done
 	status=0; \
+	SKID_RTL=$(abspath $(ZR_SRC)/rtl/ofu_ingress.sv) tests/run_skid_proof.sh $(abspath $(ZR_CHECKS))/skid_proof || status=1; \
 	RTL_FILES="$(ZR_RTL)" tests/run_xprop.sh $(ZR_CHECKS)/xprop || status=1; \
 	RTL_FILES="$(ZR_RTL)" tests/run_latency.sh $(ZR_CHECKS)/latency || status=1; \
 	tests/run_scan_shift.sh $(ZR_LAYOUT)/ofu.v $(ZR_CHECKS)/scan_shift $(ZR_LAYOUT)/chains.txt || status=1; \
@@ -130,3 +131,16 @@ zero-rule-check-views: zero-rule-views $(ZR_LAYOUT)/ofu.gds
 
 zero-rule-signoff: $(ZR_SRC)/applied $(ZR_SYNTH)/ofu.v zero-rule
 	signoff run $(ZR_SIGNOFF)
+
+# ----------------------------------------------------------------------------
+# Picture of the change
+# ----------------------------------------------------------------------------
+
+$(ZR_LAYOUT)/zero_rule.png: $(ZR_LAYOUT)/change.done eco/zero_rule/picture.py
+	$(BACK_PYTHON) eco/zero_rule/picture.py --def $(ZR_LAYOUT)/ofu.def \
+	    --lef $(BACK_TECH)/cells.lef $(BACK_TECH)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	          $(BACK_TECH)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	    --placement $(ZR_LAYOUT)/placement.rpt --area 100 380 430 1500 --width 300 --out $@
+
+.PHONY: zero-rule-picture
+zero-rule-picture: $(ZR_LAYOUT)/zero_rule.png
