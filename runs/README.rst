@@ -726,6 +726,51 @@ capacity at global route. Area is the cell area at the floorplan.
      - 9
      - 0
      - 375,630 at 44.9%
+   * - ``r92``
+     - zero-rule ECO, first script: repair on the changed nets resized start cells and moved them to legalize its buffers
+     - ECO layout, placement check failed
+     - 
+     - 
+     - 
+     - 6
+     - 
+     - 
+   * - ``r93``
+     - start cells dont_touch for the repair; the legalizer still moved 8
+     - ECO layout, placement check failed
+     - 
+     - 
+     - 
+     - 6
+     - 
+     - 
+   * - ``r94``
+     - start cells put back after the repair, repair buffers placed in filler
+     - ECO layout; sign-off stopped: a gate and its net shared a name
+     - +1.544 (flow)
+     - +1.324 (flow)
+     - +0.061 (flow)
+     - 6
+     - 0
+     - 
+   * - ``r95``
+     - gates named u_*, nets plainly; partial sign-off without the bench
+     - ECO, sign-off without the bench
+     - +1.654 / 0
+     - +1.338
+     - +0.035
+     - 6
+     - 0
+     - 494,365 (routed)
+   * - ``r96``
+     - test patch, full sign-off of the changed block with --record
+     - ECO, SIGNOFF PASS (30 checks)
+     - +1.654 / 0
+     - +1.338
+     - +0.035
+     - 6
+     - 0
+     - 494,365 (routed)
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -771,3 +816,9 @@ beside it, gave a routed DEF equal to that of ``r89`` and the same
 figures, and ended SIGNOFF PASS with 30 checks passed, the lock and the
 record included; ``signoff run --release`` on it passed with 30 checks. Its
 own checks missed only the per-net RC correlation, as listed.
+
+Runs ``r92`` to ``r96`` made the zero-rule ECO on the routed block of
+release 1.2, which ``make`` rebuilds from the frozen flow, and signed the
+changed block off. Their record is ``r92_r97_zero_rule_eco.rst``. In these
+rows the overflow is that of the ECO's incremental global route, and the
+area is the routed cell area that sign-off gives.

@@ -13,3 +13,17 @@ ofu,setup_slack_ns,1.33778
 ofu,synth_cells,23479
 ofu,timed_endpoints,47372
 ofu,wire_length_um,2.17654e+06
+ofu_zero_rule,bench_row_cycles,1042
+ofu_zero_rule,cell_area_um2,494365
+ofu_zero_rule,core_area_um2,3.52474e+06
+ofu_zero_rule,die_area_um2,3.607e+06
+ofu_zero_rule,excepted_endpoints,9516
+ofu_zero_rule,exceptions,10
+ofu_zero_rule,hold_slack_ns,0.034777
+ofu_zero_rule,max_delays_ns,11.1
+ofu_zero_rule,period_ns,12.86
+ofu_zero_rule,power_mw,129.575
+ofu_zero_rule,setup_slack_ns,1.33778
+ofu_zero_rule,synth_cells,23523
+ofu_zero_rule,timed_endpoints,47378
+ofu_zero_rule,wire_length_um,2.18276e+06
