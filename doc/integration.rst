@@ -45,7 +45,11 @@ Both concern the flow and not the routed block.
 ``make views`` writes the hand-off views from the ECO stage's routed
 database into ``build/ofu/views/``, and ``make gds`` writes the layout, in
 which the cell and SRAM layouts are merged, into ``build/ofu/eco/``. Table
-2.1 lists them.
+2.1 lists them. From release 1.3 the block handed off is the one changed by
+the zero-rule ECO: ``make zero-rule`` writes the same views of it into
+``build/zero_rule/views/`` and its layout into ``build/zero_rule/layout/``.
+Its ports, pins and outline are those of release 1.2, and the view check
+passed on it with Liberty arcs within 3.3 ps (run ``r96``).
 
 .. list-table:: Table 2.1 Hand-off views
    :header-rows: 1
@@ -762,7 +766,10 @@ die, which keeps its hops short. Table 8.1 gives the chain lengths of run
      - ``clk_fab``
      - 122
 
-A full load therefore takes 1,141 ``clk_pix`` cycles and 122 ``clk_fab``
+In the changed block of release 1.3 the zero-rule register stands in
+chain 5 ahead of ``u_ingress.pass``, so chain 5 holds 1,142 flops (run
+``r96``), and ``build/zero_rule/layout/chains.txt`` gives its order. A
+full load therefore takes 1,142 ``clk_pix`` cycles and 122 ``clk_fab``
 cycles. Placement writes the order of every chain, from the flop next to
 ``scan_in`` onwards, to ``build/ofu/place/chains.txt``. Timing covers the
 modes ``func`` and ``shift``.

@@ -201,11 +201,20 @@ Run ``r96``, ``signoff run signoff/ofu_zero_rule.toml --record``:
   path points; fed a copy of the changed block's DEF with one wire moved
   into the keep-out, it failed as it should ("1 objects in 0 0 250 250").
 - Sign-off's mutants on the patched copies left two survivors, both in
-  code that the change does not touch and both left by release 1.2 too:
-  the gather's token valid flag without its reset, and an inverted compare
-  in the clk_fab side of the FIFO's reset handshake. No mutant of the draw
-  fell on the changed lines; ten faults planted by hand in the changed
-  logic were all caught by the change's tests.
+  code that the change does not touch and both left by release 1.2 too.
+  Each was worked through with the RTL and simulated by hand, and neither
+  can show at the ports under a legal stimulus, so no test was added. The
+  gather's token valid flag without its reset (mutant 90) is clocked by
+  clk_pix without a gate, and the first clock edge of any reset clears it
+  from the reset gather stage, before any reader leaves reset. The
+  inverted settle compare in the clk_fab side of the FIFO's reset
+  handshake (mutant 113) ends the clk_fab recovery three cycles sooner,
+  which loses two or three fewer words after rst_fab_n; the status word
+  still counts every lost word, and the specification bounds recovery
+  only from above (24 cycles). Over about 6,800 random legal rst_fab_n
+  releases no release was unprotected. No mutant of sign-off's draw fell
+  on the changed lines; ten faults planted by hand in the changed logic
+  were all caught by the change's tests.
 - The stage margin check was not run on the changed block, since the ECO
   rebuilds no stage; the clock report and port slack reports were not run
   on it either.
