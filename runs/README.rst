@@ -771,6 +771,15 @@ capacity at global route. Area is the cell area at the floorplan.
      - 6
      - 0
      - 494,365 (routed)
+   * - ``r97``
+     - clean checkout of 090cd7d with the lock beside it, ``make signoff``
+     - both blocks, SIGNOFF PASS (30 and 31 checks)
+     - +1.654 / 0
+     - +1.338
+     - +0.035
+     - 6
+     - 0
+     - 494,365 (routed)
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -821,4 +830,10 @@ Runs ``r92`` to ``r96`` made the zero-rule ECO on the routed block of
 release 1.2, which ``make`` rebuilds from the frozen flow, and signed the
 changed block off. Their record is ``r92_r97_zero_rule_eco.rst``. In these
 rows the overflow is that of the ECO's incremental global route, and the
-area is the routed cell area that sign-off gives.
+area is the routed cell area that sign-off gives. Run ``r97`` rebuilt the
+release commit 090cd7d (tag ``v1.3``) from a clean checkout with the lock
+beside it: both routed DEFs equalled those of ``r89`` and ``r96``, the
+frozen configuration ended SIGNOFF PASS with 30 checks and the ECO's with
+31, and ``signoff run --release`` of the ECO's configuration passed with
+31. The own checks missed only the listed per-net RC correlation and the
+incremental global route.

@@ -157,9 +157,12 @@ sign-off (no bench) passed equivalence, slack, DRC, LVS and antennas. The
 since the check leaves filler out, and the exception was removed.
 
 Run ``r96`` added the test patch and signed off the changed block in full,
-with ``--record``. Run ``r97`` rebuilt the release commit from a clean
-checkout with ``make signoff``: the frozen block, its sign-off and checks,
-then the ECO, its sign-off and checks.
+with ``--record``. Run ``r97`` rebuilt the release commit 090cd7d from a
+clean checkout with ``make signoff`` in 25 minutes: the frozen block, its
+sign-off and checks, then the ECO, its sign-off and checks. Both routed
+DEFs equalled those of ``r89`` and ``r96``, the frozen configuration
+passed with 30 checks and the ECO's with 31 (the record included), and
+``--release`` on the ECO's configuration passed with 31.
 
 5 Sign-off Excerpt
 ==================
