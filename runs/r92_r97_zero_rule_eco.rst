@@ -53,7 +53,9 @@ removed, and no diode was needed.
      -
 
 The new cells took the sites of 54 filler and decap cells, and 41 filler
-and decap cells refilled the leftovers. The picture shows the spine from
+and decap cells refilled the leftovers. The picture, drawn by ``make
+zero-rule-picture`` (``eco/zero_rule/picture.py``) from the DEF and the
+script's placement report of ``r96``, shows the spine from
 the egress write register (bottom) to the ingress head register (top),
 with the new cells in red, the logic in grey and the macros' edges in
 blue.
