@@ -39,6 +39,10 @@ package ofu_model_pkg;
         int unsigned reach;
         int unsigned bias;
         bit          pass;
+        bit          zero_rule;
+
+        // Cleared, the model ignores configuration bit 31 as release 1.2 did
+        bit          rule_supported;
 
         // --------------------------------------------------------------------
         // Position
@@ -48,6 +52,7 @@ package ofu_model_pkg;
         bit          discarding;
         logic [19:0] row_pixel[$];
         logic [95:0] row_side[$];
+        bit          row_zero[$];
 
         // Candidate words of the row above, per column, for the ray that
         // starts at that column of the row above.
@@ -67,8 +72,20 @@ package ofu_model_pkg;
         bit          long_row;
         bit          dropped;
 
-        function new(int unsigned reach_max = 64);
-            this.reach_max = reach_max;
+        // --------------------------------------------------------------------
+        // Zero-rule holes seen, for coverage
+        // --------------------------------------------------------------------
+
+        int unsigned zero_holes;
+        int unsigned zero_filled;
+        int unsigned zero_unfilled;
+
+        function new(int unsigned reach_max = 64, bit rule_supported = 1'b1);
+            this.reach_max      = reach_max;
+            this.rule_supported = rule_supported;
+            zero_holes          = 0;
+            zero_filled         = 0;
+            zero_unfilled       = 0;
             reset_pix();
         endfunction
 
@@ -81,10 +98,12 @@ package ofu_model_pkg;
             reach      = 0;
             bias       = 0;
             pass       = 1'b0;
+            zero_rule  = 1'b0;
             row_index  = 0;
             discarding = 1'b0;
             row_pixel.delete();
             row_side.delete();
+            row_zero.delete();
             forget_trackers();
             clear_period();
         endfunction
@@ -111,6 +130,9 @@ package ofu_model_pkg;
         // Beats discarded after a long row count under the long row flag
         // only, not under dropped, also when the long row was the last one.
         protected function void take_pixel(logic [127:0] data, bit last);
+            logic [19:0] pixel;
+            bit          zero;
+
             if (!configured) begin
                 dropped = 1'b1;
                 return;
@@ -127,8 +149,19 @@ package ofu_model_pkg;
                 return;
             end
 
-            row_pixel.push_back(data[19:0]);
+            // Zero rule
+            // The valid bit is cleared on entry, so the hole count, every
+            // ray and the unfilled pass two word all see a hole.
+            pixel = data[19:0];
+            zero  = zero_rule && pixel[11] && pixel[10:0] == 11'd0;
+            if (zero) begin
+                pixel[11] = 1'b0;
+                zero_holes++;
+            end
+
+            row_pixel.push_back(pixel);
             row_side.push_back(data[115:20]);
+            row_zero.push_back(zero);
 
             if (row_pixel.size() == width) begin
                 if (!last) begin
@@ -152,6 +185,7 @@ package ofu_model_pkg;
             int unsigned new_width;
             int unsigned new_height;
             int unsigned new_reach;
+            bit          new_rule;
             bit          accepted;
             bit          complete_pass_one;
 
@@ -164,12 +198,14 @@ package ofu_model_pkg;
             new_width  = 32'(data[9:0]);
             new_height = 32'(data[19:10]);
             new_reach  = 32'(data[26:20]);
+            new_rule   = rule_supported && data[31];
             accepted   = new_width >= 1 && new_width <= MAX_WIDTH &&
                          new_height >= 1 && new_height <= MAX_HEIGHT &&
                          new_reach >= 1 && new_reach <= reach_max;
 
             complete_pass_one = configured && !pass && row_index == height &&
-                                width == new_width && height == new_height;
+                                width == new_width && height == new_height &&
+                                zero_rule == new_rule;
 
             write_status(!accepted, accepted && data[30] && !complete_pass_one);
             clear_period();
@@ -180,10 +216,12 @@ package ofu_model_pkg;
             reach      = accepted ? new_reach  : 0;
             bias       = accepted ? int'(data[29:27]) : 0;
             pass       = accepted ? data[30] : 1'b0;
+            zero_rule  = accepted && new_rule;
             row_index  = 0;
             discarding = 1'b0;
             row_pixel.delete();
             row_side.delete();
+            row_zero.delete();
             forget_trackers();
         endfunction
 
@@ -191,6 +229,7 @@ package ofu_model_pkg;
             while (row_pixel.size() < width) begin
                 row_pixel.push_back('0);
                 row_side.push_back('0);
+                row_zero.push_back(1'b0);
             end
         endfunction
 
@@ -215,11 +254,18 @@ package ofu_model_pkg;
                     holes++;
                 if (pass && !word[11])
                     unfilled++;
+                if (pass && row_zero[c]) begin
+                    if (word[20])
+                        zero_filled++;
+                    else
+                        zero_unfilled++;
+                end
             end
 
             update_trackers();
             row_pixel.delete();
             row_side.delete();
+            row_zero.delete();
             row_index++;
         endfunction
 
@@ -443,9 +489,10 @@ package ofu_model_pkg;
         // Status word
         // --------------------------------------------------------------------
 
-        // The pass field of an unconfigured period is 0. The incomplete flag
-        // follows the row count after any padding, so a configuration in the
-        // last row of a pass sets short row without incomplete.
+        // The pass and zero rule fields of an unconfigured period are 0. The
+        // incomplete flag follows the row count after any padding, so a
+        // configuration in the last row of a pass sets short row without
+        // incomplete.
         protected function void write_status(bit rejected, bit no_pass_one);
             logic [95:0] word;
             word        = '0;
@@ -462,6 +509,7 @@ package ofu_model_pkg;
             word[91]    = dropped;
             word[92]    = rejected;
             word[93]    = no_pass_one;
+            word[94]    = configured && zero_rule;
             expected.push_back({1'b1, 1'b1, word});
         endfunction
 
