@@ -7,7 +7,8 @@ Occlusion-Fill Unit: Design Specification
 
 The occlusion-fill unit (OFU) sits after the stereo matcher's left-right
 check of an automotive front-camera SoC and fills every invalid pixel of a
-960 x 540 disparity map at 60 frames per second. Each frame is processed in
+960 x 540 disparity map at 60 or, in the faster speed grade, 72 frames per
+second. Each frame is processed in
 two passes. In pass one the rows arrive bottom-up, and every pixel leaves as
 a 96-bit side word that holds its nearest valid pixels below (S, SW, SE).
 The SoC stores the side words and returns each one with its pixel in pass
@@ -29,15 +30,79 @@ repeat.
 ===========================
 
 A line slot is 1,080 cycles for 960 pixels, and a frame takes 2 passes of
-600 slots at 60 frames per second, so clk_pix runs at
-2 x 600 x 1,080 x 60 = 77.76 MHz (12.86 ns). The unit takes one pixel per
-cycle.
+600 slots. The block is built in two speed grades from one layout, and the
+grade sets the pixel clock. Table 2.1 gives them. clk_fab is 90 MHz in both.
+The layout is closed at 72 fps, and the 60 fps grade is a slower bin of
+the same block, signed off against its own limits.
 
-A row costs its 960 accepted beats, one cycle in which ``s_axis_tready``
-falls, ``REACH`` flush shifts and the few cycles of the tready pipeline,
-about 960 + 64 + 4 = 1,028 cycles at ``REACH`` = 64. The row before a
-configuration beat waits a further 14 cycles or so for the fill path to
-drain. Both lie within the 1,080-cycle slot.
+.. list-table:: Table 2.1 Speed grades
+   :header-rows: 1
+
+   * - Grade
+     - Frame rate
+     - clk_pix
+     - Period
+   * - 60 fps
+     - 2 x 600 x 1,080 x 60
+     - 77.76 MHz
+     - 12.86 ns
+   * - 72 fps
+     - 2 x 600 x 1,080 x 72
+     - 93.312 MHz
+     - 10.716 ns
+
+The unit takes one pixel per cycle. At 60 fps a row costs its 960 accepted
+beats, one cycle in which ``s_axis_tready`` falls, ``REACH`` flush shifts
+and the few cycles of the tready pipeline, about 960 + 64 + 4 = 1,028
+cycles at ``REACH`` = 64. The row before a configuration beat waits a
+further 14 cycles or so for the fill path to drain, which gives the 1,042
+cycles that the workload run measures. Both lie within the 1,080-cycle
+slot.
+
+2.1 Egress rate at 72 fps
+-------------------------
+
+At 72 fps clk_pix is faster than clk_fab, so the egress and not the pixel
+rate bounds a row. A row writes its 960 words into the FIFO in 960
+consecutive window shifts, because the first ``REACH`` beats of a row fill
+the window and write nothing, and the ``REACH`` flush shifts write the
+row's last words. With ``m_axis_tready`` high the fabric reads one word per
+clk_fab cycle, so over the 960 shifts it takes 960 x 10.716 / 11.11 = 926
+words, and 34 more enter than leave. The 64 shifts that write nothing at
+the start of the next row drain the FIFO again, so each row starts with it
+empty. Over a whole 1,080-cycle slot the fabric can take 1,041 words, so
+the rate holds on average and only the row's own length is at stake.
+
+The credit test of section 3.4 allows a shift while the free count exceeds
+the words in flight plus one. The 13 stages behind the window (Table 3.3)
+hold up to 13 words, and the free count lags the fabric's reads by the
+read pointer's round trip: the Gray register on clk_fab, two synchronizer
+stages and the decoded copy on clk_pix, and the registered credit flag,
+about 5 cycles in all. The FIFO therefore absorbs about 32 - 1 - 13 - 5 =
+13 words before the credit test throttles ingress. The other 21 words wait
+for the fabric, at 11.11 / 10.716 = 1.037 clk_pix cycles a word, which adds
+about 22 stall cycles in the second half of each row. The credit test
+decides on a registered flag, so a throttled beat waits a whole cycle and
+the measured figure is higher than this estimate. The workload run at
+10.716 ns measures ``FIGURE row_cycles`` at 1,070 cycles, for the row
+before a configuration (1,042 at 60 fps), so the stall costs 28 cycles and
+leaves 10 cycles of the slot.
+
+Each stage added behind the window holds one more word in flight, so the
+FIFO absorbs one word less (about one cycle of stall), and the row before a
+configuration drains one cycle longer. A stage therefore costs about two
+cycles of the row slot. With 10 cycles left, at most four stages can be
+added behind the window (about 1,078 cycles), although the latency budget
+of Table 3.3 would allow 11. The row slot and not the latency bounds the
+stages that timing closure may add. The design adds none.
+
+The FIFO keeps 32 entries. Each entry fewer costs about one stall cycle, so
+23 entries would still fit, but the Gray pointers need a power of two and
+16 entries would take the row to about 1,086 cycles. A FIFO that never
+throttles a row needs 34 + 13 + 1 + 5 = 53 entries, so 64. Its 32 extra
+words are 3,136 scan flops and their multiplexers, about 0.09 mm2 of cells
+and about 0.2 mm2 of outline at 45% utilization, against the 53,001 um2
+that the die-area goal leaves (section 5.1).
 
 3 Units and Pipeline
 ====================
@@ -116,8 +181,13 @@ column width - 1. The macros are therefore never cleared.
 --------------------
 
 The macros register their inputs on the rising edge and give read data
-after the falling edge, which leaves half of the 12.86 ns cycle before
-capture. Port 1 data is captured in flops inside the SRAM wrapper, with no
+after the falling edge, which leaves half of the cycle before capture,
+6.43 ns at 60 fps and 5.358 ns at 72 fps. The macros' view is typical only,
+so their delays carry a 10% derate, twice that of the cells. The view gives
+0.38 to 0.53 ns from the falling edge of ``clk1`` to ``dout1``, at most
+0.58 ns derated, and the capture flop's setup and the wire from the pins
+take about 0.5 ns, so the half cycle keeps more than 4 ns at either grade.
+Because the view is typical only, these paths are estimates. Port 1 data is captured in flops inside the SRAM wrapper, with no
 logic in between, and those flops are placed at the macro pins. The macro's
 read data is valid only in the cycle after a read, so the capture flops load
 only then. Each pixel's tracker and side-data words are then held until the
@@ -199,7 +269,8 @@ arithmetic of the interface specification.
 
 Table 3.3 budgets the latency from an accepted ingress beat to its FIFO
 write at ``REACH`` = 64, with a beat offered in every cycle and a ready
-egress. The project's latency test measures it (section 7).
+egress. The project's latency test measures it at the clk_pix period of
+each grade (section 7).
 
 .. list-table:: Table 3.3 Latency budget
    :header-rows: 1
@@ -237,16 +308,19 @@ Table 4.1 lists the clocks. They are asynchronous in every mode.
    :header-rows: 1
 
    * - Clock
-     - Mode func
+     - Mode func, 60 fps
+     - Mode func, 72 fps
      - Mode shift
      - Setup uncertainty
      - Hold uncertainty
    * - clk_pix
      - 12.86 ns
+     - 10.716 ns
      - 50 ns
      - 0.39 ns
      - 0.05 ns
    * - clk_fab
+     - 11.11 ns
      - 11.11 ns
      - 50 ns
      - 0.33 ns
@@ -263,8 +337,12 @@ multiplexer selected by the read address, qualified by the synchronized
 write pointer. The head word is presented from a clk_fab output register
 (first-word fall-through), so every ``m_axis`` output comes from a clk_fab
 flop, and ``m_axis_tready`` drives only that register's load enables. Each
-crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 11.1 ns,
-one clk_fab period, with ``set_false_path -hold``. No clock groups are used.
+crossing is bounded by ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``. No clock groups are used. At 60 fps the bound is
+11.1 ns, one clk_fab period. At 72 fps a clk_pix Gray pointer can change
+every 10.716 ns, so all its bits must land within one clk_pix period less
+the launch skew, and the bound is 10.3 ns for every crossing and reset
+input. The constraints choose the bound with the grade.
 
 4.2 Resets
 ----------
@@ -328,6 +406,42 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind
 ``ofu_clock_gate``, with ``scan_en`` on the test enable. They gate the
 window, each pipeline stage group, each FIFO entry and the configuration
 registers.
+
+4.4 Timing budgets at 72 fps
+----------------------------
+
+The 72 fps grade takes 2.144 ns from every clk_pix path of the 60 fps
+grade. The block of release 1.2 (run ``r89``) met clk_pix at 12.86 ns with
+1.652 ns of slack, so that layout would miss by about 0.49 ns, and the
+netlist is synthesized and placed at 10.716 ns. Synthesis at the grade,
+placement and the clock tree must leave clk_pix within about 5% of the
+period at ss_100C_1v60, with scan flops, clock gates, derates and
+uncertainty in, before any stage is added to the RTL. The budgets of the
+other paths follow.
+
+- Clock tree. The clk_pix tree of ``r89`` has a mean insertion delay of
+  5.235 ns, and its sinks share only the 1.131 ns root trunk. With the 5%
+  derates on the part that launch and capture do not share, a path between
+  two leaves pays about 0.05 x 2 x (5.24 - 1.13) = 0.41 ns, 3.8% of the
+  period. The integration notes derive a tree of about 9 cells and 3.4 ns
+  for the sinks, and the target of this grade is 3.8 ns, which would pay
+  about 0.27 ns.
+- Resets. In shift, ``test_mode`` bypasses the synchronizers, and the
+  clk_pix reset reaches its farthest flop about 9.86 ns after the pin
+  (``r89``), against the bound of 10.3 ns at 72 fps, a margin of 0.44 ns.
+  In func the synchronized release is timed as recovery at the clk_pix
+  period. Its tree had 3.0 ns of slack at 12.86 ns, so about 0.86 ns is
+  left at 10.716 ns.
+- Ports. The ingress share of 45% is 4.822 ns at 72 fps, against 5.8 ns at
+  60 fps, which leaves 5.894 ns inside the block for the input path, its
+  setup and the uncertainty. The ingress inputs had 2.008 ns of slack on
+  ``r89``, so about 0.84 ns is left. ``s_axis_tready`` leaves from a flop,
+  so it needs only its clock-to-output and the wire to the north edge
+  within 10.716 - 0.39 - 4.822 = 5.5 ns. The egress budgets of 5.5 ns are
+  on clk_fab and do not change.
+- SRAM read. Section 3.2 gives 5.358 ns from the falling edge, of which
+  about 1.1 ns is used.
+- Row slot. Section 2.1 bounds the stages behind the window to four.
 
 5 Floorplan
 ===========
@@ -470,6 +584,15 @@ the macros only met5 runs, and it joins the macros' met4 rings. The grid
 does not enter the keep-out. Static drop is at most 3% (54 mV) per rail at
 the workload's power, with 8 mW for each 512x32 macro and 5 mW for each
 256x32 macro.
+
+At 72 fps the analysis takes 9.6 mW for each 512x32 macro and 6.0 mW for
+each 256x32 macro, the 60 fps figures scaled with the pixel clock, so the
+macros take 75.6 mW in place of 63 mW. On ``r89`` the cells and the clock
+tree took 31.6 mW of the workload's 129.6 mW, and the macros' own view the
+rest. Nearly all of the cells' power is on clk_pix, so at 72 fps the cells
+take about 38 mW, and the current that the grid carries for the drop grows
+from about 95 mW to about 114 mW. The drop of 0.40% on ``r89`` then grows
+to about 0.5%, within the 3% limit.
 
 The grid is fed only at the met5 strap ends on the east and west die edges
 (49 points on VPWR and 50 on VGND), and the straps south of the keep-out
@@ -619,3 +742,17 @@ at 1,042 (run ``proof1``). Synthesis then gives 23,479 cells (23,468
 without buffers and ties) and 0.318 mm2 of cell area, against 23,817 cells
 and 0.322 mm2 before the change.
 
+
+Release 1.3 adds the zero-disparity rule of the interface specification,
+section 5.4, as a functional ECO on the routed block of release 1.2
+(commit c67f261), whose RTL stays frozen. The change is an RTL patch
+applied to a copy. The ingress holds the rule as a ninth configuration
+register and clears the valid bit of a rule pixel as it enters the window,
+so that the window, the trackers, the selector and the status counters
+see a hole. The status token carries the rule in bit 8 of its pixel field,
+which is 0 on status tokens in release 1.2, and the egress writes it as
+bit 94 of the status word. The FIFO entries and the output register
+already hold bit 94, which no word of release 1.2 sets, because synthesis
+keeps every register of the RTL. The specification of the ECO, its cells
+and its goals are given in "Occlusion-Fill Unit: Functional ECO of the
+Zero Rule".
