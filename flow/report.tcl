@@ -28,7 +28,7 @@ proc clock_slack_summary {title} {
 
 # The flow's constraints leave scan_en free so that shift paths get hold
 # repair, and its unbuffered fan-out of 9,400 flops then sets the worst
-# path at 12.86 ns. The functional mode holds scan_en at 0, so the reports
+# clk_pix path. The functional mode holds scan_en at 0, so the reports
 # are taken in it; the database is already written.
 set_case_analysis 0 [get_ports scan_en]
 

@@ -103,6 +103,27 @@ set last [string last "\nEND LIBRARY" $extra_lef]
 set tail [string last "\nEND LIBRARY" $cell_lef]
 if {$first < 0 || $last < 0 || $tail < 0} { fail "cell LEF: no MACRO or END LIBRARY found" }
 set cell_lef "[string range $cell_lef 0 $tail][string range $extra_lef $first+1 $last]\nEND LIBRARY\n"
+
+# The kit's diode cells give their DIODE pin a gate area as well as its
+# diffusion area. The router's antenna check then counts each diode as a
+# gate, which divides every ratio on a protected net, and it passed two
+# SRAM address nets that sign-off's check fails at over 1.7 times the limit
+# (run r98). The gate area is removed, so the check sees what sign-off sees.
+set stripped 0
+set edited {}
+set in_diode 0
+foreach line [split $cell_lef \n] {
+    if {[regexp {^MACRO\s+sky130_fd_sc_hd__diode_} $line]} { set in_diode 1 }
+    if {[regexp {^END\s+sky130_fd_sc_hd__diode_} $line]} { set in_diode 0 }
+    if {$in_diode && [regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+        incr stripped
+        continue
+    }
+    lappend edited $line
+}
+if {$stripped == 0} { fail "cell LEF: no diode gate area found" }
+set cell_lef [join $edited \n]
+puts "make_tech: gate area removed from $stripped diode pins"
 write_file $out/cells.lef $cell_lef
 
 set cell_names {}
