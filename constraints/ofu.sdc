@@ -15,6 +15,19 @@ if {$ofu_mode ni {func shift flow}} {
     error "ofu.sdc: unknown mode '$ofu_mode'"
 }
 
+# OFU_GRADE selects the speed grade of the pixel clock. The flow closes the
+# faster one, and both are signed off on the same layout.
+if {[info exists ::env(OFU_GRADE)]} {
+    set ofu_grade $::env(OFU_GRADE)
+} elseif {[info exists ::OFU_GRADE]} {
+    set ofu_grade $::OFU_GRADE
+} else {
+    set ofu_grade 72fps
+}
+if {$ofu_grade ni {60fps 72fps}} {
+    error "ofu.sdc: unknown grade '$ofu_grade'"
+}
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -22,6 +35,9 @@ if {$ofu_mode ni {func shift flow}} {
 if {$ofu_mode eq "shift"} {
     set pix_period 50.0
     set fab_period 50.0
+} elseif {$ofu_grade eq "72fps"} {
+    set pix_period 10.716
+    set fab_period 11.11
 } else {
     set pix_period 12.86
     set fab_period 11.11
@@ -108,9 +124,13 @@ set fab_scan_in  [get_ports {scan_in[8]}]
 set fab_scan_out [get_ports {scan_out[8]}]
 set test_inputs  [get_ports {scan_en test_mode}]
 
+# The 72 fps share of 45% is 4.8222 ns, rounded up to the picosecond.
 if {$ofu_mode eq "shift"} {
     set ingress_budget [expr {0.40 * $pix_period}]
     set egress_budget  [expr {0.40 * $fab_period}]
+} elseif {$ofu_grade eq "72fps"} {
+    set ingress_budget 4.823
+    set egress_budget  5.5
 } else {
     set ingress_budget 5.8
     set egress_budget  5.5
@@ -172,10 +192,17 @@ if {$ofu_mode eq "flow"} {
 # ----------------------------------------------------------------------------
 
 # Both resets are asynchronous to every clock, so their pins have no input
-# delay. Assertion is bounded to one clk_fab period from the pin, and removal
-# is not timed because each release passes its domain's reset synchronizer.
+# delay. Assertion is bounded, and removal is not timed because each release
+# passes its domain's reset synchronizer. The bound is one clk_fab period at
+# 60 fps. At 72 fps a clk_pix Gray pointer can change every 10.716 ns, so
+# the bound is that period less the launch skew, 10.3 ns, for every crossing.
+if {$ofu_grade eq "72fps"} {
+    set crossing_bound 10.3
+} else {
+    set crossing_bound 11.1
+}
 set reset_ports [get_ports {rst_pix_n rst_fab_n}]
-set_max_delay 11.1 -ignore_clock_latency -from $reset_ports
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ----------------------------------------------------------------------------
@@ -183,10 +210,10 @@ set_false_path -hold -from $reset_ports
 # ----------------------------------------------------------------------------
 
 # Gray pointers and request and acknowledge flags enter two-flop
-# synchronizers. The data pin of each first stage is bounded to one clk_fab
-# period, and hold is not timed because that stage may go metastable.
+# synchronizers. The data pin of each first stage is bounded as the resets
+# are, and hold is not timed because that stage may go metastable.
 set sync_first [get_pins -hierarchical u_egress_fifo.u_sync_*.stage1*/D]
-set_max_delay 11.1 -ignore_clock_latency -to $sync_first
+set_max_delay $crossing_bound -ignore_clock_latency -to $sync_first
 set_false_path -hold -to $sync_first
 
 # The FIFO storage is written on clk_pix and read through the clk_fab
@@ -194,5 +221,5 @@ set_false_path -hold -to $sync_first
 # qualifies the read, so the entry is stable for at least one clk_fab period.
 set fifo_storage [get_cells -hierarchical u_egress_fifo.g_entry*.word*]
 set fifo_output  [get_cells -hierarchical u_egress_fifo.out_data*]
-set_max_delay 11.1 -ignore_clock_latency -from $fifo_storage -to $fifo_output
+set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_storage -to $fifo_output
 set_false_path -hold -from $fifo_storage -to $fifo_output
