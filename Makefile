@@ -11,7 +11,11 @@ DESIGN    := ofu
 BUILD     := build/$(DESIGN)
 TECH_DIR  := build/tech
 SDC       := constraints/ofu.sdc
-SIGNOFF   := signoff/ofu.toml
+
+# The block is closed and handed off at 72 fps, and the same layout is also
+# signed off as the 60 fps grade.
+SIGNOFF    := signoff/ofu_72fps.toml
+SIGNOFF_60 := signoff/ofu.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 SYNTH_DIR     := $(BUILD)/synth
@@ -40,7 +44,6 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/back.mk
--include eco/zero_rule/zero_rule.mk
 
 # ----------------------------------------------------------------------------
 # Technology set-up
@@ -113,27 +116,24 @@ equivalence: $(EQUIV_DIR)/passed
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) --early $(PLACED_DEF)
 
-.PHONY: check-design check-design-zero-rule
+.PHONY: check-design check-design-60
 check-design: tech
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
 
-# The ECO's bench on the patched copies
-check-design-zero-rule: zero-rule-src
-	signoff run $(ZR_SIGNOFF) --only design,bench -j $(THREADS) --out $(ZR_DIR)/signoff-ci
+# The 60 fps grade's bench, at its own clk_pix period
+check-design-60: tech
+	signoff run $(SIGNOFF_60) --only design,bench -j $(THREADS) --out $(BUILD)/signoff-ci-60
 
-# Whole rebuild from the committed files, the frozen block and then its
-# zero-rule ECO, and every check of both; the project's own checks run even
-# where sign-off fails.
+# Whole rebuild from the committed files, both grades' sign-off of the one
+# layout, and the project's own checks, which run even where sign-off fails.
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD) $(TECH_DIR) $(ZR_DIR)
+	rm -rf $(BUILD) $(TECH_DIR)
 	$(MAKE) gds views
-	$(MAKE) zero-rule-src zero-rule-synth zero-rule
 	status=0; \
 	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF_60) || status=1; \
 	$(MAKE) checks || status=1; \
-	signoff run $(ZR_SIGNOFF) || status=1; \
-	$(MAKE) zero-rule-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -154,7 +154,8 @@ checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
 	status=0; \
 	tests/run_skid_proof.sh $(CHECKS_DIR)/skid_proof || status=1; \
 	tests/run_xprop.sh $(CHECKS_DIR)/xprop || status=1; \
-	tests/run_latency.sh $(CHECKS_DIR)/latency || status=1; \
+	PIX_PERIOD=10.716 tests/run_latency.sh $(CHECKS_DIR)/latency_72fps || status=1; \
+	PIX_PERIOD=12.86 tests/run_latency.sh $(CHECKS_DIR)/latency_60fps || status=1; \
 	tests/run_scan_shift.sh $(BUILD)/eco/ofu.v $(CHECKS_DIR)/scan_shift $(BUILD)/place/chains.txt || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) rc-correlation || status=1; \
@@ -169,7 +170,7 @@ checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
 # ----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: check-tools check-design check-design-zero-rule proof
+ci: check-tools check-design check-design-60 proof
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -177,4 +178,4 @@ ci: check-tools check-design check-design-zero-rule proof
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD) $(TECH_DIR) $(ZR_DIR)
+	rm -rf $(BUILD) $(TECH_DIR)

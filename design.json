@@ -54,17 +54,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=stalls +seed=1",
       "+test=stalls +seed=2 +frames=4",
       "+test=edges +seed=1",
-      "+test=edges +seed=2",
       "+test=config +seed=1",
       "+test=config +seed=2",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=resets +seed=3",
-      "+test=resets +seed=4",
-      "+test=testmode +seed=1"
+      "+test=testmode +seed=1",
+      "+test=zero_edges +seed=1",
+      "+test=zero_clear +seed=1",
+      "+test=zero_switch +seed=1",
+      "+test=zero_resets +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

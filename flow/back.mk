@@ -172,7 +172,7 @@ $(VIEWS_DIR)/%.done: $(VIEWS_DIR)/inputs.sha256 | back-check-tools
 check-views: views $(ECO_DIR)/$(BACK_DESIGN).gds
 	$(BACK_PYTHON) scripts/check_views.py --design $(BACK_DESIGN) --views $(VIEWS_DIR) \
 	    --def $(ECO_DIR)/$(BACK_DESIGN).def --gds $(ECO_DIR)/$(BACK_DESIGN).gds \
-	    --tech $(BACK_TECH)/tech.tcl --limits signoff/$(BACK_DESIGN).limits.toml \
+	    --tech $(BACK_TECH)/tech.tcl --limits signoff/$(BACK_DESIGN)_72fps.limits.toml \
 	    --corners $(BACK_CORNERS) --spef-corners $(VIEWS_TYPICAL) \
 	    | tee $(VIEWS_DIR)/check_views.log
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# ofu.toml                   occlusion-fill unit, sign-off configuration
+# ofu.toml                   occlusion-fill unit, 60 fps grade sign-off
 # ============================================================================
 
 include = "signoff/ofu.limits.toml"
@@ -20,12 +20,12 @@ gds   = "$build/eco/ofu.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/ofu.sdc"]
-vars = { OFU_MODE = "func" }
+vars = { OFU_MODE = "func", OFU_GRADE = "60fps" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ofu.sdc"]
-vars = { OFU_MODE = "shift" }
+vars = { OFU_MODE = "shift", OFU_GRADE = "60fps" }
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -44,6 +44,18 @@ model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 [[timing.macro_pin]]
 name   = ["*/addr0*", "*/addr1*", "*/wmask0*"]
 reason = "the SRAM view limits these pins to a 0.04 ns slew, which no cell meets; the constraints' 0.5 ns design limit holds them"
+
+# ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+
+# A bench takes twelve runs. The design file holds the main runs of the
+# released tests and one of each zero-rule test; these are the other seeds.
+[[extra_bench]]
+top      = "ofu_tb"
+files    = ["model/ofu_model_pkg.sv", "tb/ofu_tb.sv"]
+plusargs = ["+test=stalls +seed=1", "+test=edges +seed=2", "+test=resets +seed=3", "+test=resets +seed=4",
+            "+test=zero_edges +seed=2", "+test=zero_clear +seed=2", "+test=zero_switch +seed=2", "+test=zero_resets +seed=2"]
 
 # ----------------------------------------------------------------------------
 # Scan

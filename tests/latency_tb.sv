@@ -4,12 +4,14 @@
 
 `timescale 1ns / 1ps
 
-module latency_tb;
+// The clk_pix period of the grade under test, set when the bench is built
+module latency_tb #(
+    parameter real PIX_PERIOD = 10.716
+);
 
     localparam int  WIDTH       = 960;
     localparam int  HEIGHT      = 4;
     localparam int  REACH       = 64;
-    localparam real PIX_PERIOD  = 12.86;
     localparam real FAB_PERIOD  = 11.11;
     localparam real SAMPLE_LEAD = 0.01;
     localparam real DRIVE_LAG   = 1.0;

@@ -5,7 +5,8 @@
 #
 # usage: tests/run_latency.sh [OUTDIR] [PLUSARGS...]
 # The RTL file list is taken from design.json unless RTL_FILES gives one.
-# +limit=N changes the bound.
+# PIX_PERIOD sets the clk_pix period in ns (10.716, the 72 fps grade, by
+# default). +limit=N changes the bound.
 
 set -euo pipefail
 
@@ -17,6 +18,7 @@ cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 command -v verilator >/dev/null || { echo "run_latency: verilator not found" >&2; exit 2; }
 [ -d "$cells" ] || { echo "run_latency: no cell models in $cells" >&2; exit 2; }
 [ -f "$root/design.json" ] || { echo "run_latency: no design.json" >&2; exit 2; }
+period=${PIX_PERIOD:-10.716}
 mkdir -p "$outdir"
 
 # Design files
@@ -35,7 +37,7 @@ rtl=${RTL_FILES:-}
 
 # Build
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-        --top-module latency_tb -f "$outdir/files.f" --Mdir "$outdir/obj" -o latency_sim \
+        --top-module latency_tb -GPIX_PERIOD="$period" -f "$outdir/files.f" --Mdir "$outdir/obj" -o latency_sim \
         > "$outdir/build.log" 2>&1; then
     grep -E "%Error" "$outdir/build.log" | head -20
     echo "run_latency: FAIL (build, log $outdir/build.log)"
@@ -48,6 +50,7 @@ timeout 600 "$outdir/obj/latency_sim" "$@" > "$outdir/sim.log" 2>&1
 status=$?
 set -e
 
+echo "run_latency: clk_pix period $period ns"
 grep -E "^FIGURE|^NOTE|^ERROR" "$outdir/sim.log" || true
 if [ $status -ne 0 ] || ! grep -q "^LATENCY PASS" "$outdir/sim.log" \
         || ! grep -q "^FIGURE latency_max" "$outdir/sim.log"; then

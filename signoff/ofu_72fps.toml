@@ -1,63 +1,17 @@
 # ============================================================================
-# ofu_zero_rule.toml         zero-rule ECO, sign-off configuration
+# ofu_72fps.toml             occlusion-fill unit, 72 fps grade sign-off
 # ============================================================================
 
-include = "signoff/ofu.limits.toml"
-design  = "eco/zero_rule/design.json"
+include = "signoff/ofu_72fps.limits.toml"
+design  = "design_72fps.json"
 
 [vars]
-build = "build/zero_rule"           # another build folder: -D build=FOLDER
-start = "build/ofu"                 # the frozen block that the ECO starts from
+build = "build/ofu"                 # another build folder: -D build=FOLDER
 
 [files]
 synth = "$build/synth/ofu.v"
-def   = "$build/layout/ofu.def"
-gds   = "$build/layout/ofu.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen block
-# ----------------------------------------------------------------------------
-
-# The routed block of release 1.2. The change's cells go into filler and
-# decap, and only the filler and decap under them is removed. The check
-# leaves filler and decap out of its counts, so they need no exception.
-[frozen]
-start  = "$start/eco/ofu.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "functional ECO of the zero rule on the routed block of release 1.2"
-
-# Bounds derived in the ECO's specification, Table 5.1
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_added"
-max    = 51
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 166
-
-# ----------------------------------------------------------------------------
-# Bench
-# ----------------------------------------------------------------------------
-
-# A bench takes twelve runs. The design file holds the released bench's main
-# runs and one of each test of the change; these are the other seeds.
-[[extra_bench]]
-top      = "ofu_tb"
-files    = ["build/zero_rule/src/model/ofu_model_pkg.sv", "build/zero_rule/src/tb/ofu_tb.sv"]
-plusargs = ["+test=stalls +seed=1", "+test=edges +seed=2", "+test=resets +seed=3", "+test=resets +seed=4",
-            "+test=zero_edges +seed=2", "+test=zero_clear +seed=2", "+test=zero_switch +seed=2", "+test=zero_resets +seed=2"]
+def   = "$build/eco/ofu.def"
+gds   = "$build/eco/ofu.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -66,12 +20,12 @@ plusargs = ["+test=stalls +seed=1", "+test=edges +seed=2", "+test=resets +seed=3
 [[mode]]
 name = "func"
 sdc  = ["constraints/ofu.sdc"]
-vars = { OFU_MODE = "func" }
+vars = { OFU_MODE = "func", OFU_GRADE = "72fps" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ofu.sdc"]
-vars = { OFU_MODE = "shift" }
+vars = { OFU_MODE = "shift", OFU_GRADE = "72fps" }
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -90,6 +44,18 @@ model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 [[timing.macro_pin]]
 name   = ["*/addr0*", "*/addr1*", "*/wmask0*"]
 reason = "the SRAM view limits these pins to a 0.04 ns slew, which no cell meets; the constraints' 0.5 ns design limit holds them"
+
+# ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+
+# A bench takes twelve runs. The design file holds the main runs of the
+# released tests and one of each zero-rule test; these are the other seeds.
+[[extra_bench]]
+top      = "ofu_tb"
+files    = ["model/ofu_model_pkg.sv", "tb/ofu_tb.sv"]
+plusargs = ["+test=stalls +seed=1", "+test=edges +seed=2", "+test=resets +seed=3", "+test=resets +seed=4",
+            "+test=zero_edges +seed=2", "+test=zero_clear +seed=2", "+test=zero_switch +seed=2", "+test=zero_resets +seed=2"]
 
 # ----------------------------------------------------------------------------
 # Scan
