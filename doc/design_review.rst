@@ -145,7 +145,9 @@ release 1.2. Table 2.1 lists the five faults found, the fix taken and the
 test or run that covers each. The review found no fault in the function:
 mismatched passes, a configuration with bit 31 set mid-row or rejected,
 each reset in mid-pass, the unfilled rule hole in pass two and the next
-state of every changed register were worked through and held.
+state of every changed register were worked through and held. The ECO's
+specification, patches and scripts remain in release 1.3 (tag ``v1.3``),
+and release 1.4 carries the rule in its RTL.
 
 .. list-table:: Table 2.1 Review findings of the zero-rule ECO
    :header-rows: 1
@@ -209,3 +211,76 @@ The review also noted that a source written for release 1.2 that set
 configuration bit 31, then reserved and ignored, now gets the rule. The
 specification asks from now on that reserved bits be written as 0, and the
 release notes say so.
+
+
+3 Review of the 72 fps Grade
+============================
+
+The plan of the 72 fps grade (design specification, sections 2.1 and 4.4,
+and the grade's limits) was read against the requirements and the
+specification before any RTL change for the grade, with concrete cases
+worked through the plan, simulations of the RTL at 10.716 ns and copies of
+it. Table 3.1 lists the four faults found, the fix taken and the test or
+run that covers each. The review worked the egress arithmetic (34 words of
+surplus in a row, 1,041 words of drain in a slot), the SRAM read, the tree's
+derate cost, both reset bounds and the reset lengths at the faster clock,
+the Gray pointer rate against the 10.3 ns bound, the status counters, the
+64-entry FIFO and the power and drop estimates, and found them sound,
+apart from the SRAM margin, which the plan stated before uncertainty and
+derates (about 3.1 ns remain in the worst case, not more than 4 ns) and
+which was corrected.
+
+.. list-table:: Table 3.1 Review findings of the 72 fps grade
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The grade's design file and extra bench give no ``+period_ns``, so
+       the testbench's default of 12.86 ns would time every run of the
+       grade, the row slot included: a run without the argument gives
+       1,042 cycles where 10.716 ns gives 1,070.
+     - high, as reported
+     - No change to the runs: sign-off adds the design file's first
+       period to every run, and the runs of ``r98`` print
+       ``clk_pix 10.716 ns``. The specification now says that each
+       grade's bench runs at its own period (section 7).
+     - bench runs of ``r98`` and of the release run
+   * - 2
+     - The stall model was linear. While ingress is throttled the FIFO
+       must also hold the pointer loop (about 10 to 12 words), which
+       leaves about 6 words of slack, not 13. Four more words of reserve
+       gave 1,074 cycles, seven gave 1,112, so 23 and 16 entries would
+       not fit, and the stated budget of four stages leaves only 2 words.
+       clk_fab 1% slow takes the row to 1,080 cycles and 2% slow to 1,088.
+     - medium
+     - Section 2.1 derives the slack of the loop, gives the cliff, keeps
+       four stages as the budget with its 2 words, and states that clk_fab
+       must run at 89.1 MHz or more, which the integration notes repeat.
+     - run ``r100`` (credit reserve and clk_fab probes), bench
+       ``workload`` at 10.716 ns
+   * - 3
+     - The 72 fps limits set the ingress budget as 45% of the period,
+       4.822 ns, where the requirements give 5.8 ns for the adjacent DMA.
+       The DMA's output delay does not shrink with the period, so the
+       grade moved 0.98 ns of the DMA's budget into the block. Held at
+       5.8 ns, the inputs of ``r89`` would miss by 0.14 ns.
+     - medium
+     - The constraints keep 5.8 ns at both grades, above the grade's
+       share, and the netlist is synthesized and placed against it.
+     - sign-off port budgets and setup of the 72 fps configuration;
+       port slack check
+   * - 4
+     - At 72 fps the credit test holds the window in every row even with a
+       ready egress, so the latency test gives 83 cycles and not 79, and
+       the interface specification's exception for cycles in which "the
+       FIFO lacks room" would cover every row and void the 90-cycle bound.
+     - low
+     - The design specification gives 83 cycles and a 7-cycle margin at
+       72 fps (section 3.7), and the interface specification bounds the
+       latency at 90 cycles at either grade, the throttle included.
+     - latency test at 10.716 ns and 12.86 ns

@@ -388,8 +388,11 @@ until the row has left the lookahead window, so that the next row's first
 pixel is accepted only when it can enter the window.
 
 Under the same conditions, at most 90 ``clk_pix`` cycles pass from the
-acceptance of a pixel beat to the egress FIFO write of its word. Every cycle
-in which the source offers no beat, or the FIFO lacks room, adds to this.
+acceptance of a pixel beat to the egress FIFO write of its word, at either
+grade. At 72 fps the bound includes the cycles in which the unit holds a
+row because ``clk_fab`` reads one word in 11.11 ns and ``clk_pix`` offers
+one in 10.716 ns. Every cycle in which the source offers no beat, or
+``m_axis_tready`` is low, adds to this.
 
 4.2 Egress backpressure
 -----------------------

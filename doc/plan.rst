@@ -75,34 +75,42 @@ the rate holds on average and only the row's own length is at stake.
 
 The credit test of section 3.4 allows a shift while the free count exceeds
 the words in flight plus one. The 13 stages behind the window (Table 3.3)
-hold up to 13 words, and the free count lags the fabric's reads by the
-read pointer's round trip: the Gray register on clk_fab, two synchronizer
-stages and the decoded copy on clk_pix, and the registered credit flag,
-about 5 cycles in all. The FIFO therefore absorbs about 32 - 1 - 13 - 5 =
-13 words before the credit test throttles ingress. The other 21 words wait
-for the fabric, at 11.11 / 10.716 = 1.037 clk_pix cycles a word, which adds
-about 22 stall cycles in the second half of each row. The credit test
-decides on a registered flag, so a throttled beat waits a whole cycle and
-the measured figure is higher than this estimate. The workload run at
-10.716 ns measures ``FIGURE row_cycles`` at 1,070 cycles, for the row
-before a configuration (1,042 at 60 fps), so the stall costs 28 cycles and
-leaves 10 cycles of the slot.
+hold up to 13 words, so while ingress is throttled the FIFO holds about
+32 - 13 - 1 = 18 words. The pointer loop needs most of them. A written word
+reaches the clk_fab side about 1 clk_pix and 3 clk_fab cycles later (Gray
+register, two synchronizer stages, decode), and a read entry counts as free
+about 1 clk_fab and 3 clk_pix cycles later, with the output register and
+the registered credit flag on top, about 10 to 12 words in all. About 6
+words of slack therefore remain. The workload run at 10.716 ns measures
+``FIGURE row_cycles`` at 1,070 cycles for the row before a configuration
+(run ``r98``, against 1,042 at 60 fps), so the throttle costs 28 cycles and leaves 10 cycles of
+the slot.
 
-Each stage added behind the window holds one more word in flight, so the
-FIFO absorbs one word less (about one cycle of stall), and the row before a
-configuration drains one cycle longer. A stage therefore costs about two
-cycles of the row slot. With 10 cycles left, at most four stages can be
-added behind the window (about 1,078 cycles), although the latency budget
-of Table 3.3 would allow 11. The row slot and not the latency bounds the
-stages that timing closure may add. The design adds none.
+The slack and not a count of cycles bounds what may be added. A word taken
+from the slack costs about one row cycle while some slack remains. Past it
+the fabric finds the FIFO empty in mid-row, loses read slots and the row
+grows by tens of cycles. With 4, 6 and 7 words more of credit reserve, which
+stand in for stages behind the window, the row before a configuration takes
+1,074, 1,076 and 1,112 cycles (run ``r100``). Each stage behind the window
+holds one more word in flight and adds a drain cycle to the row before a
+configuration, so four stages take about 1,074 + 4 = 1,078 cycles and leave
+2 words of slack. The budget is four stages, although the latency of Table
+3.3 would allow 11. A deeper synchronizer, a registered free count or a
+register in the FIFO's read path spends the same slack and must be
+measured at 10.716 ns. The design adds none of these.
 
-The FIFO keeps 32 entries. Each entry fewer costs about one stall cycle, so
-23 entries would still fit, but the Gray pointers need a power of two and
-16 entries would take the row to about 1,086 cycles. A FIFO that never
-throttles a row needs 34 + 13 + 1 + 5 = 53 entries, so 64. Its 32 extra
-words are 3,136 scan flops and their multiplexers, about 0.09 mm2 of cells
-and about 0.2 mm2 of outline at 45% utilization, against the 53,001 um2
-that the die-area goal leaves (section 5.1).
+The row slot also holds only while clk_fab keeps its rate. With clk_fab at
+11.22 ns (1% slow) the workload's longest row takes 1,080 cycles, and at
+11.33 ns (2% slow) 1,088 (run ``r100``). clk_fab must therefore run at
+90 MHz with no down-spread, at 89.1 MHz or more.
+
+The FIFO keeps 32 entries. The Gray pointers need a power of two, and 16
+entries would lose 16 words of slack, far past the point at which the
+fabric starves. A FIFO that never throttles a row needs room for the
+34 words of surplus beside the loop and the words in flight, so 64 entries.
+Its 32 extra words are 3,136 scan flops, and its read multiplexer doubles,
+about 0.12 mm2 of cells and 0.26 mm2 of outline at 45% utilization,
+against the 53,001 um2 that the die-area goal leaves (section 5.1).
 
 3 Units and Pipeline
 ====================
@@ -186,8 +194,11 @@ after the falling edge, which leaves half of the cycle before capture,
 so their delays carry a 10% derate, twice that of the cells. The view gives
 0.38 to 0.53 ns from the falling edge of ``clk1`` to ``dout1``, at most
 0.58 ns derated, and the capture flop's setup and the wire from the pins
-take about 0.5 ns, so the half cycle keeps more than 4 ns at either grade.
-Because the view is typical only, these paths are estimates. Port 1 data is captured in flops inside the SRAM wrapper, with no
+take about 0.5 ns. At 72 fps the setup uncertainty (0.39 ns), the derates
+on the unshared tree (about 0.41 ns) and the spread between a macro's
+clock pin and its capture flops (up to 0.41 ns on ``r89``) leave about
+3.1 ns of the half cycle in the worst case. Because the view is typical
+only, these paths are estimates. Port 1 data is captured in flops inside the SRAM wrapper, with no
 logic in between, and those flops are placed at the macro pins. The macro's
 read data is valid only in the cycle after a read, so the capture flops load
 only then. Each pixel's tracker and side-data words are then held until the
@@ -270,7 +281,10 @@ arithmetic of the interface specification.
 Table 3.3 budgets the latency from an accepted ingress beat to its FIFO
 write at ``REACH`` = 64, with a beat offered in every cycle and a ready
 egress. The project's latency test measures it at the clk_pix period of
-each grade (section 7).
+each grade (section 7). At 60 fps it measures 79 cycles. At 72 fps the
+credit test holds the window in the second half of each row even with a
+ready egress (section 2.1), and a pixel waits in the window for those
+cycles, so the test measures 83 cycles and the margin is 7 cycles.
 
 .. list-table:: Table 3.3 Latency budget
    :header-rows: 1
@@ -432,13 +446,17 @@ other paths follow.
   In func the synchronized release is timed as recovery at the clk_pix
   period. Its tree had 3.0 ns of slack at 12.86 ns, so about 0.86 ns is
   left at 10.716 ns.
-- Ports. The ingress share of 45% is 4.822 ns at 72 fps, against 5.8 ns at
-  60 fps, which leaves 5.894 ns inside the block for the input path, its
-  setup and the uncertainty. The ingress inputs had 2.008 ns of slack on
-  ``r89``, so about 0.84 ns is left. ``s_axis_tready`` leaves from a flop,
-  so it needs only its clock-to-output and the wire to the north edge
-  within 10.716 - 0.39 - 4.822 = 5.5 ns. The egress budgets of 5.5 ns are
-  on clk_fab and do not change.
+- Ports. The grade's share of 45% is 4.822 ns at 72 fps, against 5.8 ns at
+  60 fps. The adjacent DMA's clock-to-output and wire do not shrink with
+  the period, so the constraints keep 5.8 ns at both grades, which leaves
+  4.916 ns inside the block for the input path, its setup and the
+  uncertainty, against 7.06 ns at 60 fps. With the ingress inputs' 2.008 ns
+  of slack on ``r89`` the inputs would miss by about 0.14 ns, so the
+  netlist is synthesized and placed against 5.8 ns at 10.716 ns.
+  ``s_axis_tready`` leaves from a flop, so it needs only its
+  clock-to-output and the wire to the north edge within
+  10.716 - 0.39 - 5.8 = 4.5 ns. The egress budgets of 5.5 ns are on
+  clk_fab and do not change.
 - SRAM read. Section 3.2 gives 5.358 ns from the falling edge, of which
   about 1.1 ns is used.
 - Row slot. Section 2.1 bounds the stages behind the window to four.
@@ -647,6 +665,13 @@ lists its runs.
        falling edge of its clock; a frame of traffic, ``rst_fab_n`` alone
        with words held in the stalled egress, ``rst_pix_n`` alone and both
        resets in mid-traffic
+
+Each grade's configuration names a design file whose first clock is that
+grade's clk_pix period, and sign-off passes it to every run as
+``+period_ns``, so each grade's bench runs at its own pixel clock. clk_fab
+is 11.11 ns in the testbench, as in both grades. The zero-rule tests and
+the other seeds of the released tests run in an extra bench of each
+configuration, because a bench takes twelve runs.
 
 Sign-off accepts at most twelve runs, so the third ``stalls`` seed was
 replaced by two more frames in the run of seed 2 when ``testmode`` was
