@@ -768,16 +768,19 @@ without buffers and ties) and 0.318 mm2 of cell area, against 23,817 cells
 and 0.322 mm2 before the change.
 
 
-Release 1.3 adds the zero-disparity rule of the interface specification,
+Release 1.3 added the zero-disparity rule of the interface specification,
 section 5.4, as a functional ECO on the routed block of release 1.2
-(commit c67f261), whose RTL stays frozen. The change is an RTL patch
-applied to a copy. The ingress holds the rule as a ninth configuration
-register and clears the valid bit of a rule pixel as it enters the window,
-so that the window, the trackers, the selector and the status counters
-see a hole. The status token carries the rule in bit 8 of its pixel field,
-which is 0 on status tokens in release 1.2, and the egress writes it as
-bit 94 of the status word. The FIFO entries and the output register
-already hold bit 94, which no word of release 1.2 sets, because synthesis
-keeps every register of the RTL. The specification of the ECO, its cells
-and its goals are given in "Occlusion-Fill Unit: Functional ECO of the
-Zero Rule".
+(commit c67f261), whose RTL stayed frozen. The change was an RTL patch
+applied to a copy, with its own specification of cells and goals, which
+remain in release 1.3 (tag ``v1.3``). The ingress holds the rule as a
+ninth configuration register and clears the valid bit of a rule pixel as
+it enters the window, so that the window, the trackers, the selector and
+the status counters see a hole. The status token carries the rule in bit 8
+of its pixel field, which is 0 on status tokens in release 1.2, and the
+egress writes it as bit 94 of the status word. The FIFO entries and the
+output register already hold bit 94, which no word of release 1.2 sets,
+because synthesis keeps every register of the RTL.
+
+Release 1.4 applies that patch to the RTL itself, as a respin would, so
+that the rule is part of the design, its testbench and its model, and the
+ECO's files leave the project. The same RTL serves both speed grades.

@@ -78,7 +78,7 @@ module ofu #(
     logic             pass;
 
     logic             status_issue;
-    logic [7:0]       status_flags;
+    logic [8:0]       status_flags;
 
     ofu_ingress #(
         .REACH (REACH)

@@ -75,7 +75,7 @@ module ofu_egress (
     logic [95:0] pixel_word;
     logic [97:0] word;
 
-    assign status_word = {2'b00, fill_info[7:0], row_count, fifo_lost, unfilled_count, hole_count, pixel_count};
+    assign status_word = {1'b0, fill_info[8:0], row_count, fifo_lost, unfilled_count, hole_count, pixel_count};
     assign filled_word = {65'd0, fill_index, fill_count, fill_pairs, 1'b1, fill_label, 1'b1, fill_disparity};
 
     always_comb begin

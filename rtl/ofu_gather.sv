@@ -23,7 +23,7 @@ module ofu_gather (
 
     // Status request
     input  logic            status_issue,
-    input  logic [7:0]      status_flags,
+    input  logic [8:0]      status_flags,
 
     // Token to the fill path
     output logic            tok_valid,
@@ -113,13 +113,13 @@ module ofu_gather (
             gather_pass     <= pass;
             gather_bias     <= bias;
             gather_last     <= exit_last & ~status_issue;
-            gather_pixel    <= status_issue ? 20'd0 : exit_pixel;
+            gather_pixel    <= status_issue ? {11'd0, status_flags[8], 8'd0} : exit_pixel;
             gather_vertical <= status_issue ? 32'd0 : vertical;
             gather_left     <= status_issue ? 32'd0 : left;
             gather_right    <= status_issue ? 32'd0 : right;
             gather_west     <= (status_issue | ~pass) ? 32'd0 : west;
             gather_side     <= (status_issue | ~pass) ? 96'd0 : side_checked;
-            gather_flags    <= status_issue ? status_flags : 8'd0;
+            gather_flags    <= status_issue ? status_flags[7:0] : 8'd0;
         end
     end
 

@@ -40,7 +40,7 @@ module ofu_ingress #(
 
     // Status request
     output logic               status_issue,
-    output logic [7:0]         status_flags
+    output logic [8:0]         status_flags
 );
 
     // ------------------------------------------------------------------------
@@ -96,6 +96,7 @@ module ofu_ingress #(
     // ------------------------------------------------------------------------
 
     logic           configured;
+    logic           zero_rule;
     logic [9:0]     height_last;
     logic           config_clk;
     logic           apply;
@@ -118,6 +119,7 @@ module ofu_ingress #(
     always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             configured  <= 1'b0;
+            zero_rule   <= 1'b0;
             width_last  <= '0;
             height_last <= '0;
             reach       <= '0;
@@ -126,6 +128,7 @@ module ofu_ingress #(
             pass        <= 1'b0;
         end else begin
             configured  <= config_ok;
+            zero_rule   <= config_ok & head_data[31];
             width_last  <= head_data[9:0] - 10'd1;
             height_last <= head_data[19:10] - 10'd1;
             reach       <= head_data[26:20];
@@ -418,9 +421,14 @@ module ofu_ingress #(
     // Window input
     // ------------------------------------------------------------------------
 
+    // Under the zero rule a valid pixel of disparity 0 enters the window as
+    // a hole, so every unit after the ingress takes it as one.
+    logic zero_hole;
+
+    assign zero_hole      = zero_rule & (head_data[10:0] == 11'd0);
     assign shift          = push | pad | flush;
     assign shift_occupied = push | pad;
-    assign shift_pixel    = push ? head_data[19:0] : 20'd0;
+    assign shift_pixel    = push ? {head_data[19:12], head_data[11] & ~zero_hole, head_data[10:0]} : 20'd0;
     assign shift_side     = push ? head_data[115:20] : 96'd0;
 
     // ------------------------------------------------------------------------
@@ -429,10 +437,12 @@ module ofu_ingress #(
 
     logic no_pass_one;
 
-    assign no_pass_one = config_ok & head_data[30] & ~(configured & ~pass & flag_complete & config_same_size);
+    assign no_pass_one = config_ok & head_data[30]
+                       & ~(configured & ~pass & flag_complete & config_same_size & (zero_rule == head_data[31]));
 
     assign status_issue = parser[PARSE_STATUS] & credit_ok;
-    assign status_flags = {no_pass_one,
+    assign status_flags = {zero_rule,
+                           no_pass_one,
                            ~config_ok,
                            flag_dropped,
                            configured & ~flag_complete,

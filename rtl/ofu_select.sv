@@ -78,7 +78,7 @@ module ofu_select (
 
     assign work_in = tok_valid & ~tok_status & tok_pass & ~tok_pixel[11];
     assign side_in = tok_valid & ~tok_status & ~tok_pass;
-    assign info_in = tok_status ? {12'h000, tok_flags} : tok_pixel;
+    assign info_in = tok_status ? {11'h000, tok_pixel[8], tok_flags} : tok_pixel;
 
     // ------------------------------------------------------------------------
     // Clock gates
