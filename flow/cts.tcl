@@ -125,6 +125,45 @@ estimate_parasitics -placement
 report_stage_timing $stage_dir/cts_timing_tree.rpt
 report_stage_clocks $stage_dir/cts_clocks_tree.rpt
 
+# Late SRAM clock pins
+#
+# The builder reaches the farthest SRAM pins through chains of clkbuf_4
+# cells that each drive only the next one along a channel, which left
+# u_vtrack_dr.u_sram_hi's clk0 0.27 ns after the register mean at the slow
+# corner (run r101). Each chain cell from the pin upwards is sized to the
+# largest clock buffer, one at a time, until the pin is within half the
+# offset bound, which leaves the other half to repair and routing; on r101
+# three cells took it to -0.04 ns.
+set largest_clock_buffer [lindex $tech(clock_buffer) end]
+proc register_mean {clock corner} {
+    set latencies [dict values [dict get [::clock_arrival::sinks $clock] $corner]]
+    expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+set pix_mean [register_mean clk_pix $setup_corner]
+foreach iterm [macro_clock_iterms] {
+    set pin [get_pins [$iterm getName]]
+    set arrival [macro_clock_arrival $pin $setup_corner clk_pix]
+    if {$arrival eq "" || $arrival - $pix_mean <= $cts_max_macro_offset} continue
+    set net [$iterm getNet]
+    while {$arrival - $pix_mean > $cts_max_macro_offset / 2.0} {
+        set driver [lindex [lmap term [$net getITerms] {
+            if {![$term isOutputSignal]} continue
+            set term
+        }] 0]
+        if {$driver eq "" || [llength [$net getITerms]] != 2} break
+        set cell [$driver getInst]
+        if {[[$cell getMaster] getName] ne $largest_clock_buffer} {
+            replace_cell [$cell getName] $largest_clock_buffer
+            estimate_parasitics -placement
+            set arrival [macro_clock_arrival $pin $setup_corner clk_pix]
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    puts [format "late macro clock pin %s: %+.3f ns after sizing its chain" \
+        [$iterm getName] [expr {$arrival - $pix_mean}]]
+}
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
