@@ -147,12 +147,19 @@ CHECKS_DIR := $(BUILD)/checks
 proof:
 	tests/run_skid_proof.sh $(CHECKS_DIR)/skid_proof
 
+# Proofs of the two mutants that the bench leaves alive, each task with a
+# time limit; a task that runs out of time fails
+.PHONY: mutant-proofs
+mutant-proofs:
+	PROOF_LIMIT=120 tests/run_mutant_proofs.sh $(CHECKS_DIR)/mutant_proofs
+
 .PHONY: checks
 # Every check runs even when an earlier one fails; the target fails at the
 # end if any did.
 checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
 	status=0; \
 	tests/run_skid_proof.sh $(CHECKS_DIR)/skid_proof || status=1; \
+	$(MAKE) mutant-proofs || status=1; \
 	tests/run_xprop.sh $(CHECKS_DIR)/xprop || status=1; \
 	PIX_PERIOD=10.716 tests/run_latency.sh $(CHECKS_DIR)/latency_72fps || status=1; \
 	PIX_PERIOD=12.86 tests/run_latency.sh $(CHECKS_DIR)/latency_60fps || status=1; \
