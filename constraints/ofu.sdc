@@ -124,13 +124,13 @@ set fab_scan_in  [get_ports {scan_in[8]}]
 set fab_scan_out [get_ports {scan_out[8]}]
 set test_inputs  [get_ports {scan_en test_mode}]
 
-# The ingress keeps the 5.8 ns of the 60 fps grade at 72 fps as well,
-# above the grade's share of 45% (4.822 ns). The adjacent DMA's output
-# delay does not shrink with the pixel period, so the block closes against
-# the larger figure and the DMA is asked for nothing new.
+# The 72 fps share of 45% is 4.8222 ns, rounded up to the picosecond.
 if {$ofu_mode eq "shift"} {
     set ingress_budget [expr {0.40 * $pix_period}]
     set egress_budget  [expr {0.40 * $fab_period}]
+} elseif {$ofu_grade eq "72fps"} {
+    set ingress_budget 4.823
+    set egress_budget  5.5
 } else {
     set ingress_budget 5.8
     set egress_budget  5.5

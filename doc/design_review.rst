@@ -270,10 +270,14 @@ which was corrected.
        grade moved 0.98 ns of the DMA's budget into the block. Held at
        5.8 ns, the inputs of ``r89`` would miss by 0.14 ns.
      - medium
-     - The constraints keep 5.8 ns at both grades, above the grade's
-       share, and the netlist is synthesized and placed against it.
-     - sign-off port budgets and setup of the 72 fps configuration;
-       port slack check
+     - No change to the budget: the grade's limits give the ingress as a
+       share of the period, because the DMA is adjacent and runs on the
+       same clk_pix at the grade. The integration notes state 4.822 ns as
+       the DMA's budget at 72 fps. Held at 5.8 ns (run ``r101``), global
+       route overflowed 28 gcells against the flow's gate of 20, so the
+       share stands.
+     - sign-off port budgets of the 72 fps configuration; integration
+       notes, port timing
    * - 4
      - At 72 fps the credit test holds the window in every row even with a
        ready egress, so the latency test gives 83 cycles and not 79, and

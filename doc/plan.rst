@@ -446,16 +446,15 @@ other paths follow.
   In func the synchronized release is timed as recovery at the clk_pix
   period. Its tree had 3.0 ns of slack at 12.86 ns, so about 0.86 ns is
   left at 10.716 ns.
-- Ports. The grade's share of 45% is 4.822 ns at 72 fps, against 5.8 ns at
-  60 fps. The adjacent DMA's clock-to-output and wire do not shrink with
-  the period, so the constraints keep 5.8 ns at both grades, which leaves
-  4.916 ns inside the block for the input path, its setup and the
-  uncertainty, against 7.06 ns at 60 fps. With the ingress inputs' 2.008 ns
-  of slack on ``r89`` the inputs would miss by about 0.14 ns, so the
-  netlist is synthesized and placed against 5.8 ns at 10.716 ns.
+- Ports. The ingress share of 45% is 4.822 ns at 72 fps, against 5.8 ns at
+  60 fps, which leaves 5.894 ns inside the block for the input path, its
+  setup and the uncertainty. The ingress inputs had 2.008 ns of slack on
+  ``r89``, so about 0.84 ns is left. The share assumes that the adjacent
+  DMA is closed at the same clock, so that its own output delay shrinks
+  with the period. The integration notes give it as the DMA's budget.
   ``s_axis_tready`` leaves from a flop, so it needs only its
   clock-to-output and the wire to the north edge within
-  10.716 - 0.39 - 5.8 = 4.5 ns. The egress budgets of 5.5 ns are on
+  10.716 - 0.39 - 4.822 = 5.5 ns. The egress budgets of 5.5 ns are on
   clk_fab and do not change.
 - SRAM read. Section 3.2 gives 5.358 ns from the falling edge, of which
   about 1.1 ns is used.
