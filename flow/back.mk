@@ -246,6 +246,16 @@ rc-classes: rc-correlation
 	    --rc $(BACK_TECH)/rc.tcl --def $(ECO_DIR)/$(BACK_DESIGN).def \
 	    --spef $(BACK_RESULTS)/rc_correlation/rcx.spef
 
-stage-margins: $(ECO_DIR)/eco.done
+# Functional-mode timing of the routed block, one session with every
+# corner's SPEF
+ROUTED_DIR    := $(BACK_RESULTS)/routed
+
+.PHONY: routed-timing
+routed-timing: $(ROUTED_DIR)/routed.done
+
+$(ROUTED_DIR)/routed.done: scripts/routed_timing.tcl $(BACK_COMMON) $(ECO_DIR)/eco.done | back-check-tools
+	$(call back_run,$(ROUTED_DIR),routed,scripts/routed_timing.tcl,OFU_MODE=func)
+
+stage-margins: $(ROUTED_DIR)/routed.done
 	$(BACK_PYTHON) scripts/stage_margins.py --results $(BACK_RESULTS) \
-	    --settings flow/stage_margins.tcl --routed $(ECO_DIR)/eco_timing.rpt
+	    --settings flow/stage_margins.tcl --routed $(ROUTED_DIR)/routed_timing.rpt

@@ -6,13 +6,15 @@
 # extracted route at the slow corner (stage minus routed). The stage-margin
 # check holds every stage to within 0.3 ns of the routed figure once its
 # margin is taken off. The margins sit apart from the stage settings, so
-# that a refit redoes no stage.
+# that a refit redoes no stage. The routed figure is that of the
+# functional mode (scripts/routed_timing.tcl).
 #
-# Each margin is the mean over draws 2 and 3 of run r86 (routed +1.666 and
-# +1.540 ns), whose stages read +0.476 ns (synthesis), +1.311 and
-# +1.513 ns (placement, repaired and legalized) and +1.678 and +1.942 ns
-# (tree, after repair at three corners). Draw 1 is left out, because its
-# ECO ended at -1.823 ns. Draws 4 and 5 (run r88) check them.
-set stage_margin(synthesis) -1.13
-set stage_margin(placement) -0.19
-set stage_margin(cts)        0.21
+# Each margin is the middle of the range over draws 1 to 3 of the 72 fps
+# flow (runs r102 and r103, routed +1.152, +1.292 and +1.034 ns), whose
+# stages read -0.148 ns (synthesis, every draw), +1.809, +1.621 and
+# +1.679 ns (placement) and +0.703, +1.104 and +0.868 ns (tree). Draw 4
+# (routed +0.879 ns) was held out: its synthesis margin holds, and its
+# placement and tree read 0.47 and 0.48 ns off.
+set stage_margin(synthesis) -1.31
+set stage_margin(placement)  0.49
+set stage_margin(cts)       -0.31
