@@ -13,43 +13,116 @@ stream on ``clk_fab``. The interface specification gives the stream formats
 and the behaviour at the ports, and the design specification gives the
 floorplan and clocking.
 
-The die is 2,406.72 x 1,498.72 um (3,606,999 um2). The logic spine runs
+The block is built in two speed grades from one layout. It is closed at
+72 fps (``clk_pix`` 10.716 ns, 93.312 MHz) and signed off on the same
+layout at 60 fps (``clk_pix`` 12.86 ns, 77.76 MHz). ``clk_fab`` is 11.11 ns
+in both. The zero-disparity rule is part of the RTL, and ``make`` alone
+builds the block.
+
+The die is 2,406.72 x 1,501.44 um (3,613,546 um2). The logic spine runs
 along the west edge, and the nine macros form a grid of three rows east of
 it. The read-capture flops of the northern macro row are placed in a strip
-of 28.2 um along the north edge. The synthesized netlist has 23,479 cells,
-and the routed netlist of run ``r89`` 37,272 cells besides the macros,
+of 30.9 um along the north edge. The synthesized netlist has 24,312 cells,
+and the routed netlist of run ``r102`` 38,854 cells besides the macros,
 without taps, decap and filler.
 
-Every figure in these notes is taken from run ``r89``, the final routed
-run of release 1.2, and names it. Run ``r89`` keeps the floorplan, pins,
-placement draw, scan chains and feed points of ``r62`` (release 1.1), and
-its flow differs from the clock tree on. Hold is repaired only at the ends
-that miss a stage's margin, at ff_n40C_1v95 and tt_025C_1v80. Antennas are
-repaired to 10% of each limit on the detailed routes, ahead of the ECO,
-and the ECO ends with one pass on extracted wires. The flow also repairs
-port hold against least delays 0.10 ns below those of sign-off
-(section 5). Sign-off gave SIGNOFF PASS on ``r89``, with 29 checks passed.
-Two items that the project checks with its own scripts stay listed as open
-on ``r89``:
+Every figure in these notes is taken from run ``r102``, the routed run of
+release 1.4, and names it, unless another run is named. Run ``r102``
+synthesizes and places the netlist at 10.716 ns. Its outline is derived
+again from that netlist and comes out one placement row taller than that
+of release 1.2, while the macro places, pin spans and feed points are
+unchanged. Hold is repaired only at the ends that miss a stage's margin,
+at ff_n40C_1v95 and tt_025C_1v80. Antennas are repaired to 10% of each
+limit on the detailed routes, ahead of the timing-repair stage, which ends with one
+pass on extracted wires. The flow also repairs port hold against least
+delays 0.10 ns below those of sign-off (section 5). Sign-off gave SIGNOFF
+PASS on ``r102`` at 72 fps, with 29 checks passed, and on the same layout
+at 60 fps, also with 29 checks passed.
+
+Table 1.1 gives the worst slack that sign-off found in each mode and
+corner, with extracted parasitics and the 5% derate.
+
+.. list-table:: Table 1.1 Sign-off slack (ns, run ``r102``)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, 72 fps
+     - Hold, 72 fps
+     - Setup, 60 fps
+     - Hold, 60 fps
+   * - ``func``
+     - ss_100C_1v60
+     - +1.093
+     - +0.201
+     - +1.093
+     - +0.201
+   * - ``func``
+     - tt_025C_1v80
+     - +3.083
+     - +0.089
+     - +3.083
+     - +0.089
+   * - ``func``
+     - ff_n40C_1v95
+     - +3.898
+     - +0.034
+     - +3.898
+     - +0.034
+   * - ``shift``
+     - ss_100C_1v60
+     - +1.397
+     - +0.201
+     - +2.197
+     - +0.201
+   * - ``shift``
+     - tt_025C_1v80
+     - +5.633
+     - +0.089
+     - +6.433
+     - +0.089
+   * - ``shift``
+     - ff_n40C_1v95
+     - +7.295
+     - +0.034
+     - +8.095
+     - +0.034
+
+The worst setup path in ``func`` runs on ``clk_fab``, from
+``m_axis_tready`` to the FIFO's output register, so it is the same at both
+grades. At 72 fps the worst ``clk_pix`` port group is the ``s_axis``
+inputs at +1.124 ns (Table 5.2). In ``shift`` the worst path is that from
+``rst_pix_n`` to the FIFO's write pointer, whose bound is 10.3 ns at 72 fps
+and 11.1 ns at 60 fps. Paths that start or end at an SRAM are estimates
+(section 10).
+
+Two items that the project checks with its own scripts stay listed as open:
 
 - the per-net layer RC correlation, with 79.1% of the nets above 10 fF
-  within 15% of OpenRCX against 90%,
-- 9 gcells over the reduced capacity at the global route, after which the
-  detailed route is clean.
+  within 15% of OpenRCX against 90% (run ``r102``; the total capacitance,
+  +3.5%, holds),
+- 6 gcells over the reduced capacity at the global route of ``r102``
+  (against the flow's gate of 20), after which the detailed route is clean,
+- the proof of mutant 113, whose FIFO tasks ran out of time.
 
-Both concern the flow and not the routed block.
+The first two concern the flow and the third the verification, not the
+routed block.
 
 2 Views
 =======
 
-``make views`` writes the hand-off views from the ECO stage's routed
+``make views`` writes the hand-off views from the timing-repair stage's routed
 database into ``build/ofu/views/``, and ``make gds`` writes the layout, in
 which the cell and SRAM layouts are merged, into ``build/ofu/eco/``. Table
-2.1 lists them. From release 1.3 the block handed off is the one changed by
-the zero-rule ECO: ``make zero-rule`` writes the same views of it into
-``build/zero_rule/views/`` and its layout into ``build/zero_rule/layout/``.
-Its ports, pins and outline are those of release 1.2, and the view check
-passed on it with Liberty arcs within 3.3 ps (run ``r96``).
+2.1 lists them.
+
+The views are written at the 72 fps grade, so their constraints give
+``clk_pix`` 10.716 ns, the 72 fps ingress budget and the 10.3 ns bound on
+the crossings and resets. A 60 fps integration uses the same LEF, Liberty
+and netlists with its own clock period of 12.86 ns, and takes the 60 fps
+budgets of Table 5.1 and the 11.1 ns bound of section 4 into its own
+constraints. The Liberty arcs are counted from the clock pins and do not
+depend on the period.
 
 .. list-table:: Table 2.1 Hand-off views
    :header-rows: 1
@@ -79,7 +152,7 @@ passed on it with Liberty arcs within 3.3 ps (run ``r96``).
      - functional mode, port arcs counted from the clock pins
    * - constraints
      - ``views/ofu_func.sdc``, ``views/ofu_shift.sdc``
-     - one file for each mode, as the block was timed
+     - one file for each mode, as the block was timed at 72 fps
 
 Each timing view is written in a session with only its own corner loaded,
 because with several corners the fast view takes the slow clock-to-output
@@ -88,15 +161,15 @@ are left out of the timing views, so that the parent's own drivers are not
 counted twice. The typical corner serves the power analysis and has
 parasitics only.
 
-``make check-views`` reads every view back and compares it with the ECO
+``make check-views`` reads every view back and compares it with the timing-repair
 stage's routed DEF and GDS: the abstract's size, pins and obstructions, the
 instances and port bits of both netlists, the clocks and case analysis of
 each mode's constraints, the nets of each SPEF, the layout's cells, and the
 setup and clock-to-output arcs of each timing view against the block's own
-port paths at that corner, within 5 ps. On ``r89`` every item passed, as
+port paths at that corner, within 5 ps. On ``r102`` every item passed, as
 Table 2.2 gives.
 
-.. list-table:: Table 2.2 View check (run ``r89``)
+.. list-table:: Table 2.2 View check (run ``r102``)
    :header-rows: 1
 
    * - Item
@@ -104,34 +177,34 @@ Table 2.2 gives.
    * - files
      - 16 of 16 views and inputs present
    * - abstract, size
-     - 2,406.72 x 1,498.72 um, ``CLASS BLOCK``
+     - 2,406.72 x 1,501.44 um, ``CLASS BLOCK``
    * - abstract, pins
      - the 256 signal and 2 supply pins of the DEF (134 met2 north, 102 met2
        south, 20 met3 east, supplies with 99 shapes)
    * - abstract, obstructions
      - met1 to met4 blocked over the die except the 250 x 250 um keep-out
    * - netlist
-     - 37,281 instances and 256 port bits as routed, 62,504 taps, decap and
+     - 38,863 instances and 256 port bits as routed, 61,532 taps, decap and
        filler cells left out
    * - netlist with supplies
-     - 99,785 instances and 258 port bits as routed
+     - 100,395 instances and 258 port bits as routed
    * - constraints, ``func``
-     - ``clk_pix`` 12.86 ns, ``clk_fab`` 11.11 ns, ``scan_en`` and
+     - ``clk_pix`` 10.716 ns, ``clk_fab`` 11.11 ns, ``scan_en`` and
        ``test_mode`` at 0
    * - constraints, ``shift``
      - both clocks 50 ns, ``scan_en`` and ``test_mode`` at 1
    * - parasitics, three corners
-     - 37,327 nets, every one of the 37,315 routed nets of the DEF, total
-       capacitance rising from the fast (357.12 pF) to the typical
-       (404.00 pF) to the slow corner (448.34 pF)
+     - 38,395 nets, every one of the 38,383 routed nets of the DEF, total
+       capacitance rising from the fast (358.93 pF) to the typical
+       (406.18 pF) to the slow corner (450.54 pF)
    * - timing, ss_100C_1v60
      - 129 input setup arcs within 0.1 ps, 109 clock-to-output arcs within
        3.2 ps (``scan_out[0]``)
    * - timing, ff_n40C_1v95
-     - 129 input setup arcs within 0.1 ps, 109 clock-to-output arcs within
-       1.3 ps (``m_axis_tdata[52]``)
+     - 129 input setup arcs within 0.2 ps, 109 clock-to-output arcs within
+       1.6 ps (``m_axis_tdata[15]``)
    * - layout
-     - 550 cells, top cell ``ofu``, every one of the 222 masters of the DEF
+     - 560 cells, top cell ``ofu``, every one of the 233 masters of the DEF
        laid out
 
 On ``r55`` and ``r57`` the check had failed by one arc of the slow view,
@@ -157,25 +230,34 @@ insertion delays below assume.
    :header-rows: 1
 
    * - Port
-     - ``func``
+     - ``func``, 72 fps
+     - ``func``, 60 fps
      - ``shift``
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk_pix``
+     - 93.312 MHz (10.716 ns)
      - 77.76 MHz (12.86 ns)
      - 20 MHz (50 ns)
      - 0.39 ns
      - 0.05 ns
    * - ``clk_fab``
      - 90 MHz (11.11 ns)
+     - 90 MHz (11.11 ns)
      - 20 MHz (50 ns)
      - 0.33 ns
      - 0.05 ns
 
+At 72 fps ``clk_pix`` is faster than ``clk_fab``, and the egress rate
+bounds a row. The 1,080-cycle row slot then holds only while ``clk_fab``
+runs at 90 MHz with no down-spread, at 89.1 MHz or more (design
+specification, section 2.1, run ``r100``). The workload run measures
+``FIGURE row_cycles`` at 1,070 cycles at 72 fps and 1,042 at 60 fps.
+
 3.1 Insertion delay and skew
 ----------------------------
 
-``make clock-report`` runs ``scripts/clock_report.tcl`` on the ECO stage's
+``make clock-report`` runs ``scripts/clock_report.tcl`` on the timing-repair stage's
 database, one corner in each session with that corner's SPEF, and writes
 ``build/ofu/clocks/clock_report.txt``. The insertion delay of a sink is the
 delay from the clock port to its clock pin, midway between the early and
@@ -184,9 +266,10 @@ minus the least insertion delay of a set of sinks, and the offset is the
 largest distance of a sink from the mean of all the clock's registers. A
 register faces a port group when it captures from one of the group's inputs
 or launches to one of its outputs. Synchronizer stages count as registers,
-and clock gates do not. Table 3.2 gives the figures of run ``r89``.
+and clock gates do not. The tree does not depend on the grade. Table 3.2
+gives the figures of run ``r102``.
 
-.. list-table:: Table 3.2 Insertion delay and skew (ns, run ``r89``)
+.. list-table:: Table 3.2 Insertion delay and skew (ns, run ``r102``)
    :header-rows: 1
 
    * - Clock
@@ -201,210 +284,210 @@ and clock gates do not. Table 3.2 gives the figures of run ``r89``.
    * - ``clk_pix``
      - ss_100C_1v60
      - registers
-     - 9,145
-     - 5.029
-     - 5.235
-     - 5.428
-     - 0.399
-     - 0.206
+     - 9,146
+     - 4.974
+     - 5.233
+     - 5.496
+     - 0.522
+     - 0.263
    * -
      -
      - SRAM clock pins
      - 18
-     - 5.050
-     - 5.258
-     - 5.435
-     - 0.385
-     - 0.200
+     - 4.966
+     - 5.222
+     - 5.338
+     - 0.372
+     - 0.267
    * -
      -
      - ``s_axis_*`` registers
      - 153
-     - 5.111
-     - 5.145
-     - 5.227
-     - 0.115
-     - 0.124
+     - 5.102
+     - 5.134
+     - 5.149
+     - 0.047
+     - 0.131
    * -
      -
      - scan registers
      - 16
-     - 5.130
-     - 5.247
-     - 5.348
-     - 0.219
-     - 0.113
+     - 5.004
+     - 5.226
+     - 5.448
+     - 0.443
+     - 0.228
    * - ``clk_pix``
      - ff_n40C_1v95
      - registers
-     - 9,145
-     - 1.821
-     - 1.891
-     - 1.979
-     - 0.158
-     - 0.088
+     - 9,146
+     - 1.806
+     - 1.894
+     - 1.999
+     - 0.193
+     - 0.105
    * -
      -
      - SRAM clock pins
      - 18
-     - 1.826
-     - 1.901
-     - 1.954
-     - 0.128
-     - 0.065
+     - 1.803
+     - 1.881
+     - 1.928
+     - 0.125
+     - 0.091
    * -
      -
      - ``s_axis_*`` registers
      - 153
-     - 1.837
-     - 1.859
-     - 1.881
-     - 0.045
-     - 0.054
+     - 1.836
+     - 1.846
+     - 1.852
+     - 0.015
+     - 0.057
    * -
      -
      - scan registers
      - 16
-     - 1.843
-     - 1.904
-     - 1.959
-     - 0.116
-     - 0.068
+     - 1.815
+     - 1.891
+     - 1.985
+     - 0.170
+     - 0.091
    * - ``clk_fab``
      - ss_100C_1v60
      - registers
      - 140
-     - 1.429
-     - 1.450
-     - 1.467
-     - 0.037
-     - 0.020
+     - 1.668
+     - 1.698
+     - 1.754
+     - 0.086
+     - 0.056
    * -
      -
      - ``m_axis_*`` registers
      - 106
-     - 1.429
-     - 1.451
-     - 1.467
-     - 0.037
-     - 0.020
+     - 1.674
+     - 1.699
+     - 1.754
+     - 0.079
+     - 0.056
    * -
      -
      - scan registers
      - 2
-     - 1.453
-     - 1.454
-     - 1.454
-     - 0.000
-     - 0.004
+     - 1.682
+     - 1.709
+     - 1.737
+     - 0.056
+     - 0.040
    * - ``clk_fab``
      - ff_n40C_1v95
      - registers
      - 140
-     - 0.538
-     - 0.546
-     - 0.551
-     - 0.014
-     - 0.008
+     - 0.610
+     - 0.618
+     - 0.632
+     - 0.022
+     - 0.013
    * -
      -
      - ``m_axis_*`` registers
      - 106
-     - 0.538
-     - 0.546
-     - 0.551
-     - 0.014
-     - 0.008
+     - 0.610
+     - 0.618
+     - 0.632
+     - 0.021
+     - 0.013
    * -
      -
      - scan registers
      - 2
-     - 0.548
-     - 0.549
-     - 0.549
-     - 0.000
-     - 0.003
+     - 0.612
+     - 0.621
+     - 0.629
+     - 0.017
+     - 0.011
 
 The SRAM clock pins are the ``clk0`` and ``clk1`` pins of the nine macros.
-The earliest of them (``u_side_delay.u_sram_s.u_macro/clk1``) lies 0.185 ns
-before the register mean at ss_100C_1v60 in ``r89``, and that much is
-taken from the half cycle in which read data reaches its capture flops. The
-scan registers are the first and last flop of each chain, and the two of
-chain 8 are also ``m_axis`` registers. The ECO stage's own report, in which
-all three corners are loaded in one session, gave the same register and
-SRAM figures.
+The earliest of them (``u_side_delay.u_sram_s.u_macro/clk1``) lies 0.267 ns
+before the register mean at ss_100C_1v60 in ``r102``, and that much is
+taken from the half cycle (5.358 ns at 72 fps) in which read data reaches
+its capture flops. The scan registers are the first and last flop of each
+chain. The timing-repair stage's own report, in which all three corners are loaded
+in one session, gave the same register and SRAM figures.
 
-Sign-off extracts the block itself and measured, on ``r89``, port registers
-at most 0.150 ns (``clk_pix``) and 0.019 ns (``clk_fab``) from a register
-mean of 5.379 ns and 1.474 ns at ss_100C_1v60, against its limit of 0.5 ns.
-The worst register clock slew that it read at tt_025C_1v80 is 116 ps,
-against its limit of 150 ps.
+Sign-off extracts the block itself and measured, on ``r102`` at 72 fps,
+port registers at most 0.277 ns (``clk_pix``) and 0.056 ns (``clk_fab``)
+from a register mean of 5.397 ns and 1.719 ns at ss_100C_1v60, against its
+limit of 0.5 ns. The worst register clock slew that it read at
+tt_025C_1v80 is 124 ps, against its limit of 150 ps.
 
 3.2 Tree depth
 --------------
 
-``make clock-depth`` runs ``scripts/clock_depth.tcl`` on the ECO stage's
+``make clock-depth`` runs ``scripts/clock_depth.tcl`` on the timing-repair stage's
 database, one corner a session, and gives each clock's tree level by level,
 its clock gates, the root path to the register nearest the mean and the
-shares of the mean insertion delay. Table 3.3 gives both trees of ``r89``
-at ss_100C_1v60 beside the clk_pix tree of release 1.1 (``r62``). The
-database of ``r62`` is no longer kept, so its level count cannot be
-measured and is not given.
+shares of the mean insertion delay. Table 3.3 gives both trees of ``r102``
+at ss_100C_1v60 beside the clk_pix tree of release 1.2 (``r89``).
 
 .. list-table:: Table 3.3 Clock trees at ss_100C_1v60
    :header-rows: 1
 
    * - Figure
-     - clk_pix, ``r62``
      - clk_pix, ``r89``
-     - clk_fab, ``r89``
+     - clk_pix, ``r102``
+     - clk_fab, ``r102``
    * - tree levels
-     -
      - 16
+     - 15
      - 4
    * - cells from port to register
      - 13 to 15
-     - 13 to 15
+     - 12 to 15
      - 4
-   * - tree buffers, leaf buffers, registers a leaf
+   * - tree buffers, leaf buffers, sinks a leaf
      - 1,549, 1,015, 9.0
-     - 1,549, 1,015, 9.0
-     - 21, 14, 10.0
+     - 1,529, 1,011, 9.1
+     - 28, 21, 6.7
    * - root trunk, port to first branch
-     - 1.112 ns (21.3%)
      - 1.131 ns (21.6%)
-     - 0.405 ns (27.9%)
+     - 1.122 ns (21.4%)
+     - 0.494 ns (29.1%)
    * - clock gates (83 on clk_pix, none on clk_fab)
-     - 0.300 ns (5.7%)
      - 0.299 ns (5.7%)
+     - 0.312 ns (6.0%)
      - 0 ns
    * - buffers that drive a single tree cell
-     - 1.297 ns (24.8%)
      - 1.312 ns (25.1%)
+     - 1.071 ns (20.5%)
      - 0 ns
    * - branching levels
-     - 2.511 ns (48.1%)
      - 2.493 ns (47.6%)
-     - 1.045 ns (72.1%)
+     - 2.728 ns (52.1%)
+     - 1.204 ns (70.9%)
    * - mean insertion delay
-     - 5.220 ns
      - 5.235 ns
-     - 1.450 ns
+     - 5.233 ns
+     - 1.698 ns
 
-The last level of the clk_pix tree of ``r89`` is a single buffer in front
-of one SRAM clock pin (``u_vtrack_dr.u_sram_hi.u_macro/clk0``), so no
-register lies more than 15 cells from the port. Every level of the clk_fab
-tree branches.
+Every level of the clk_fab tree branches. The clk_pix tree of ``r102`` is
+5.233 ns deep at ss_100C_1v60 against the 3.8 ns that the 72 fps grade
+asks for (design specification, section 4.4). The sinks share only the
+root trunk, so with the 5% derates a path between two leaves pays about
+0.05 x 2 x (5.233 - 1.122) = 0.41 ns, 3.8% of the 10.716 ns period.
+Sign-off met setup at 72 fps with that cost included (Table 1.1).
 
-The depth that the sinks need follows from the ss Liberty and the layout.
-The farthest registers are those of a FIFO entry at the east end of the
-south channel, about 3,600 um from the clock pin, and 93% of the registers
-lie behind the 83 clock gates. A root buffer at the pin and its wire take
-0.55 ns, one 1 mm stage to the spine 0.45 ns, three branching levels of
-fanout 5 to the gates and the ungated leaves 1.0 ns, the gate 0.38 ns, and
-a three-cell subtree over a FIFO entry's 1.6 mm 1.07 ns. A tree of about 9
-cells and 3.4 ns (26% of the period) therefore serves every sink, against
-the 13 to 15 cells and 5.2 ns measured on ``r89``.
+The depth that the sinks need follows from the ss Liberty and the layout
+of ``r89``. The farthest registers are those of a FIFO entry at the east
+end of the south channel, about 3,600 um from the clock pin, and 93% of
+the registers lie behind the 83 clock gates. A root buffer at the pin and
+its wire take 0.55 ns, one 1 mm stage to the spine 0.45 ns, three
+branching levels of fanout 5 to the gates and the ungated leaves 1.0 ns,
+the gate 0.38 ns, and a three-cell subtree over a FIFO entry's 1.6 mm
+1.07 ns. A tree of about 9 cells and 3.4 ns (32% of the 72 fps period)
+therefore serves every sink, against the 12 to 15 cells and 5.233 ns
+measured on ``r102``.
 
 Left to itself, the tree builder divides the sinks' box, which spans the
 die, down to the cluster diameter, and puts a buffer on every branch of
@@ -418,10 +501,14 @@ The flow therefore places one clock buffer per region on the ``clk_pix``
 net before the builder runs. The regions are the three bands of the spine
 between the side-data macros, the south channel, the two row channels and
 the north band. The builder then builds the whole tree from the port in one
-call and keeps those buffers in its tree. On ``r89`` the mean insertion
-delay is 5.235 ns against 6.121 ns on ``r57``, a path takes 13 to 15 cells
+call and keeps those buffers in its tree. On ``r102`` the mean insertion
+delay is 5.233 ns against 6.121 ns on ``r57``, a path takes 12 to 15 cells
 against 15 to 19, and the buffers that drive a single tree cell take
-1.312 ns (25.1% of the mean) against 2.067 ns (33.8%).
+1.071 ns (20.5% of the mean) against 2.067 ns (33.8%). After the tree is
+built, the flow sizes up the chain of single-fanout cells in front of any
+SRAM clock pin that lies more than 0.25 ns after the register mean, because
+on ``r101`` such a chain left ``u_vtrack_dr.u_sram_hi.u_macro/clk0``
+0.27 ns late.
 
 On ``r62`` the depth was put down to the 32 entry gates of the egress FIFO,
 which drive registers spread over 1.6 mm of the south channel. A gate per
@@ -438,16 +525,16 @@ the registers behind each wide clock gate into sections of at most 24
 registers within 300 um, each behind a clkbuf_16. The builder then built
 only the subtrees, and clkbuf_4 pads balanced the registers on placement
 parasitics. Table 3.4 gives the three draws of ``r87`` against the
-builder's tree on draw 3.
+builder's tree on draw 3, all timed at 12.86 ns.
 
 .. list-table:: Table 3.4 Scripted trunk, run ``r87`` (ns at ss_100C_1v60)
    :header-rows: 1
 
    * - Draw
-     - Mean insertion delay, tree stage to ECO
-     - Spread after the ECO
+     - Mean insertion delay, tree stage to timing-repair stage
+     - Spread after the timing-repair stage
      - Cells a path
-     - clk_pix WNS after the ECO
+     - clk_pix WNS after the timing-repair stage
      - Gcells over at global route
      - Clock pins over 150 ps at tt_025C_1v80
    * - 3, builder's tree
@@ -487,19 +574,24 @@ sections of 200 um or less kept the slew but overflowed draw 1 beside the
 keep-out by 138 to 385 gcells. The balance was made on placement
 parasitics, so routing widened the spread to 0.52 to 0.66 ns, and on
 draw 1 a path between the sections of two gates missed setup by 0.872 ns.
-Sign-off did not run on ``r87``.
+Sign-off did not run on ``r87``. The builder's upper levels, and for a
+scripted trunk the clock slew and congestion of its sections, are what
+keep the tree above the 3.8 ns target.
 
-The flow keeps the builder's tree, and its depth stays listed as an open
-item in the release notes. The tree stage's bound on the mean insertion
-delay is now 5.5 ns in place of 6.0 ns (``flow/settings_back.tcl``), above
-the 4.36 to 5.04 ns that the tree stage took over the five draws of the
-final flow (run ``r90``). On ``r89`` it took 5.040 ns.
+The flow keeps the builder's tree, and its depth stays an open item. The
+tree stage's bound on the mean insertion delay is 5.5 ns
+(``flow/settings_back.tcl``), above the 4.36 to 5.04 ns that the tree
+stage took over the five draws of the release 1.2 flow (run ``r90``). On
+``r102`` it took 5.052 ns.
 
-The block holds 242 hold buffers on ``r89`` against 4,517 on ``r62``,
-because the flow now repairs hold only at the ends under a stage's margin
-(0 at the tree stage, 0.08 ns at global route and 0.06 ns in the ECO).
-Table 3.5 gives them by the class of the ends that they serve, as ``make
-hold-classes`` reports them at ff_n40C_1v95.
+The block holds 709 hold buffers on ``r102``, against 242 on ``r89`` and
+4,517 on ``r62``. The flow repairs hold only at the ends under a stage's
+margin (0 at the tree stage, 0.08 ns at global route and 0.06 ns in the
+timing-repair stage). Of the 709, 219 were placed at the tree stage on port paths, which
+the flow times against lower least delays than the constraints give
+(section 5), 281 at global route and 209 in the timing-repair stage. Table 3.5 gives them
+by the class of the ends that they serve, as ``make hold-classes`` reports
+them at ff_n40C_1v95.
 
 .. list-table:: Table 3.5 Hold buffers by class
    :header-rows: 1
@@ -507,32 +599,41 @@ hold-classes`` reports them at ff_n40C_1v95.
    * - Class
      - ``r62``
      - ``r89``
+     - ``r102``
    * - scan hop
      - 3,775
      - 125
+     - 450
    * - FIFO entry
      - 160
      - 16
+     - 1
    * - synchronizer
      - 7
      - 2
+     - 0
    * - port path
      - 14
      - 79
+     - 223
    * - SRAM pin
      - 10
      - 0
+     - 2
    * - functional
      - 551
      - 20
+     - 33
    * - all
      - 4,517
      - 242
+     - 709
 
-The port paths are the one class that grew, because the flow repairs port
-hold against lower least delays than the constraints give (section 5).
-Sign-off met hold on ``r89`` in both modes, with a worst slack of
-+0.035 ns at ff_n40C_1v95 and +0.064 ns at tt_025C_1v80.
+The growth against ``r89`` lies in the scan hops and the port paths. The
+clk_pix register skew at ff_n40C_1v95 is 0.193 ns on ``r102`` against
+0.158 ns on ``r89``. Sign-off met hold on ``r102`` in both modes, with a
+worst slack of +0.034 ns at ff_n40C_1v95 and +0.089 ns at tt_025C_1v80
+at both grades.
 
 4 Resets
 ========
@@ -550,7 +651,8 @@ specification, section 6.
      - Least length, both clocks running
      - Port ready again
    * - ``rst_pix_n``
-     - 16 ``clk_pix`` cycles (205.8 ns in ``func``)
+     - 16 ``clk_pix`` cycles (171.5 ns at 72 fps, 205.8 ns at 60 fps, in
+       ``func``)
      - ``s_axis_tready`` high at most 24 ``clk_pix`` cycles after release
    * - ``rst_fab_n``
      - 16 ``clk_fab`` cycles (177.8 ns in ``func``)
@@ -559,34 +661,38 @@ specification, section 6.
 
 The recovery times hold when the other reset is high. With both resets low
 together, recovery starts when both are released. The path from each reset
-pin to its flops is bounded at 11.1 ns and hold is not timed on it. In
-``shift`` the synchronizers are bypassed, and both reset pins must be held
-high.
+pin to its flops is bounded at 10.3 ns at 72 fps and at 11.1 ns at 60 fps,
+the same bound as the crossings, and hold is not timed on it. In ``shift``
+the synchronizers are bypassed, and both reset pins must be held high.
 
 5 Port Timing
 =============
 
 The constraints count every port delay from the clock's arrival at a
 reference register, the one nearest the mean arrival of all the clock's
-registers (5.235 ns for ``clk_pix`` and 1.450 ns for ``clk_fab`` at
-ss_100C_1v60 in ``r89``, Table 3.2). An input delay of 5.8 ns therefore
-lets the data reach the pin at most 5.8 ns after the clock edge reaches the
-block's registers on average, and the parent balances its own clock to
+registers (5.233 ns for ``clk_pix`` and 1.698 ns for ``clk_fab`` at
+ss_100C_1v60 in ``r102``, Table 3.2). An input delay of 4.823 ns therefore
+lets the data reach the pin at most 4.823 ns after the clock edge reaches
+the block's registers on average, and the parent balances its own clock to
 that arrival. Every ``m_axis`` output and ``s_axis_tready`` come from flops.
-Table 5.1 gives the budgets of mode ``func``.
+Table 5.1 gives the budgets of mode ``func`` at both grades.
 
 .. list-table:: Table 5.1 Port budgets in ``func``
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - Input delay, 72 fps
+     - Output delay, 72 fps
+     - Input delay, 60 fps
+     - Output delay, 60 fps
      - Driver
      - Load
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
        ``s_axis_tuser``
      - ``clk_pix``
+     - 4.823 ns (45%)
+     -
      - 5.8 ns
      -
      - ``buf_4``
@@ -594,11 +700,15 @@ Table 5.1 gives the budgets of mode ``func``.
    * - ``s_axis_tready``
      - ``clk_pix``
      -
+     - 4.823 ns (45%)
+     -
      - 5.8 ns
      -
      - 10 fF
    * - ``m_axis_tready``
      - ``clk_fab``
+     - 5.5 ns
+     -
      - 5.5 ns
      -
      - ``buf_4``
@@ -609,9 +719,13 @@ Table 5.1 gives the budgets of mode ``func``.
      -
      - 5.5 ns
      -
+     - 5.5 ns
+     -
      - 20 fF
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk_pix``
+     - 4.286 ns (40%)
+     - 4.286 ns (40%)
      - 5.144 ns (40%)
      - 5.144 ns (40%)
      - ``buf_4``
@@ -620,8 +734,17 @@ Table 5.1 gives the budgets of mode ``func``.
      - ``clk_fab``
      - 4.444 ns (40%)
      - 4.444 ns (40%)
+     - 4.444 ns (40%)
+     - 4.444 ns (40%)
      - ``buf_4``
      - 10 fF
+
+At 72 fps the ingress budget is 45% of the period, 4.822 ns, and that is
+the budget that the adjacent DMA must meet on its side of the ``s_axis``
+pins, because it runs on the same ``clk_pix``. It is 0.98 ns less than the
+5.8 ns of the 60 fps grade (design review, Table 3.1, row 3). The
+constraints carry the share rounded up to the picosecond, 4.823 ns, so a
+DMA that meets 4.822 ns is covered.
 
 In ``shift`` every input and output delay is 40% of the 50 ns period
 (20 ns), with the same clocks, drivers and loads. The least input and
@@ -635,12 +758,13 @@ each budget's reference register at each corner alone and the flow over all
 of its corners at once, so the two can pick registers some tens of
 picoseconds apart.
 
-Table 5.2 gives the worst slack that the budgets leave in run ``r89``,
-timed with the ECO stage's SPEF, setup at ss_100C_1v60 and hold at
-ff_n40C_1v95, as ``make port-slack`` reports it (one mode and one corner a
-session, ``build/ofu/ports/port_slack.txt``).
+Table 5.2 gives the worst slack that the 72 fps budgets leave in run
+``r102``, timed with the timing-repair stage's SPEF, setup at ss_100C_1v60 and hold
+at ff_n40C_1v95, as ``make port-slack`` reports it (one mode and one
+corner a session, ``build/ofu/ports/port_slack.txt``). The report was not
+run with the 60 fps constraints.
 
-.. list-table:: Table 5.2 Port slack (ns, run ``r89``)
+.. list-table:: Table 5.2 Port slack at 72 fps (ns, run ``r102``)
    :header-rows: 1
 
    * - Ports
@@ -648,32 +772,32 @@ session, ``build/ofu/ports/port_slack.txt``).
      - Setup, ``shift``
      - Hold, both modes
    * - ``s_axis`` inputs
-     - 2.008
-     - 24.948
-     - 0.202
+     - 1.124
+     - 25.231
+     - 0.251
    * - ``s_axis_tready``
-     - 4.878
-     - 27.818
-     - 0.232
+     - 3.714
+     - 27.821
+     - 0.159
    * - ``m_axis_tready``
-     - 1.323
-     - 25.713
-     - 0.235
+     - 1.077
+     - 25.467
+     - 0.241
    * - ``m_axis`` outputs
-     - 3.307
-     - 27.697
-     - 0.236
-   * - ``scan_in``
      - 3.255
-     - 25.539
-     - 0.191
+     - 27.645
+     - 0.226
+   * - ``scan_in``
+     - 2.050
+     - 25.620
+     - 0.240
    * - ``scan_out``
-     - 2.748
-     - 25.032
-     - 0.207
-   * - ``rst_pix_n``, ``rst_fab_n`` (11.1 ns bound)
-     - 10.017
-     - 1.243
+     - 2.389
+     - 25.959
+     - 0.180
+   * - ``rst_pix_n``, ``rst_fab_n`` (10.3 ns bound)
+     - 8.955
+     - 1.284
      -
 
 6 Pins
@@ -685,10 +809,10 @@ under the first two macro columns, and the test pins on the east edge
 between the northern and middle macro rows.
 Within its span the pin placer orders the pins by the logic that they
 connect to, so bits are not in index order, and the abstract gives each
-pin's place. Table 6.1 gives the spans of run ``r89``. The north and south
+pin's place. Table 6.1 gives the spans of run ``r102``. The north and south
 pins are 0.14 x 0.485 um on met2, and the east pins 0.8 x 0.3 um on met3.
 
-.. list-table:: Table 6.1 Pin map by edge (run ``r89``, um)
+.. list-table:: Table 6.1 Pin map by edge (run ``r102``, um)
    :header-rows: 1
 
    * - Edge
@@ -696,7 +820,7 @@ pins are 0.14 x 0.485 um on met2, and the east pins 0.8 x 0.3 um on met3.
      - Layer
      - Span
      - Least pitch
-   * - north, y = 1,498.72
+   * - north, y = 1,501.44
      - ``clk_pix``, ``rst_pix_n``, ``s_axis_*`` (134 pins)
      - met2
      - x = 40.71 to 409.63
@@ -719,8 +843,8 @@ pins are 0.14 x 0.485 um on met2, and the east pins 0.8 x 0.3 um on met3.
      -
 
 The unused bits ``s_axis_tdata[127:116]`` are the twelve pins at the west
-end of the north span (x = 40.71 to 50.83). ``clk_pix`` is at x = 191.59 on
-the north edge and ``clk_fab`` at x = 911.95 on the south edge. The supply
+end of the north span (x = 40.71 to 50.83). ``clk_pix`` is at x = 221.03 on
+the north edge and ``clk_fab`` at x = 888.95 on the south edge. The supply
 pins are listed in section 9.
 
 7 Keep-out
@@ -748,28 +872,22 @@ the ``clk_fab`` flops, so no chain changes clock and no lockup latch is
 needed. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Placement
 stitches each chain through 40 um columns within a horizontal band of the
 die, which keeps its hops short. Table 8.1 gives the chain lengths of run
-``r89``, which the project's scan shift test passed a pattern through.
+``r102``, which the project's scan shift test passed a pattern through.
 
-.. list-table:: Table 8.1 Scan chains (run ``r89``)
+.. list-table:: Table 8.1 Scan chains (run ``r102``)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops in each chain
-   * - 0
-     - ``clk_pix``
-     - 1,140
-   * - 1 to 7
+   * - 0 to 7
      - ``clk_pix``
      - 1,141
    * - 8
      - ``clk_fab``
      - 122
 
-In the changed block of release 1.3 the zero-rule register stands in
-chain 5 ahead of ``u_ingress.pass``, so chain 5 holds 1,142 flops (run
-``r96``), and ``build/zero_rule/layout/chains.txt`` gives its order. A
-full load therefore takes 1,142 ``clk_pix`` cycles and 122 ``clk_fab``
+A full load therefore takes 1,141 ``clk_pix`` cycles and 122 ``clk_fab``
 cycles. Placement writes the order of every chain, from the flop next to
 ``scan_in`` onwards, to ``build/ofu/place/chains.txt``. Timing covers the
 modes ``func`` and ``shift``.
@@ -786,9 +904,10 @@ inside the block. The grid has met1 rails, met4 straps and met5 straps, and
 it ends in 3.2 x 3.2 um met5 pins at the strap ends on the east and west
 die edges. The parent feeds the block at those pins only. The straps south
 of the keep-out reach only the east edge. Table 9.1 gives the feed points of
-run ``r89``, which are also the sources of the block's own IR-drop analysis.
+run ``r102``, which are also the sources of the block's own IR-drop
+analysis.
 
-.. list-table:: Table 9.1 Feed points (met5 pin centres, run ``r89``, um)
+.. list-table:: Table 9.1 Feed points (met5 pin centres, run ``r102``, um)
    :header-rows: 1
 
    * - Net
@@ -809,30 +928,45 @@ run ``r89``, which are also the sources of the block's own IR-drop analysis.
 
 The specification's limit is 3% static drop per rail (54 mV at 1.8 V).
 The drops of the block and the chip add, so the chip may use what the block
-leaves of it. Sign-off analysed ``r89`` at the power of section 9.3
-(129.6 mW, about 72 mA per rail), with every feed point held at an ideal
-supply. Table 9.2 gives the block's drop and the part of the 54 mV left to
-the chip between its supply and the feed points. These figures are
+leaves of it. Sign-off analysed ``r102`` at the power of each grade
+(section 9.3), with every feed point held at an ideal supply. At 72 fps
+(154.9 mW, about 86 mA per rail) the analysis takes 9.6 mW for each 512x32
+macro and 6.0 mW for each 256x32 macro, the 60 fps figures of the
+specification scaled with the pixel clock. At 60 fps (130.0 mW, about
+72 mA per rail) it takes 8 mW and 5 mW. Table 9.2 gives the block's drop
+and the part of the 54 mV left to the chip between its supply and the feed
+points. The worst point of both rails at both grades is
+``u_vtrack_dr.u_sram_lo`` at (1,301.57, 316.93). These figures are
 estimates, because the power rests on the specification's SRAM figures and
 a typical-only SRAM view.
 
-.. list-table:: Table 9.2 Static IR drop (run ``r89``, estimate)
+.. list-table:: Table 9.2 Static IR drop (run ``r102``, estimate)
    :header-rows: 1
 
    * - Rail
+     - Grade
      - Block drop
      - Share of the 3%
-     - Worst point
      - Left to the chip
    * - ``VPWR``
-     - 7.28 mV (0.405%)
-     - 13.5%
-     - ``u_vtrack_dr.u_sram_lo`` at (1,301.57, 316.93)
+     - 72 fps
+     - 8.75 mV (0.486%)
+     - 16.2%
+     - 45.3 mV
+   * - ``VGND``
+     - 72 fps
+     - 8.01 mV (0.445%)
+     - 14.8%
+     - 46.0 mV
+   * - ``VPWR``
+     - 60 fps
+     - 7.34 mV (0.408%)
+     - 13.6%
      - 46.7 mV
    * - ``VGND``
-     - 6.67 mV (0.371%)
-     - 12.4%
-     - ``u_vtrack_dr.u_sram_lo`` at (1,301.57, 316.93)
+     - 60 fps
+     - 6.72 mV (0.374%)
+     - 12.5%
      - 47.3 mV
 
 The block's drop holds only if the chip feeds every point of Table 9.1 at
@@ -842,15 +976,66 @@ as one fed at both ends (design specification, section 6).
 9.3 Power figures
 -----------------
 
-Sign-off took the power of ``r89`` at tt_025C_1v80 on the testbench's
-workload run (161.6 us of both passes at full rate), with extracted
-parasitics. Each SRAM's figure is what its typical view gives on that
-activity plus the specification's figure for the macro, which sign-off adds
-to every instance (8 mW for each 512x32 and 5 mW for each 256x32 macro).
-Table 9.3 gives the figures, and every row that holds the SRAMs is an
-estimate.
+Sign-off took the power of ``r102`` at tt_025C_1v80 on the testbench's
+workload run at 72 fps (138.3 us of both passes at full rate, ``clk_pix``
+at 10.716 ns), with extracted parasitics. Each SRAM's figure is what its
+typical view gives on that activity plus the specification's figure for
+the macro at the grade, which sign-off adds to every instance (9.6 mW for
+each 512x32 and 6.0 mW for each 256x32 macro). Table 9.3 gives the
+figures, and every row that holds the SRAMs is an estimate.
 
-.. list-table:: Table 9.3 Power (run ``r89``, tt_025C_1v80)
+.. list-table:: Table 9.3 Power at 72 fps (run ``r102``, tt_025C_1v80)
+   :header-rows: 1
+
+   * - Part
+     - Count
+     - Typical view
+     - Specification
+     - Total
+   * - 512x32 macro, each (estimate)
+     - 6
+     - 5.18 mW
+     - 9.6 mW
+     - 14.78 mW
+   * - 256x32 macro, each (estimate)
+     - 3
+     - 3.60 mW
+     - 6.0 mW
+     - 9.60 mW
+   * - all macros (estimate)
+     - 9
+     - 41.9 mW
+     - 75.6 mW
+     - 117.5 mW
+   * - clock network
+     -
+     -
+     -
+     - 15.8 mW
+   * - flip-flops
+     -
+     -
+     -
+     - 17.5 mW
+   * - combinational logic
+     -
+     -
+     -
+     - 4.2 mW
+   * - block (estimate)
+     -
+     -
+     -
+     - 154.9 mW
+
+Leakage is 0.14 mW of the total. Glitch power is not counted, because the
+activity comes from a simulation without cell delays.
+
+At 60 fps sign-off took the power on the same workload with ``clk_pix`` at
+12.86 ns (161.6 us), adding 8 mW for each 512x32 and 5 mW for each 256x32
+macro. Table 9.4 gives the figures, with the same estimates as Table 9.3.
+
+.. list-table:: Table 9.4 Power at 60 fps (run ``r102``, tt_025C_1v80)
    :header-rows: 1
 
    * - Part
@@ -877,7 +1062,7 @@ estimate.
      -
      -
      -
-     - 13.1 mW
+     - 13.5 mW
    * - flip-flops
      -
      -
@@ -892,10 +1077,7 @@ estimate.
      -
      -
      -
-     - 129.6 mW
-
-Leakage is 0.14 mW of the total. Glitch power is not counted, because the
-activity comes from a simulation without cell delays.
+     - 130.0 mW
 
 10 Estimates
 ============
@@ -908,7 +1090,7 @@ serves every corner. The following figures rest on it and are estimates:
   to 10%,
 - the insertion delay of the SRAM clock pins in Table 3.2, whose pin load
   is the typical view's at every corner,
-- the SRAM and block power of Table 9.3, which add the specification's
+- the SRAM and block power of Tables 9.3 and 9.4, which add the specification's
   macro figures to the typical view's,
 - the IR drop of Table 9.2, which follows from that power.
 

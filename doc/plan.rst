@@ -783,3 +783,11 @@ because synthesis keeps every register of the RTL.
 Release 1.4 applies that patch to the RTL itself, as a respin would, so
 that the rule is part of the design, its testbench and its model, and the
 ECO's files leave the project. The same RTL serves both speed grades.
+
+Release 1.4 freezes the RTL for the 72 fps grade at commit f8b122d, which
+folds in the zero rule. Synthesis at 10.716 ns gives 24,312 cells. With scan
+flops, clock gates, derates and uncertainty in, the placed block met
+clk_pix at ss_100C_1v60 with +1.679 ns on placement parasitics and
++1.055 ns on global-route parasitics (run ``r98``), well inside the 5% of
+the period (0.54 ns) that the grade allows before the RTL must change, so
+no stage was added behind the window.

@@ -780,6 +780,60 @@ capacity at global route. Area is the cell area at the floorplan.
      - 6
      - 0
      - 494,365 (routed)
+   * - ``r98``
+     - 72 fps: zero rule in the RTL, synthesis and flow at 10.716 ns
+     - sign-off, 27 passed, antenna (2 SRAM nets) and record failed
+     - +0.799 / 0
+     - +1.057
+     - +0.033
+     - 11
+     - 0
+     - 376,858
+   * - ``r99``
+     - diode pins without gate area in the technology set-up
+     - sign-off antenna, slack, electrical, clocks: pass
+     - +1.093 / 0
+     - +1.093
+     - +0.034
+     - 6
+     - 0
+     - 376,858
+   * - ``r100``
+     - row slot probes on copies: credit reserve, slower clk_fab
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``r101``
+     - ingress held at 5.8 ns at 72 fps; late SRAM clock chain sized
+     - global route, 28 gcells over the gate; stopped
+     - +0.641 / 0 (global route, flow)
+     -
+     -
+     - 28
+     -
+     - 376,858
+   * - ``r102``
+     - committed 72 fps flow, draw 3, signed off at both grades
+     - sign-off, SIGNOFF PASS at 72 fps (29) and 60 fps (29)
+     - +1.172 / 0 (+2.408 at 60 fps)
+     - +1.093
+     - +0.034
+     - 6
+     - 0
+     - 376,858
+   * - ``r103``
+     - committed flow on draws 1, 2 and 4
+     - timing-repair stage; draw 1 past the gate in a copy
+     - +1.152, +1.292, +0.879 (flow, functional)
+     - +1.199, +1.342, +1.232
+     - +0.061, +0.061, +0.060
+     - 25, 2, 14
+     - 0
+     - 376,858
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -837,3 +891,11 @@ frozen configuration ended SIGNOFF PASS with 30 checks and the ECO's with
 31, and ``signoff run --release`` of the ECO's configuration passed with
 31. The own checks missed only the listed per-net RC correlation and the
 incremental global route.
+
+Runs ``r98`` to ``r103`` took the block with the zero rule in its RTL to
+the 72 fps grade (clk_pix at 10.716 ns), signed the same layout off at
+both grades, measured the slack of the FIFO's pointer loop and the flow
+on four draws. In these rows the overflow counts the gcells of the
+global-route gate, sign-off's figures stand for ``r98``, ``r99`` and
+``r102``, and the flow's for the others. Their record is
+``r98_r104_72fps.rst``.
