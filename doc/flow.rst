@@ -29,6 +29,15 @@ analysis, so the timer carries no slew on its nets. Those nets are
 repaired with the case value lifted and every other net held, at global
 route and again on extracted wires at the end of the ECO.
 
+The clock tree stage holds every SRAM clock pin within 0.25 ns of the
+register mean at ss_100C_1v60. The builder reaches the farthest pins
+through chains of ``clkbuf_4`` cells that each drive only the next, so a
+pin later than the bound has its chain sized cell by cell to
+``clkbuf_16``, from the pin upwards, until it is within half the bound
+(run ``r101``: ``u_vtrack_dr.u_sram_hi``'s ``clk0`` from +0.270 to
++0.063 ns). The block closes at 72 fps, and the constraints choose the
+grade with ``OFU_GRADE``.
+
 The ECO starts from the finished block with its extracted parasitics. It
 repairs slew to 20% inside each limit, setup and hold, and routes the
 changed cells again. Its antenna round (section 6) follows, then up to
@@ -186,6 +195,11 @@ reason. A cell name ending in ``*`` stands for every cell that begins so.
      - left out of the decap cells
      - the ef ``decap_12`` is a black box to LVS, so the n-well under it is
        not extracted and splits ``VPWR`` (run ``r23``: 42 pieces)
+   * - diode pins (``diode_*``)
+     - gate area removed, diffusion area kept
+     - the kit's LEF gives the pin a gate area too, and the router's
+       antenna check then counted each diode as a gate (run ``r98``: two
+       SRAM address nets that sign-off failed read 0.2 of the limit)
    * - tap distance
      - 14 um between taps, staggered between rows
      - keeps every cell well inside 15 um of a tap (run ``r41``: 13.8 um
@@ -387,8 +401,7 @@ is routed, and each has a written margin, ``stage_margin`` in
 ``flow/stage_margins.tcl``. The margin is the stage's WNS minus the
 extracted WNS after routing, so the stage's WNS minus its margin predicts
 the routed figure. ``make stage-margins`` holds every stage to within
-0.3 ns of the routed WNS of the ECO stage. Table 5.1 gives the reports
-that are read.
+0.3 ns of the routed WNS. Table 5.1 gives the reports that are read.
 
 .. list-table:: Table 5.1 Stage reports
    :header-rows: 1
@@ -406,45 +419,52 @@ that are read.
      - ``cts/cts_timing.rpt``
      - built tree, after setup and hold repair, placement parasitics
    * - routed
-     - ``eco/eco_timing.rpt``
-     - extracted, after the ECO round
+     - ``routed/routed_timing.rpt`` (``make routed-timing``)
+     - functional mode, the timing-repair stage's database and SPEF
 
-Each margin is the mean of the stage's difference from the routed WNS over
-draws 2 and 3 of run ``r86`` (routed +1.666 and +1.540 ns), and draws 4 and
-5 (run ``r88``), which the fit did not see, check them. Table 5.2 gives the
-margins with the spread that they were fitted on and the check on the final
-run.
+The routed figure is read in a session of its own in the functional mode.
+The stage reports leave ``scan_en`` free, and at 72 fps they time
+``scan_en`` into the clock gates' test pins at the functional period, a
+path that neither mode has, which set the timing-repair stage's own
+clk_pix figure 0.58 ns under sign-off's on run ``r102``. Holding
+``scan_en`` at 0 inside the stage reports changed the layout, so the
+reports stay as they are.
+
+Each margin is the middle of the range of the stage's difference from the
+routed WNS over draws 1 to 3 of the 72 fps flow (runs ``r102`` and
+``r103``), and draw 4, which the fit did not see, checks them. Table 5.2
+gives the margins with the spread that they were fitted on and the check.
 
 .. list-table:: Table 5.2 Stage margins (ns)
    :header-rows: 1
 
    * - Stage
-     - Stage minus routed, fitted runs
+     - Stage minus routed, draws 1 to 3
      - Margin
-     - Off on ``r88``
-     - Off on ``r89``
+     - Off on draw 4
+     - Off on ``r102`` (draw 3)
    * - synthesis
-     - -1.19 to -1.06
-     - -1.13
-     - -0.214, -0.001
-     - +0.066
+     - -1.440 to -1.182
+     - -1.31
+     - +0.283
+     - +0.128
    * - placement
-     - -0.36 to -0.03
-     - -0.19
-     - +0.041, +0.292
-     - +0.163
+     - +0.329 to +0.657
+     - +0.49
+     - +0.475 (miss)
+     - +0.155
    * - clock tree
-     - +0.01 to +0.40
-     - +0.21
-     - -0.051, +0.159
-     - +0.192
+     - -0.449 to -0.166
+     - -0.31
+     - +0.480 (miss)
+     - +0.144
 
-Every stage holds on the checked draws. Draw 1 of the same flow misses by
-up to 3.6 ns, because its ECO loses clk_pix timing, so the margins are a
-guide only while the ECO holds. Release 1.1's margins (-1.26, -0.14 and
-+0.14 ns) were fitted before hold repair was confined to the ends that
-miss, and its tree margin read 0.446 ns off once the hold buffers were
-gone.
+The middle of the range keeps the three fitted draws within 0.17 ns,
+where their mean would leave draw 2's placement 0.32 ns off. Draw 4 routes
+0.15 to 0.41 ns lower than the others and misses at placement and at the
+tree, so the margins are a guide within about 0.5 ns on an unseen draw.
+Release 1.2's margins (-1.13, -0.19 and +0.21 ns) were fitted at 60 fps
+against the timing-repair stage's own report.
 
 6 Antenna Repair
 ================
@@ -457,11 +477,17 @@ flagged in run ``r38`` the two readings were 3.7 times apart (``net15130``,
 repairs with diodes at global route to 25% of each limit (``antenna_margin``
 of 75 in ``flow/settings_back.tcl``).
 
-The router also counts a diode's allowance higher than sign-off does. On
+The router also counted a diode's allowance higher than sign-off did. On
 ``r55`` two met4 nets from input buffers to hold buffers, each with a diode
 already, broke sign-off's side-area limit by 2.3% and 0.1%, and at 15% a
-met3 net into an SRAM's ``csb1`` pin still broke it by 4.3% on ``r61``. The
-repair on the detailed routes therefore works to 10% of each limit
+met3 net into an SRAM's ``csb1`` pin still broke it by 4.3% on ``r61``. On
+``r98`` two met4 nets into SRAM address pins broke it by 72% and 6%. The
+cause is the kit's cell LEF, which gives the diode's pin a gate area of
+0.4347 um2 beside its diffusion area, so that the router counted every
+diode as a gate of the net. The technology set-up now removes that gate
+area (section 2.2), and the router's check then reads these nets as
+sign-off does. The repair on the detailed routes still works to 10% of
+each limit
 (``drt_antenna_margin`` of 90), with bridges first and diodes at the gates
 that remain. It runs at the end of detailed routing, so that the ECO's slew
 repair sees the diodes' load, and the ECO repeats it for the nets that it
