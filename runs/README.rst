@@ -834,6 +834,15 @@ capacity at global route. Area is the cell area at the floorplan.
      - 25, 2, 14
      - 0
      - 376,858
+   * - ``r104``
+     - clean checkout of 9a46cb7 with the lock beside it, ``make signoff``
+     - both grades, SIGNOFF PASS (30 and 30 checks), ``--release`` PASS
+     - +1.172 / 0 (+2.408 at 60 fps)
+     - +1.093
+     - +0.034
+     - 6
+     - 0
+     - 376,858
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -897,5 +906,8 @@ the 72 fps grade (clk_pix at 10.716 ns), signed the same layout off at
 both grades, measured the slack of the FIFO's pointer loop and the flow
 on four draws. In these rows the overflow counts the gcells of the
 global-route gate, sign-off's figures stand for ``r98``, ``r99`` and
-``r102``, and the flow's for the others. Their record is
-``r98_r104_72fps.rst``.
+``r102``, and the flow's for the others. Run ``r104`` rebuilt the release
+commit 9a46cb7 (tag ``v1.4``) from a clean checkout with the lock beside
+it: its routed DEF equalled that of ``r102``, both configurations ended
+SIGNOFF PASS with 30 checks, and ``signoff run --release`` of the 72 fps
+configuration passed with 30. Their record is ``r98_r104_72fps.rst``.

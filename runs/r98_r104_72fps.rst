@@ -419,11 +419,27 @@ Table 10.1 gives the block's figures against release 1.3's handed-off block
      - 79.1%, 6 gcells
      - same
 
-11 Not Checked or Failed
+11 Release Run
+==============
+
+Run ``r104`` ran ``make signoff`` on a clean checkout of the release
+commit 9a46cb7 with the lock beside it, in 35 minutes. The routed DEF
+equalled that of ``r102`` (sha256 ca6466e7...), and both configurations
+ended::
+
+   SIGNOFF PASS ofu_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks gave the same results as on ``r102``, so ``make`` exited 2
+for the listed misses. ``signoff run signoff/ofu_72fps.toml --release`` in
+the same checkout took 13 minutes and ended SIGNOFF PASS with 30 checks.
+
+12 Not Checked or Failed
 ========================
 
 - Mutant 113's proof is undecided, and the per-net RC correlation and
-  global route miss, as listed.
+  global route miss, as listed. Six faster forms of the FIFO proof were
+  tried after ``r104`` and none decided (``signoff/pending``).
 - Draw 1 fails the global-route gate, and draw 4 the stage margins at
   placement and the tree.
 - The clk_pix tree misses 3.8 ns, and no new tree form was tried.
