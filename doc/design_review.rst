@@ -288,3 +288,131 @@ which was corrected.
        72 fps (section 3.7), and the interface specification bounds the
        latency at 90 cycles at either grade, the throttle included.
      - latency test at 10.716 ns and 12.86 ns
+
+
+4 Review of the SRAM Clock Gating
+=================================
+
+The clock gating of release 1.5 passes the clock of each SRAM port through
+a clock gate that is enabled by the port's select in the cycle and in the
+cycle before. Its draft was read against the requirements, the design
+specification, the interface specification and the integration notes
+before the RTL change landed. Concrete cases were worked through the RTL,
+the release 1.4 sign-off reports of run ``r104`` (the routed layout of
+``r102``) and copies of the draft run in the bench at 10.716 ns: both ports
+of a tracker macro and of a side-data macro from one access to the next and
+through each reset, the enable and read timing at ss_100C_1v60, hold at
+ff_n40C_1v95 and tt_025C_1v80, scan shift, and mutants on the new enables.
+Table 4.1 lists the three faults found, the fix taken for each and the
+test or run that covers it.
+
+.. list-table:: Table 4.1 Review findings of the SRAM clock gating
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - The clock-tree stage cannot build the gated pins. Each gate's clock
+       pin is a leaf sink like the other 83 gates, so its SRAM pin follows
+       the leaf by the gate's delay of about 0.3 ns at ss_100C_1v60. The
+       18 SRAM pins, +0.006 to +0.130 ns from the register mean at the tree
+       stage of ``r104``, come to about +0.31 to +0.43 ns, all beyond the
+       0.25 ns bound. The late-pin sizing then takes the gate for the first
+       cell of a single-fanout chain. ``replace_cell`` leaves an
+       ``sdlclkp`` cell unchanged when asked for a clock buffer (returns 0,
+       tried on a one-cell netlist), and the next step asks the gate for
+       pin ``A``, which it lacks, so the stage stops with ``invalid command
+       name "NULL"``. With that step guarded, the sizing still cannot pass
+       the gate, whose input is a leaf net, and the offset bound fails the
+       stage. CI runs the flow only through global placement and will not
+       show it.
+     - serious
+     - The bound stays at 0.25 ns and is judged at ss_100C_1v60 at the end
+       of the tree stage, after its repair. Placement fixes each port's
+       gate on the free site nearest its macro's clock pin, so the tree
+       reaches the gate where the pin is. A late pin behind a gate has the
+       gate sized to the largest gate cell and, if that is not enough, the
+       gate's clock pin moved to the input net of its leaf buffer, after
+       the tree is built and again after the stage's repair. The design
+       specification (section 3.2) and the flow document give the rule.
+     - clock-tree stage's macro-offset report and sign-off slack at ss,
+       ff and tt of the release 1.5 run
+   * - 2
+     - The saving is the typical view's price of a deselected clock edge.
+       The view gives ``clk0`` and ``clk1`` the same 13.808 pJ (512x32) and
+       9.590 pJ (256x32) per edge under every state of ``csb`` and ``web``,
+       so each edge that a gate removes saves the price of a write. With
+       the selects of the ``r102`` workload (34.6 to 47.6% of cycles per
+       port) and one held cycle after each run of accesses, the view gives
+       a saving of 23.9 mW out of the 41.7 mW of the 18 pins. An OpenRAM
+       macro enables its word line, sense amplifiers and write drivers only
+       after a selected edge, so a deselected edge costs less than a write
+       in silicon, and the real saving is smaller by an amount that no view
+       in the PDK gives. The specification's 9.6 mW and 6.0 mW per macro,
+       which sign-off adds at 72 fps (75.6 mW in all), do not change.
+     - serious
+     - The saving is given as an estimate that rests on the typical-only
+       view and as the most that the gating can save, in the release notes
+       and in the integration notes (section 9.3). The saving in silicon
+       was not checked.
+     - sign-off power of the release 1.5 run against 154.9 mW on ``r102``,
+       marked as an estimate
+   * - 3
+     - No document states the enable rule, its reason or the behaviour in
+       scan, yet the macro models now check a rule of their own (an edge
+       that samples the select low must be followed by another within 1.5
+       times the shortest edge gap). The design specification (section
+       4.3) still lists only the gates of the window, the stage groups, the
+       FIFO entries and the configuration registers, and its section 3.2
+       derives the half cycle with the SRAM pins on the register tree.
+     - serious
+     - A new section 3.8 of the design specification states that a port
+       clocks in every cycle that selects it and in the next one, because
+       the macro keeps its word line (and on port 0 its write drivers)
+       enabled while the clock stays low after a selected edge, that the
+       hold flops are set in reset, and that in shift every port clocks and
+       the macros take random writes, which nothing reads because of the
+       rules of section 3.1. Section 4.3 lists the port gates, and section
+       3.2 counts the gate's delay. The interface specification needs no
+       change, because no port changes.
+     - bench and its parked-port check; scan shift test of the release
+       1.5 run
+
+The other cases held. In the RTL a port always gets one more edge after
+its last selected one, which samples the select high: the read port of
+``u_vtrack_v.u_sram_lo`` after column 511, whose next read goes to the high
+macro, and the side-data ports after the last access of pass two.
+``rst_pix_n`` alone or with ``rst_fab_n`` sets the hold flops and holds the
+selects low, so every port keeps clocking through the reset, a reset in the
+cycle after an access still gives the closing edge, and the first access
+after a reset comes when a pixel first reaches slot 1. ``rst_fab_n`` alone
+leaves the clk_pix side and its gates running as in operation. The set in
+reset is not needed for the closing edge, because the hold flop already
+holds the access, but it gives every port deselected edges while the reset
+is held, as after power-up. The worst enable is the read select of
+``u_vtrack_dr.u_sram_hi`` from ``tap_column[0]`` through the +1 carry chain,
+with 2.733 ns of setup slack at its ``csb1`` pin on ``r104`` at
+ss_100C_1v60. The gate's setup (about 0.41 ns against the macro's 0.103 ns),
+the OR gate and a gate clocked 0.3 ns ahead of the macro pin leave about
+1.9 ns. The side-data selects have 5.8 ns or more. Kept within the
+bound, the SRAM pins leave the half cycle of section 3.2 at about 3.1 ns,
+and left late by the gate, at about 2.8 ns. Left late, the gate delays a
+pin by about 0.13 ns at ff_n40C_1v95 and 0.15 ns at tt_025C_1v80, and on
+``r104`` about 20 and 14 of the 462 SRAM input ends have less hold slack
+than that plus the 0.06 ns repair margin, a few tens of buffers beside the
+709. In shift the test enable opens every gate, and the macros take random
+selects as in release 1.4. In a capture cycle the hold flops carry scan
+data, so a port that the last shift edge selected can stay open for that
+cycle, which changes only macro contents. Copies of the draft were run in
+the bench of the 72 fps configuration: the draft passed 16 of 16 items with
+no report from the parked-port check, and the four-state check passed. A
+read enable held low in the 512x32 wrapper failed all 12 runs on word
+mismatches, and the read hold term removed from the 512x32 or the 256x32
+wrapper failed all 12 on the parked-port check (``u_vtrack_v.u_sram_lo``
+and ``u_side_delay.u_sram_s``, port 1). A write enable held high passed
+every run, so it changes no output, and the mutant check replaces it.
+Each result is to be repeated on the release 1.5 run.

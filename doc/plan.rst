@@ -204,6 +204,12 @@ read data is valid only in the cycle after a read, so the capture flops load
 only then. Each pixel's tracker and side-data words are then held until the
 pixel is at slot 0, however the window pauses.
 
+Each port's clock passes a clock gate (section 3.8), which delays the SRAM
+clock pin by about 0.3 ns at the slow corner. The clock tree balances the
+pin behind its gate with the registers, so the half cycle keeps the same
+budget, and the tree stage holds every SRAM clock pin within 0.25 ns of the
+register mean at ss_100C_1v60.
+
 3.3 Window
 ----------
 
@@ -313,6 +319,61 @@ and each wide sum has a stage of its own, so that no stage needs more than
 about 8 ns of logic at the slow corner. The 11 spare cycles are kept, since
 the window cannot be deepened.
 
+3.8 SRAM clock gating
+---------------------
+
+Each SRAM port's clock passes a clock gate in the SRAM wrapper, with
+``scan_en`` on the test enable as for the other gates. The select, write
+enable, address and data pins are driven as before, and the read-capture
+flops stay on the ungated clock.
+
+A port's gate is enabled in every cycle that selects the port and in the
+cycle after. The macro registers its select on the rising edge, and while
+its clock stays low after a selected edge, the word line (and on port 0 the
+write drivers) stays enabled. A port clocked only in its selected cycles
+would be left open, for example the low tracker macro's read port on word
+511 for about 560 cycles while its write port writes that word, or the
+side-data macros through the whole of pass one. The edge after the last
+access samples the select low and closes the port. Table 3.4 lists the
+registers behind the rule.
+
+.. list-table:: Table 3.4 Port gate registers, in each SRAM wrapper
+   :header-rows: 1
+
+   * - Register
+     - Loads
+     - Reset value
+   * - ``write_hold``
+     - ``write_enable``, every clk_pix cycle
+     - 1
+   * - ``read_hold``
+     - ``read_enable``, every clk_pix cycle
+     - 1
+
+The hold registers are set while the clk_pix reset is asserted, so every
+port is clocked with its select low during a reset and is closed when the
+reset is released, whatever it held at power-up or when the reset arrived.
+The first cycle after the release clocks every port once more.
+
+No simulation model of the kit shows an open port. The project's models of
+both macros therefore check that an edge which samples a port's select low
+is followed by another edge within 1.5 clock periods, the period being the
+shortest gap seen between two edges, and stop the run with an error
+otherwise. Every testbench run that uses the models makes this check.
+
+In scan shift ``scan_en`` opens every gate, so every macro is clocked with
+the select, address and data that the chains shift, as it was before the
+gates. The macros' contents are then random. No test and no function
+depends on them, because the rules of section 3.1 keep unwritten words out
+of every output.
+
+Two timing paths follow from the gates. The enable must reach the gate's
+latch before the rising edge at the gate, which is about one gate delay
+ahead of the registers. The worst enable is the read select of the DR
+tracker's high macro, through the column + 1 and the row-end compare. The SRAM inputs are held against a clock that is about 0.3 ns later
+than the register tree at the gate, which the hold repair of the ff and tt
+corners covers.
+
 4 Clocks, Resets and Test
 =========================
 
@@ -418,8 +479,8 @@ chain ends on a synchronizer's first stage.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind
 ``ofu_clock_gate``, with ``scan_en`` on the test enable. They gate the
-window, each pipeline stage group, each FIFO entry and the configuration
-registers.
+window, each pipeline stage group, each FIFO entry, the configuration
+registers and each SRAM port (section 3.8).
 
 4.4 Timing budgets at 72 fps
 ----------------------------
@@ -618,6 +679,123 @@ from the east end alone. At 125 mW
 69 mA. A strap fed at both ends then drops about 7 mV, and one fed at the
 east end alone about 22 mV, both within the limit. The feed points are
 listed in the integration notes and given to sign-off.
+
+6.1 SRAM clock power
+--------------------
+
+The SRAMs' typical views charge a clock pin the same energy on every rising
+and falling edge, whatever the select: 13.808 pJ on the 512x32 macro and
+9.590 pJ on the 256x32 macro. A pin that toggles in every cycle therefore
+takes 2.577 and 1.790 mW at 10.716 ns, and 2.147 and 1.492 mW at 12.86 ns,
+so the 18 pins of an ungated block take 41.7 mW at 72 fps and 34.7 mW at
+60 fps. Behind the port gates of section 3.8 a pin is clocked only in the
+cycles that select its port and in the cycle after each run of selects.
+Its share of the ungated power is its duty, the selected cycles plus the
+runs, divided by the cycles. This figure is what the views allow. The
+power of the arrays themselves is not in the views, and the 9.6 and 6.0 mW
+per macro of section 6 (8 and 5 mW at 60 fps) stay in the analysis as
+before.
+
+A frame is 1,296,000 clk_pix cycles at both grades (two passes of 600
+slots of 1,080 cycles). Each pass writes all 540 rows into every tracker,
+512 columns into the low macro and 448 into the high one. Row 0 of a pass
+reads nothing, DL reads columns 0 to 958 and DR columns 1 to 959, so the
+low macros of V, DL and DR take 512, 512 and 511 reads in each of the
+other 539 rows and the high macros 448, 447 and 448. The side-data macros
+write and read 960 words a row in pass two only. Configuration and status
+beats, row blanking and the rows of the slot that carry no pixels select
+no port, and the row-end flush continues the run of its row's last
+columns, so at 60 fps every port has one run in each row that it serves.
+At 72 fps the credit test holds the window for single cycles (section 2.1),
+and each hold splits a run. The runs per row are taken from the select
+pins of the workload run at 72 fps (run ``r102``), which the gates do not
+change: 7 for low writes and reads, 9 for high writes and reads, 14 for
+side writes and 15 for side reads. Table 6.1 gives the duty of each port.
+
+.. list-table:: Table 6.1 SRAM port duty over a frame
+   :header-rows: 1
+
+   * - Port
+     - Selected cycles
+     - Runs at 60 fps, 72 fps
+     - Duty at 60 fps
+     - Duty at 72 fps
+   * - tracker low, write
+     - 552,960
+     - 1,080, 7,560
+     - 42.75%
+     - 43.25%
+   * - tracker high, write
+     - 483,840
+     - 1,080, 9,720
+     - 37.42%
+     - 38.08%
+   * - V and DL low, read
+     - 551,936
+     - 1,078, 7,546
+     - 42.67%
+     - 43.17%
+   * - DR low, read
+     - 550,858
+     - 1,078, 7,546
+     - 42.59%
+     - 43.09%
+   * - V and DR high, read
+     - 482,944
+     - 1,078, 9,702
+     - 37.35%
+     - 38.01%
+   * - DL high, read
+     - 481,866
+     - 1,078, 9,702
+     - 37.26%
+     - 37.93%
+   * - side data, write
+     - 518,400
+     - 540, 7,560
+     - 40.04%
+     - 40.58%
+   * - side data, read
+     - 518,400
+     - 540, 8,100
+     - 40.04%
+     - 40.62%
+
+The workload (both passes of a 960 x 6 image) has the same selects in 6
+rows a pass. Its run lasts 12,909 cycles at 72 fps and 12,569 cycles at
+60 fps (run ``r102``), the image being short against the reset,
+configuration and drain cycles around it. Table 6.2 gives the views' clock
+power that the gates leave.
+
+.. list-table:: Table 6.2 SRAM clock power of the views
+   :header-rows: 1
+
+   * - Case
+     - Ungated (mW)
+     - Gated (mW)
+     - Saving (mW)
+   * - workload, 72 fps
+     - 41.7
+     - 17.7
+     - 24.0
+   * - workload, 60 fps
+     - 34.7
+     - 15.0
+     - 19.8
+   * - frame, 72 fps
+     - 41.7
+     - 16.9
+     - 24.7
+   * - frame, 60 fps
+     - 34.7
+     - 13.9
+     - 20.8
+
+The views' leakage and the switching of the macros' input pins add about
+0.2 mW to each case. The sign-off power of the workload should therefore
+fall from 154.9 to about 131 mW at 72 fps and from 130.0 to about 110 mW
+at 60 fps, and the current that the grid carries for the drop by the same
+amounts.
 
 7 Verification
 ==============
