@@ -161,6 +161,7 @@ checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
 	tests/run_skid_proof.sh $(CHECKS_DIR)/skid_proof || status=1; \
 	$(MAKE) mutant-proofs || status=1; \
 	tests/run_xprop.sh $(CHECKS_DIR)/xprop || status=1; \
+	tests/run_parked_port.sh $(CHECKS_DIR)/parked_port || status=1; \
 	PIX_PERIOD=10.716 tests/run_latency.sh $(CHECKS_DIR)/latency_72fps || status=1; \
 	PIX_PERIOD=12.86 tests/run_latency.sh $(CHECKS_DIR)/latency_60fps || status=1; \
 	tests/run_scan_shift.sh $(BUILD)/eco/ofu.v $(CHECKS_DIR)/scan_shift $(BUILD)/place/chains.txt || status=1; \

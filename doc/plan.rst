@@ -969,3 +969,13 @@ clk_pix at ss_100C_1v60 with +1.679 ns on placement parasitics and
 +1.055 ns on global-route parasitics (run ``r98``), well inside the 5% of
 the period (0.54 ns) that the grade allows before the RTL must change, so
 no stage was added behind the window.
+
+Release 1.5 changes the RTL after the grade's freeze for power. The
+sign-off power report of run ``r102`` charges 41.9 mW of the workload's
+154.9 mW at 72 fps to the SRAMs' clock pins, and the views' ``when``
+conditions price every edge alike, selected or not, while each port is
+idle in more than half of the cycles. Each SRAM wrapper gates its two
+port clocks by the rule of section 3.8, with two hold registers that are
+set in reset. Nothing else in the RTL changes. Synthesis at 10.716 ns gives
+24,749 cells, against 24,312 before the change: the 18 gates and 18
+registers, their enable logic, and a different mapping of the same logic.

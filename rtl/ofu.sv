@@ -218,6 +218,7 @@ module ofu #(
     ofu_side_delay u_side_delay (
         .clk           (clk_pix),
         .rst_n         (rst_pix_sync_n),
+        .scan_en       (scan_en),
         .pass          (pass),
         .write_advance (shift_occupied),
         .write_data    (shift_side),

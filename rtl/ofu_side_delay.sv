@@ -5,6 +5,7 @@
 module ofu_side_delay (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        pass,
 
     // Pixel entering the window
@@ -46,6 +47,8 @@ module ofu_side_delay (
 
     ofu_sram_256x32 u_sram_s (
         .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .write_enable  (write_enable),
         .write_address (write_pointer),
         .write_data    (write_data[31:0]),
@@ -56,6 +59,8 @@ module ofu_side_delay (
 
     ofu_sram_256x32 u_sram_sw (
         .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .write_enable  (write_enable),
         .write_address (write_pointer),
         .write_data    (write_data[63:32]),
@@ -66,6 +71,8 @@ module ofu_side_delay (
 
     ofu_sram_256x32 u_sram_se (
         .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .write_enable  (write_enable),
         .write_address (write_pointer),
         .write_data    (write_data[95:64]),

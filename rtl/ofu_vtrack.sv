@@ -32,6 +32,8 @@ module ofu_vtrack (
 
     ofu_sram_512x32 u_sram_lo (
         .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .write_enable  (write_valid & ~write_column[9]),
         .write_address (write_column[8:0]),
         .write_data    (write_data),
@@ -42,6 +44,8 @@ module ofu_vtrack (
 
     ofu_sram_512x32 u_sram_hi (
         .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .write_enable  (write_valid & write_column[9]),
         .write_address (write_column[8:0]),
         .write_data    (write_data),

@@ -74,6 +74,42 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         end
     end
 
+    // Parked-port check
+    // The real macro keeps a port's word line (and on port 0 its write
+    // drivers) enabled while the clock is low after an edge that sampled the
+    // select low, so that edge must be followed by another one a clock
+    // period later. The period is the shortest gap seen between two edges.
+    realtime shortest_gap = 0.0;
+    realtime edge0_time   = -1.0;
+    realtime edge1_time   = -1.0;
+    reg      open0        = 1'b0;
+    reg      open1        = 1'b0;
+
+    always @(posedge clk0) begin
+        if (edge0_time >= 0.0 && (shortest_gap == 0.0 || $realtime - edge0_time < shortest_gap))
+            shortest_gap = $realtime - edge0_time;
+        if (open0 && shortest_gap > 0.0 && $realtime - edge0_time > 1.5 * shortest_gap)
+            $error("%m: port 0 left selected with its clock stopped for %0t", $realtime - edge0_time);
+        open0      = (csb0 !== 1'b1);
+        edge0_time = $realtime;
+    end
+
+    always @(posedge clk1) begin
+        if (edge1_time >= 0.0 && (shortest_gap == 0.0 || $realtime - edge1_time < shortest_gap))
+            shortest_gap = $realtime - edge1_time;
+        if (open1 && shortest_gap > 0.0 && $realtime - edge1_time > 1.5 * shortest_gap)
+            $error("%m: port 1 left selected with its clock stopped for %0t", $realtime - edge1_time);
+        open1      = (csb1 !== 1'b1);
+        edge1_time = $realtime;
+    end
+
+    final begin
+        if (open0 && shortest_gap > 0.0 && $realtime - edge0_time > 1.5 * shortest_gap)
+            $error("%m: port 0 left selected at the end of the run");
+        if (open1 && shortest_gap > 0.0 && $realtime - edge1_time > 1.5 * shortest_gap)
+            $error("%m: port 1 left selected at the end of the run");
+    end
+
     assign dout0 = dout0_reg;
     assign dout1 = dout1_reg;
 
