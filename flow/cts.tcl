@@ -134,34 +134,71 @@ report_stage_clocks $stage_dir/cts_clocks_tree.rpt
 # largest clock buffer, one at a time, until the pin is within half the
 # offset bound, which leaves the other half to repair and routing; on r101
 # three cells took it to -0.04 ns.
+#
+# Each SRAM port's clock passes a clock gate, whose clock pin is a leaf of
+# the register tree. A late pin behind a gate has the gate sized to the
+# largest gate cell, and if that is not enough, the gate's clock pin moves
+# one level up the tree, to the input net of the leaf buffer that fed it.
 set largest_clock_buffer [lindex $tech(clock_buffer) end]
+set largest_clock_gate   [lindex $tech(clock_gate) end]
 proc register_mean {clock corner} {
     set latencies [dict values [dict get [::clock_arrival::sinks $clock] $corner]]
     expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
 }
-set pix_mean [register_mean clk_pix $setup_corner]
-foreach iterm [macro_clock_iterms] {
-    set pin [get_pins [$iterm getName]]
-    set arrival [macro_clock_arrival $pin $setup_corner clk_pix]
-    if {$arrival eq "" || $arrival - $pix_mean <= $cts_max_macro_offset} continue
-    set net [$iterm getNet]
-    while {$arrival - $pix_mean > $cts_max_macro_offset / 2.0} {
-        set driver [lindex [lmap term [$net getITerms] {
-            if {![$term isOutputSignal]} continue
-            set term
-        }] 0]
-        if {$driver eq "" || [llength [$net getITerms]] != 2} break
-        set cell [$driver getInst]
-        if {[[$cell getMaster] getName] ne $largest_clock_buffer} {
-            replace_cell [$cell getName] $largest_clock_buffer
-            estimate_parasitics -placement
-            set arrival [macro_clock_arrival $pin $setup_corner clk_pix]
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
         }
-        set net [[$cell findITerm A] getNet]
     }
-    puts [format "late macro clock pin %s: %+.3f ns after sizing its chain" \
-        [$iterm getName] [expr {$arrival - $pix_mean}]]
+    return ""
 }
+proc mend_late_macro_pins {} {
+    global setup_corner cts_max_macro_offset tech largest_clock_buffer largest_clock_gate
+    set pix_mean [register_mean clk_pix $setup_corner]
+    foreach iterm [macro_clock_iterms] {
+        set pin [get_pins [$iterm getName]]
+        set arrival [macro_clock_arrival $pin $setup_corner clk_pix]
+        if {$arrival eq "" || $arrival - $pix_mean <= $cts_max_macro_offset} continue
+        set net [$iterm getNet]
+        while {$arrival - $pix_mean > $cts_max_macro_offset / 2.0} {
+            set driver [net_driver $net]
+            if {$driver eq "" || [llength [$net getITerms]] != 2} break
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+
+            # Clock gate: size it, then feed it from the level above
+            if {$master in $tech(clock_gate)} {
+                if {$master ne $largest_clock_gate} {
+                    replace_cell [$cell getName] $largest_clock_gate
+                    estimate_parasitics -placement
+                    set arrival [macro_clock_arrival $pin $setup_corner clk_pix]
+                    if {$arrival - $pix_mean <= $cts_max_macro_offset / 2.0} break
+                }
+                set clock_term [$cell findITerm CLK]
+                set leaf [net_driver [$clock_term getNet]]
+                if {$leaf eq "" || [[[$leaf getInst] getMaster] getName] ni $tech(clock_buffer)} break
+                set upper [[[$leaf getInst] findITerm A] getNet]
+                $clock_term disconnect
+                $clock_term connect $upper
+                estimate_parasitics -placement
+                set arrival [macro_clock_arrival $pin $setup_corner clk_pix]
+                puts [format "clock gate %s moved to net %s" [$cell getName] [$upper getName]]
+                break
+            }
+
+            if {$master ne $largest_clock_buffer} {
+                replace_cell [$cell getName] $largest_clock_buffer
+                estimate_parasitics -placement
+                set arrival [macro_clock_arrival $pin $setup_corner clk_pix]
+            }
+            set net [[$cell findITerm A] getNet]
+        }
+        puts [format "late macro clock pin %s: %+.3f ns after sizing its chain" \
+            [$iterm getName] [expr {$arrival - $pix_mean}]]
+    }
+}
+mend_late_macro_pins
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -176,6 +213,11 @@ repair_timing -setup -setup_margin $cts_setup_margin
 repair_hold $cts_hold_margin
 repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
 run_hook cts_repair
+
+# Repair sizes the SRAM port gates and their leaf buffers for the enables
+# and slew, which can leave a pin late again, so the pins are mended once
+# more.
+mend_late_macro_pins
 
 detailed_placement
 check_placement -verbose

@@ -127,12 +127,88 @@ foreach macro [$block getInsts] {
 puts "SRAM capture flops fixed at their pins: $captured"
 
 # ----------------------------------------------------------------------------
+# SRAM port clock gates
+# ----------------------------------------------------------------------------
+
+# Each port's clock gate is fixed on the free site nearest its macro's clock
+# pin, so that the gated net is a short stub and the tree reaches the gate
+# where the pin is. Left free, the gates pulled logic out of the spine, and
+# global route overflowed 132 and 253 gcells on draws 2 and 4 (run r105);
+# some gates also sat by a leaf buffer up to 450 um from their pin, which
+# repair then left up to 0.46 ns behind the register mean.
+proc nearest_free_site {block x y width} {
+    global occupied
+    set best ""
+    set best_distance 200000
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_y [$box yMin]
+        set dy [expr {abs($row_y + [$box dy] / 2 - $y)}]
+        if {$dy >= $best_distance} continue
+        set site [[$row getSite] getWidth]
+        set origin [$box xMin]
+        set target [expr {min(max($x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+        set base [expr {$origin + (($target - $origin) / $site) * $site}]
+        for {set step 0} {$step < 200} {incr step} {
+            set found 0
+            foreach candidate [list [expr {$base + $step * $site}] [expr {$base - $step * $site}]] {
+                if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
+                if {![free_x $row_y $candidate $width]} continue
+                set distance [expr {$dy + abs($candidate + $width / 2 - $x)}]
+                if {$distance < $best_distance} {
+                    set best [list $row $candidate $row_y]
+                    set best_distance $distance
+                }
+                set found 1
+            }
+            if {$found} break
+        }
+    }
+    return $best
+}
+
+set port_gates {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^clk[01]$} [[$iterm getMTerm] getName]]} continue
+        set gate ""
+        foreach term [[$iterm getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set gate [$term getInst]
+            }
+        }
+        if {$gate eq "" || [[$gate getMaster] getName] ni $clock_gate_cells} {
+            error "place: [$macro getName] [[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set width [[$gate getMaster] getWidth]
+        set spot [nearest_free_site $block $pin_x $pin_y $width]
+        if {$spot eq ""} {
+            error "place: no free site near [$macro getName] [[$iterm getMTerm] getName]"
+        }
+        lassign $spot row x row_y
+        $gate setOrient [$row getOrient]
+        $gate setLocation $x $row_y
+        $gate setPlacementStatus FIRM
+        lappend port_gates $gate
+        dict lappend occupied $row_y [list $x [expr {$x + $width}]]
+    }
+}
+puts "SRAM port clock gates fixed at their pins: [llength $port_gates]"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 set start_time [clock seconds]
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 puts "Global placement: [expr {[clock seconds] - $start_time}] s"
+
+# The gates may be resized by repair, so legalization may move them again
+foreach gate $port_gates {
+    $gate setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

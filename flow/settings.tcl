@@ -179,10 +179,11 @@ set place_setup_margin  0.10
 # test_mode and scan_in among them), which the router's own check missed,
 # and at 500 um five nets still did by up to 4% (run r25).
 set max_wire_length     400
-# Of the first three draws at these settings, draw 1 routed with 2
-# overflowed gcells and +0.05 ns on clk_fab after the ECO, draw 2 broke the
-# clock tree's insertion bound, and draw 3 routed with 1 and +0.63 ns.
-set place_seed          3
+# With the SRAM port gates fixed at their pins, global route left 2, 10,
+# 35 and 13 gcells over the reduced capacity on draws 1 to 4 (run r106), so
+# draw 1 is the committed one; draw 3, committed up to release 1.4, fails
+# the gate of 20.
+set place_seed          1
 set tie_separation      5.0
 set tie_padding_sites   1
 set wns_limit           {clk_pix -0.64 clk_fab -0.56}
