@@ -133,7 +133,18 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF) || status=1; \
 	signoff run $(SIGNOFF_60) || status=1; \
+	$(MAKE) sram-power || status=1; \
 	$(MAKE) checks || status=1; \
+	exit $$status
+
+# SRAM port clock duty and view power of both grades' sign-off, against
+# Table 6.2 of the design specification and release 1.4's 41.9 mW
+.PHONY: sram-power
+sram-power:
+	status=0; \
+	python3 scripts/sram_power.py build/signoff/ofu_72fps --period 10.716 --expected-mw 17.7 \
+	    --baseline-mw 41.9 --least-saving-mw 20 || status=1; \
+	python3 scripts/sram_power.py build/signoff/ofu --period 12.86 --expected-mw 15.0 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
