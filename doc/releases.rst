@@ -1,0 +1,278 @@
+==================================
+Occlusion-Fill Unit: Release Notes
+==================================
+
+The occlusion-fill unit ``ofu`` is released in tagged versions, which are
+listed here newest first. The notes of each release give its commit, the
+runs that its figures come from and the sign-off verdicts of its release
+run, followed by its changes and open items.
+
+1 Release 1.4
+=============
+
+Version 1.4 is the 72 fps grade. Its figures are those of Table 1 of the
+README, from run ``r102``, and it is tagged ``v1.4`` on commit 9a46cb7.
+
+Run ``r104`` ran ``make signoff`` on a clean checkout of commit 9a46cb7
+with the lock beside it, in 35 minutes. It rebuilt a routed DEF equal to
+that of ``r102``, every figure of Table 1 of the README came out the same,
+and both configurations ended::
+
+   SIGNOFF PASS ofu_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks passed but for the listed ones (the FIFO tasks of mutant
+113's proof ran out of time, and the per-net RC correlation missed), so
+``make`` exited non-zero, as it should while they stand. ``signoff run
+signoff/ofu_72fps.toml --release`` in the same checkout ended::
+
+   SIGNOFF PASS ofu_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone of 9a46cb7) passed in
+12.8 minutes. The release verdict covers the sign-off command's checks,
+and the block is not signed off while three of the project's own checks
+miss: the per-net RC correlation, the global route and the proof of
+mutant 113.
+
+Changes since 1.3:
+
+- ``clk_pix`` closes at 10.716 ns (93.312 MHz), and ``clk_fab`` stays at
+  90 MHz. The constraints choose the grade by ``OFU_GRADE``, with the
+  ingress at the grade's 45% share (4.823 ns at 72 fps, 5.8 ns at 60 fps)
+  and the crossing and reset bound at 10.3 ns (11.1 ns at 60 fps),
+- the zero rule is part of the RTL, the specifications, the testbench and
+  the model, and the ECO's files are gone from the project,
+- the technology set-up removes the gate area of the diode pins, so the
+  router's antenna check reads the SRAM inputs as sign-off does (run
+  ``r98``),
+- the tree stage sizes up single-fanout chains to late SRAM clock pins,
+- the stage margins are refitted (-1.31, +0.49 and -0.31 ns) against the
+  functional-mode route that ``make routed-timing`` reads,
+- the latency test takes the clk_pix period as a parameter and runs at
+  both grades, and the mutant proofs run in ``make checks``,
+- synthesis gives 24,312 cells, the die grows one row to
+  2,406.72 x 1,501.44 um, workload power is 154.9 mW at 72 fps and the
+  drop 0.49%.
+
+Open items (``signoff/pending`` and the run record "The 72 fps Grade"):
+
+- per-net layer RC correlation 79.1% against 90% (run ``r102``; total
+  capacitance +3.5% holds),
+- 6 gcells over the reduced capacity at global route on the committed draw
+  (run ``r102``); draws 1, 2 and 4 left 25, 2 and 14, so draw 1 stops at
+  the flow's gate of 20 (run ``r103``),
+- mutant 113's proof is undecided (the FIFO tasks ran out of time), and
+  the mutant changes the lost-word count, so it can be shown safe at best,
+- the clk_pix tree at 5.233 ns and 12 to 15 cells against the 3.8 ns asked
+  for and about 3.4 ns derived; the trunk of run ``r87`` is what was tried,
+- at 72 fps the row slot keeps 10 cycles and needs clk_fab at 89.1 MHz or
+  more, and the ingress budget that the DMA must meet is 4.822 ns,
+- the stage margins, fitted on draws 1 to 3, miss by 0.47 ns at placement
+  and 0.48 ns at the tree on draw 4.
+
+Release 1.3 stays buildable from commit 090cd7d (tag ``v1.3``): check it
+out in a clean folder with the lock of that release beside it and run
+``make signoff``, which rebuilds release 1.2's block and its zero-rule ECO
+as run ``r97`` did.
+
+2 Release 1.3
+=============
+
+Version 1.3 is tagged ``v1.3`` on commit 090cd7d. Its figures are those of
+Table 1 of the README at that tag: run ``r96`` for the changed block, built
+by ``make zero-rule`` on the frozen block that ``make`` rebuilds, and run
+``r89`` for the frozen block. ``signoff run signoff/ofu_zero_rule.toml
+--record`` on ``r96`` gave SIGNOFF PASS with 30 checks passed.
+
+Run ``r97`` ran ``make signoff`` on a clean checkout of commit 090cd7d with
+the lock beside it, in 25 minutes. It rebuilt the frozen block with a
+routed DEF equal to that of ``r89`` and the changed block with a routed DEF
+equal to that of ``r96``, and every figure of that table came out the
+same. The frozen configuration ended SIGNOFF PASS ofu: 30 passed (not
+applicable: frozen, rebuilt, levels, faults), and the ECO's configuration
+SIGNOFF PASS ofu_zero_rule: 31 passed (not applicable: rebuilt, levels,
+faults). The own checks of both blocks passed but the listed ones: the
+per-net RC correlation on both, and the ECO's incremental global route, so
+``make`` exited non-zero, as it should while they stand. ``signoff run
+signoff/ofu_zero_rule.toml --release`` on ``r97`` ended SIGNOFF PASS
+ofu_zero_rule: 31 passed.
+
+The change is configuration bit 31, reserved and ignored up to release
+1.2, which is now the zero-disparity rule of the pass (interface
+specification, section 5.4). Under it a valid pixel of disparity 0 is a
+hole in every respect. It is counted among the holes, is never a
+candidate, and is filled in pass two. Status bit 94 reports the rule of
+the period, and status bit 93 also flags a pass two whose rule differs
+from the period before it. A source written for release 1.2 that set bit
+31 now gets the rule and must clear it, because reserved bits are to be
+written as 0. With no accepted configuration setting bit 31, every word
+equals release 1.2's.
+
+The ECO's figures come from run ``r96``. It added 14 cells of the change
+and 19 slew repair buffers in filler and decap beside the ingress, gather,
+selector and egress. No start cell was moved, removed or resized, 73 nets
+were rerouted, and 54 filler and decap cells were removed and 41 placed.
+Setup and hold per clock moved by at most 1.4 ps (Table 3.1 of the run
+record "Functional ECO of the Zero Rule"), and every end that the change
+feeds has at least 5.806 ns of setup and 0.278 ns of hold slack. The ECO's
+bench runs the released bench's tests and four new ones on the patched
+copies. The released bench, run unchanged on the patched RTL, fails its
+``config`` and ``edges`` runs on status words only, because they set bit
+31 at random.
+
+Open items (``signoff/pending``):
+
+- per-net layer RC correlation 79.5% on the changed block and 79.1% on the
+  frozen block, against 90% (total capacitance +3.6% holds),
+- 6 gcells over capacity after the ECO's incremental global route and 9 at
+  the frozen block's full route, against none; no changed net is in them,
+  and every detailed route is clean,
+- from release 1.2: the clk_pix tree at 5.24 ns against 3.8 ns, the
+  timing-repair stage's miss on placement draw 1, and the view writer's
+  late clock-to-output arcs of up to about 8 ps.
+
+Release 1.2 stays buildable from commit c67f261 (tag ``v1.2``): check it
+out and run ``make signoff``. The frozen block of release 1.3 is the same
+layout, since ``make`` rebuilds it from unchanged flow files.
+
+3 Release 1.2
+=============
+
+Version 1.2 is tagged ``v1.2`` on commit c67f261. Its figures are those of
+Table 1 of the README at that tag, from run ``r89``, built from the flow of
+commit 673f262. ``signoff run signoff/ofu.toml --record`` on it gave
+SIGNOFF PASS with 29 checks passed. ``make signoff`` from a clean checkout
+of commit c67f261 with the lock beside it (run ``r91``) rebuilt a routed
+DEF equal to that of ``r89``, gave the same figures and ended::
+
+   SIGNOFF PASS ofu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and ``signoff run signoff/ofu.toml --release`` in the same checkout ended::
+
+   SIGNOFF PASS ofu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its own checks passed but for the per-net RC correlation, so ``make``
+ended with a failure, as it should while that miss stands. CI (``.ci/run``
+with an empty HOME, in a fresh clone of c67f261) passed. The release
+verdict covers the sign-off command's checks, and the block is not signed
+off while the two own checks that the README of that release names in its
+status miss (the per-net RC correlation and the global route).
+
+Changes since 1.1, with the figures of ``r62`` (1.1) and ``r89`` (1.2):
+
+- hold is repaired only at the ends under a stage's margin (0 at the
+  tree, 0.08 ns at global route, 0.06 ns in the ECO), and at
+  tt_025C_1v80 as well as ff_n40C_1v95: 242 hold buffers against 4,517,
+- the routed netlist holds 37,272 cells against 41,521 (23,479 at
+  synthesis), and 494,134 um2 of cell area against 509,299,
+- the ECO counts its whole stage, repairs slew to 20% inside each limit,
+  runs its routed repair after its antenna round and ends with one pass on
+  extracted wires; it changed 216 cells on the final draw, rounds and
+  resized cells included (the 2,588 of ``r62`` counted its first round
+  alone),
+- ``test_mode``'s nets are repaired with the case value lifted, at global
+  route and at the end of the ECO, and the antenna repair to 10% of each
+  limit runs on the detailed routes,
+- the flow times port hold against minimum delays 0.10 ns below
+  sign-off's, and the stage margins are refitted (-1.13, -0.19 and
+  +0.21 ns),
+- the clk_pix tree is unchanged (5.24 ns, 13 to 15 cells a path, against
+  5.22 ns), and its insertion bound is 5.5 ns against 6.0,
+- workload power 129.57 mW against 129.59 mW, of it the clock network
+  13.15 mW (13.16) and the combinational logic 3.61 mW (3.63),
+- ``make census`` and ``make hold-classes`` report the cells by function
+  and the hold buffers by class.
+
+Open items (``signoff/pending`` and the run record "Hold Buffers, ECO and
+the Clock Tree"):
+
+- per-net layer RC correlation 79.1% against 90% (run ``r89``), limited by
+  the lone wires,
+- 9 gcells over the reduced capacity at global route (run ``r89``; 8, 4,
+  9, 0 and 1 on draws 1 to 5 of ``r90``),
+- the clk_pix tree at 5.24 ns and 13 to 15 cells against the 3.8 ns asked
+  for and about 3.4 ns derived; the trunk of run ``r87`` reached 3.5 ns but
+  broke the clock slew at the typical corner and draw 1's setup,
+- on draw 1 the ECO changes 731 cells and ends clk_pix at -1.823 ns
+  (-1.710 ns at sign-off, with 26 pins over the slew limit, run ``r86``),
+- the view writer's late clock-to-output arcs lie up to about 8 ps above
+  the routed path, so a later run can fail the 5 ps view check.
+
+Release 1.1 stays buildable from commit e47d528 (tag ``v1.1``): check it
+out in a clean folder with the lock beside it and run ``make signoff``, as
+run ``r63`` did.
+
+4 Release 1.1
+=============
+
+Version 1.1 is tagged ``v1.1`` on commit e47d528. Its figures are those of
+Table 1 of the README at that tag, from run ``r62``, built from the flow of
+commit d79837c. ``signoff run signoff/ofu.toml`` on it gave SIGNOFF PASS
+with 29 checks passed, and ``signoff run signoff/ofu.toml --release``
+ended::
+
+   SIGNOFF PASS ofu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make signoff`` from a clean checkout of commit e47d528 with the lock
+beside it (run ``r63``) rebuilt a routed block equal to that of ``r62``,
+gave the same figures and ended::
+
+   SIGNOFF PASS ofu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its own checks passed but for the per-net RC correlation, so ``make``
+ended with a failure, as it should while that miss stands. CI (``.ci/run``
+with an empty HOME, in a fresh clone of e47d528) passed.
+
+The record check compares the run with ``runs/signoff.csv``, which the
+plain run had written, hence 30 checks there. The release bars cover the
+sign-off command's checks, so the release verdict passes while the
+project's own checks below still miss, and the block is not signed off.
+
+Changes since 1.0:
+
+- outline at 45% of the free area (2,406.72 x 1,498.72 um, 3,606,999 um2),
+  with the area taken from the keep-out corridor (170 um) and the south
+  channel, an upper row channel one gcell step wider, and the first
+  macro column's west faces off the gcell corners,
+- the core grid's met4 straps stop 13.28 um short of the SRAM faces, so
+  that the router can reach the met4 pins of port 0,
+- soft placement blockages at the west mouths of the row channels and the
+  south channel,
+- setup repair at placement on the legal placement, and stage margins
+  refitted on runs ``r50``, ``r51`` and ``r54``,
+- clock tree behind one buffer per region of the spine and the channels,
+  with 200 um sink clusters: 5.22 ns and 13 to 15 cells a path against
+  5.81 ns and 15 to 18, and 4,517 hold buffers against 5,144,
+- global-route gate at 20 gcells (30), and the ECO's antenna repair to 10%
+  of each limit,
+- the floorplan check holds the utilization to 45% within one row, and
+  ``make clock-depth`` reports the tree level by level.
+
+Open items (``signoff/pending`` and the run record "Outline at 45% and
+Seed Spread"):
+
+- per-net layer RC correlation 80.2% against 90% (run ``r62``), after three
+  kinds of attempt, limited by the lone wires,
+- 13 gcells over the reduced capacity at global route (run ``r62``; 6 and 0
+  on draws 1 and 2), at the upper row channel's west mouth,
+- the clk_pix tree's depth, 5.22 ns and 13 to 15 cells against about 3.4 ns
+  and 9 cells, set by the subtrees of the egress FIFO's clock gates,
+- draw 1 of the committed flow misses clk_pix timing after the ECO
+  (-4.682 ns), and the placement stage margin holds on three of five runs.
+
+5 Release 1.0
+=============
+
+Version 1.0 is tagged ``v1.0`` on commit 649f291. Its figures came from
+runs ``r41`` to ``r43``: setup +1.013 ns, hold +0.108 ns, die 2,416.84 x
+1,504.16 um at 43.5% of the free area, and SIGNOFF PASS with 29 checks
+passed. ``signoff run --release`` passed on run ``r42``. It is rebuilt
+with ``git checkout 649f291`` (or ``v1.0``) in a clean folder with the lock
+beside it and ``make signoff``, as run ``r43`` did. Its open items were the
+utilization (43.5%), the per-net layer RC correlation (81.2%), the
+placement stage margin (0.636 ns off) and one gcell over the reduced
+capacity at global route.
+
+The testbench has no pending list (``tb/pending`` does not exist). The two
+surviving control mutants are argued in the design specification, section
+7.
