@@ -35,8 +35,16 @@ through chains of ``clkbuf_4`` cells that each drive only the next, so a
 pin later than the bound has its chain sized cell by cell to
 ``clkbuf_16``, from the pin upwards, until it is within half the bound
 (run ``r101``: ``u_vtrack_dr.u_sram_hi``'s ``clk0`` from +0.270 to
-+0.063 ns). The block closes at 72 fps, and the constraints choose the
-grade with ``OFU_GRADE``.
++0.063 ns). Since release 1.5 each SRAM clock pin is driven by its port's
+clock gate, which placement fixes on the free site nearest the pin before
+global placement, so that the tree reaches the gate where the pin is. A
+late pin behind a gate has the gate sized to ``sdlclkp_4`` and, if that is
+not enough, the gate's clock pin moved to the input net of its leaf buffer.
+The mending runs once after the tree is built and again after the stage's
+repair, which sizes the gates up and can leave a pin late again (run
+``r106``: three pins of draw 3 at +0.25 to +0.38 ns, after the mending
+-0.04 to -0.01 ns). The block closes at 72 fps, and the constraints
+choose the grade with ``OFU_GRADE``.
 
 The ECO starts from the finished block with its extracted parasitics. It
 repairs slew to 20% inside each limit, setup and hold, and routes the

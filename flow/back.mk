@@ -256,6 +256,13 @@ routed-timing: $(ROUTED_DIR)/routed.done
 $(ROUTED_DIR)/routed.done: scripts/routed_timing.tcl $(BACK_COMMON) $(ECO_DIR)/eco.done | back-check-tools
 	$(call back_run,$(ROUTED_DIR),routed,scripts/routed_timing.tcl,OFU_MODE=func)
 
+# Gate enables, SRAM read capture and SRAM input hold on the routed block
+.PHONY: sram-paths
+sram-paths: $(ROUTED_DIR)/sram_paths.done
+
+$(ROUTED_DIR)/sram_paths.done: scripts/sram_paths.tcl $(BACK_COMMON) $(ECO_DIR)/eco.done | back-check-tools
+	$(call back_run,$(ROUTED_DIR),sram_paths,scripts/sram_paths.tcl,OFU_MODE=func)
+
 stage-margins: $(ROUTED_DIR)/routed.done
 	$(BACK_PYTHON) scripts/stage_margins.py --results $(BACK_RESULTS) \
 	    --settings flow/stage_margins.tcl --routed $(ROUTED_DIR)/routed_timing.rpt
