@@ -181,6 +181,44 @@ if {$worst > $target || $case_worst > $case_target} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Clock leaves at the typical corner
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every register clock pin to 150 ps at each corner, and the
+# repairs above leave clock nets alone. On draw 1 of run r107 a FIFO
+# entry's leaf, a clkbuf_8 with 21 antenna diodes on 190 um of wire, read
+# 166 ps at tt_025C_1v80. Each leaf whose registers read over the target
+# there has its buffer sized to the largest clock buffer.
+extract_corners $stage_dir
+set_max_transition $eco_clock_slew_target -clock_path [all_clocks]
+with_output_to_variable slews [list report_check_types -max_slew -corner $eco_clock_slew_corner \
+    -violators -digits 4]
+set largest_clock_buffer [lindex $tech(clock_buffer) end]
+set leaves [dict create]
+foreach line [split $slews \n] {
+    if {![regexp {^(\S+)/CLK\s} $line -> register]} continue
+    set driver [get_pins -of_objects [get_nets -of_objects [sta::find_pin $register/CLK]] \
+        -filter "direction==output"]
+    set leaf [get_full_name [get_cells -of_objects $driver]]
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {$master in $tech(clock_buffer) && $master ne $largest_clock_buffer} {
+        dict set leaves $leaf 1
+    }
+}
+set_max_transition 1.5 -clock_path [all_clocks]
+puts "eco: [dict size $leaves] clock leaves over $eco_clock_slew_target ns at $eco_clock_slew_corner"
+if {[dict size $leaves]} {
+    set snapshot [cell_snapshot]
+    global_route -start_incremental
+    foreach leaf [dict keys $leaves] {
+        puts "eco: clock leaf $leaf sized to $largest_clock_buffer"
+        replace_cell $leaf $largest_clock_buffer
+    }
+    lassign [place_and_route_changes $snapshot] pass_cells pass_nets
+    puts "eco: clock leaves, $pass_cells cells, $pass_nets nets routed again"
+}
+
 fill_rows
 global_connect
 check_placement -verbose

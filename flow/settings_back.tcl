@@ -179,6 +179,11 @@ set eco_slew_margin    20
 set eco_hold_margin    0.06
 set eco_routed_rounds  3
 
+# Sign-off's clock slew limit on register clock pins is 150 ps, and the ECO
+# sizes a leaf whose registers read over 90% of it at the typical corner.
+set eco_clock_slew_target 0.135
+set eco_clock_slew_corner tt_025C_1v80
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
