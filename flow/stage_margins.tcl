@@ -15,6 +15,14 @@
 # +1.679 ns (placement) and +0.703, +1.104 and +0.868 ns (tree). Draw 4
 # (routed +0.879 ns) was held out: its synthesis margin holds, and its
 # placement and tree read 0.47 and 0.48 ns off.
-set stage_margin(synthesis) -1.31
+#
+# With the SRAM port gates in the RTL, synthesis maps the egress pixel
+# counter, its worst clk_pix path, 0.71 ns faster (+0.561 ns), while the
+# routed figures stay (draws 1 and 2 of runs r108 and r109, +1.002 and
+# +1.191 ns). The synthesis margin is refitted to the middle of those two.
+# Draw 3 fails the global-route gate, and draw 4 (+0.193 ns) is held out
+# as before. Placement and the tree keep their margins: on draws 1 and 2
+# they read +0.069 and +0.245 ns, and -0.067 and +0.247 ns off.
+set stage_margin(synthesis) -0.54
 set stage_margin(placement)  0.49
 set stage_margin(cts)       -0.31
