@@ -340,7 +340,7 @@ test or run that covers it.
        the tree is built and again after the stage's repair. The design
        specification (section 3.2) and the flow document give the rule.
      - clock-tree stage's macro-offset report and sign-off slack at ss,
-       ff and tt of the release 1.5 run
+       ff and tt of run ``r108``
    * - 2
      - The saving is the typical view's price of a deselected clock edge.
        The view gives ``clk0`` and ``clk1`` the same 13.808 pJ (512x32) and
@@ -359,7 +359,7 @@ test or run that covers it.
        view and as the most that the gating can save, in the release notes
        and in the integration notes (section 9.3). The saving in silicon
        was not checked.
-     - sign-off power of the release 1.5 run against 154.9 mW on ``r102``,
+     - sign-off power of run ``r108`` against 154.9 mW on ``r102``,
        marked as an estimate
    * - 3
      - No document states the enable rule, its reason or the behaviour in
@@ -379,8 +379,7 @@ test or run that covers it.
        rules of section 3.1. Section 4.3 lists the port gates, and section
        3.2 counts the gate's delay. The interface specification needs no
        change, because no port changes.
-     - bench and its parked-port check; scan shift test of the release
-       1.5 run
+     - bench and its parked-port check; scan shift test of run ``r108``
 
 The other cases held. In the RTL a port always gets one more edge after
 its last selected one, which samples the select high: the read port of
@@ -415,4 +414,14 @@ mismatches, and the read hold term removed from the 512x32 or the 256x32
 wrapper failed all 12 on the parked-port check (``u_vtrack_v.u_sram_lo``
 and ``u_side_delay.u_sram_s``, port 1). A write enable held high passed
 every run, so it changes no output, and the mutant check replaces it.
-Each result is to be repeated on the release 1.5 run.
+On the block of run ``r108`` sign-off's mutant check caught 30 of 30
+mutants and 19 of 20 in control logic, and set aside one (91, the window's
+shift stuck at 1); its draw held no mutant of the new hold registers or
+gate enables, so the cases above on copies are what covers them. The
+bench's parked-port check passed every run, and the
+check stopped a copy whose write port is gated to its selected cycles only
+(``tests/run_parked_port.sh``). The gate enables kept +2.055 ns, the read
+capture +3.735 ns and the SRAM inputs +0.153 ns of hold at ff_n40C_1v95
+and +0.225 ns at tt_025C_1v80 (``make sram-paths``). At the end of the
+tree stage every SRAM pin was within -0.011 to +0.096 ns of the register
+mean, and the 92 hold buffers include none at an SRAM pin.

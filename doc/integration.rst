@@ -17,32 +17,46 @@ The block is built in two speed grades from one layout. It is closed at
 72 fps (``clk_pix`` 10.716 ns, 93.312 MHz) and signed off on the same
 layout at 60 fps (``clk_pix`` 12.86 ns, 77.76 MHz). ``clk_fab`` is 11.11 ns
 in both. The zero-disparity rule is part of the RTL, and ``make`` alone
-builds the block.
+builds the block. Since release 1.5 the RTL gates the clock of each SRAM
+port with its use (section 3.3), which changes nothing at the ports.
 
 The die is 2,406.72 x 1,501.44 um (3,613,546 um2). The logic spine runs
 along the west edge, and the nine macros form a grid of three rows east of
 it. The read-capture flops of the northern macro row are placed in a strip
-of 30.9 um along the north edge. The synthesized netlist has 24,312 cells,
-and the routed netlist of run ``r102`` 38,854 cells besides the macros,
-without taps, decap and filler.
+of 30.9 um along the north edge. The synthesized netlist has 24,749 cells,
+and the routed netlist of run ``r108`` 38,954 cells besides the macros,
+without taps, decap and filler (24,312 and 38,854 on ``r102``). The RTL of
+release 1.5 adds 18 clock gates and 18 hold registers, and the rest of the
+growth was not traced.
 
-Every figure in these notes is taken from run ``r102``, the routed run of
-release 1.4, and names it, unless another run is named. Run ``r102``
-synthesizes and places the netlist at 10.716 ns. Its outline is derived
-again from that netlist and comes out one placement row taller than that
-of release 1.2, while the macro places, pin spans and feed points are
-unchanged. Hold is repaired only at the ends that miss a stage's margin,
-at ff_n40C_1v95 and tt_025C_1v80. Antennas are repaired to 10% of each
-limit on the detailed routes, ahead of the timing-repair stage, which ends with one
-pass on extracted wires. The flow also repairs port hold against least
-delays 0.10 ns below those of sign-off (section 5). Sign-off gave SIGNOFF
-PASS on ``r102`` at 72 fps, with 29 checks passed, and on the same layout
-at 60 fps, also with 29 checks passed.
+Every figure in these notes is taken from run ``r108``, the routed run of
+release 1.5, and names it, unless another run is named. Figures of release
+1.4 are those of run ``r102``. Run ``r108`` is the committed flow on
+placement draw 1, where ``r102`` was draw 3. It synthesizes and places the
+netlist at 10.716 ns, and its die, macro places, pin spans and feed points
+are those of ``r102``. Placement fixes each SRAM port's clock gate on the
+free site nearest its macro's clock pin. With the gates fixed, draws 3, 1,
+2 and 4 left 35, 2, 10 and 13 gcells over the reduced capacity at global
+route (run ``r106``), so draw 1 became the committed draw. Hold is repaired
+only at the ends that miss a stage's margin, at ff_n40C_1v95 and
+tt_025C_1v80. Antennas are repaired to 10% of each limit on the detailed
+routes, ahead of the timing-repair stage, which ends with one pass on
+extracted wires. The flow also repairs port hold against least delays
+0.10 ns below those of sign-off (section 5).
+
+The timing-repair stage also sizes each clock leaf buffer whose registers
+read a clock slew over 135 ps at tt_025C_1v80 to ``clkbuf_16``. The first
+sign-off of this layout (run ``r107``) failed only its clock slew check,
+with 7 FIFO entry registers at 165.77 ps against 150 ps behind a
+``clkbuf_8`` leaf that carried 21 antenna diodes on 190 um of wire. On
+``r108`` the stage sized 5 leaves. Sign-off then gave SIGNOFF PASS on
+``r108`` at 72 fps, with 29 checks passed, and on the same layout at
+60 fps, also with 29 checks passed.
 
 Table 1.1 gives the worst slack that sign-off found in each mode and
 corner, with extracted parasitics and the 5% derate.
 
-.. list-table:: Table 1.1 Sign-off slack (ns, run ``r102``)
+.. list-table:: Table 1.1 Sign-off slack (ns, run ``r108``)
    :header-rows: 1
 
    * - Mode
@@ -53,60 +67,68 @@ corner, with extracted parasitics and the 5% derate.
      - Hold, 60 fps
    * - ``func``
      - ss_100C_1v60
-     - +1.093
-     - +0.201
-     - +1.093
-     - +0.201
+     - +0.993
+     - +0.366
+     - +0.993
+     - +0.366
    * - ``func``
      - tt_025C_1v80
-     - +3.083
-     - +0.089
-     - +3.083
-     - +0.089
+     - +3.003
+     - +0.149
+     - +3.003
+     - +0.149
    * - ``func``
      - ff_n40C_1v95
-     - +3.898
-     - +0.034
-     - +3.898
-     - +0.034
+     - +3.781
+     - +0.064
+     - +3.781
+     - +0.064
    * - ``shift``
      - ss_100C_1v60
-     - +1.397
-     - +0.201
-     - +2.197
-     - +0.201
+     - +2.566
+     - +0.396
+     - +3.366
+     - +0.396
    * - ``shift``
      - tt_025C_1v80
-     - +5.633
-     - +0.089
-     - +6.433
-     - +0.089
+     - +6.066
+     - +0.149
+     - +6.866
+     - +0.149
    * - ``shift``
      - ff_n40C_1v95
-     - +7.295
-     - +0.034
-     - +8.095
-     - +0.034
+     - +7.518
+     - +0.064
+     - +8.318
+     - +0.064
 
-The worst setup path in ``func`` runs on ``clk_fab``, from
-``m_axis_tready`` to the FIFO's output register, so it is the same at both
-grades. At 72 fps the worst ``clk_pix`` port group is the ``s_axis``
-inputs at +1.124 ns (Table 5.2). In ``shift`` the worst path is that from
-``rst_pix_n`` to the FIFO's write pointer, whose bound is 10.3 ns at 72 fps
-and 11.1 ns at 60 fps. Paths that start or end at an SRAM are estimates
-(section 10).
+The worst setup path in ``func`` runs on ``clk_fab``, from the FIFO's
+``out_valid`` register to its output register (``u_egress_fifo``), so it
+is the same at both grades. It has 0.100 ns less than the worst path of
+``r102`` (+1.093 ns, from ``m_axis_tready`` to the same register). At
+72 fps the worst ``clk_pix`` path starts at ``s_axis_tvalid``, at
++1.208 ns, and the flow's own report gives the ``s_axis`` inputs +1.129 ns
+(Table 5.2). In ``shift`` the worst path is that from ``rst_pix_n`` to the
+FIFO's ``drop_hold`` register, whose bound is 10.3 ns at 72 fps and
+11.1 ns at 60 fps. The worst hold, +0.064 ns at ff_n40C_1v95, is
+0.030 ns above that of ``r102``. Paths that start or end at an SRAM are
+estimates (section 10).
 
-Two items that the project checks with its own scripts stay listed as open:
+Three items that the project checks with its own scripts stay listed as
+open:
 
-- the per-net layer RC correlation, with 79.1% of the nets above 10 fF
-  within 15% of OpenRCX against 90% (run ``r102``; the total capacitance,
-  +3.5%, holds),
-- 6 gcells over the reduced capacity at the global route of ``r102``
-  (against the flow's gate of 20), after which the detailed route is clean,
-- the proof of mutant 113, whose FIFO tasks ran out of time.
+- the per-net layer RC correlation, with 78.4% of the nets above 10 fF
+  within 15% of OpenRCX against 90% (run ``r108``, 79.1% on ``r102``),
+  while the total capacitance holds at +3.0%,
+- 2 gcells over the reduced capacity at the global route of ``r108`` (6 on
+  ``r102``) against a target of zero and the flow's gate of 20, after which
+  the detailed route is clean,
+- the proof of mutant 113, whose FIFO tasks still run out of time.
 
 The first two concern the flow and the third the verification, not the
-routed block.
+routed block. The synthesis stage margin, which missed by 0.869 ns on
+``r108`` because synthesis maps its worst clk_pix path 0.71 ns faster with
+the gated RTL, was refitted to -0.54 ns and now lands within 0.099 ns.
 
 2 Views
 =======
@@ -166,10 +188,10 @@ stage's routed DEF and GDS: the abstract's size, pins and obstructions, the
 instances and port bits of both netlists, the clocks and case analysis of
 each mode's constraints, the nets of each SPEF, the layout's cells, and the
 setup and clock-to-output arcs of each timing view against the block's own
-port paths at that corner, within 5 ps. On ``r102`` every item passed, as
-Table 2.2 gives.
+port paths at that corner, within 5 ps. On the database of ``r108`` every
+item passed, as Table 2.2 gives.
 
-.. list-table:: Table 2.2 View check (run ``r102``)
+.. list-table:: Table 2.2 View check (run ``r108``)
    :header-rows: 1
 
    * - Item
@@ -184,27 +206,27 @@ Table 2.2 gives.
    * - abstract, obstructions
      - met1 to met4 blocked over the die except the 250 x 250 um keep-out
    * - netlist
-     - 38,863 instances and 256 port bits as routed, 61,532 taps, decap and
+     - 38,963 instances and 256 port bits as routed, 63,277 taps, decap and
        filler cells left out
    * - netlist with supplies
-     - 100,395 instances and 258 port bits as routed
+     - 102,240 instances and 258 port bits as routed
    * - constraints, ``func``
      - ``clk_pix`` 10.716 ns, ``clk_fab`` 11.11 ns, ``scan_en`` and
        ``test_mode`` at 0
    * - constraints, ``shift``
      - both clocks 50 ns, ``scan_en`` and ``test_mode`` at 1
    * - parasitics, three corners
-     - 38,395 nets, every one of the 38,383 routed nets of the DEF, total
-       capacitance rising from the fast (358.93 pF) to the typical
-       (406.18 pF) to the slow corner (450.54 pF)
+     - 38,220 nets, every one of the 38,208 routed nets of the DEF, total
+       capacitance rising from the fast (371.26 pF) to the typical
+       (420.19 pF) to the slow corner (465.93 pF)
    * - timing, ss_100C_1v60
      - 129 input setup arcs within 0.1 ps, 109 clock-to-output arcs within
-       3.2 ps (``scan_out[0]``)
+       2.9 ps (``scan_out[1]``)
    * - timing, ff_n40C_1v95
      - 129 input setup arcs within 0.2 ps, 109 clock-to-output arcs within
-       1.6 ps (``m_axis_tdata[15]``)
+       1.4 ps (``m_axis_tdata[33]``)
    * - layout
-     - 560 cells, top cell ``ofu``, every one of the 233 masters of the DEF
+     - 556 cells, top cell ``ofu``, every one of the 228 masters of the DEF
        laid out
 
 On ``r55`` and ``r57`` the check had failed by one arc of the slow view,
@@ -252,7 +274,8 @@ At 72 fps ``clk_pix`` is faster than ``clk_fab``, and the egress rate
 bounds a row. The 1,080-cycle row slot then holds only while ``clk_fab``
 runs at 90 MHz with no down-spread, at 89.1 MHz or more (design
 specification, section 2.1, run ``r100``). The workload run measures
-``FIGURE row_cycles`` at 1,070 cycles at 72 fps and 1,042 at 60 fps.
+``FIGURE row_cycles`` at 1,070 cycles at 72 fps and 1,042 at 60 fps on
+``r108``, as on ``r102``.
 
 3.1 Insertion delay and skew
 ----------------------------
@@ -267,9 +290,10 @@ largest distance of a sink from the mean of all the clock's registers. A
 register faces a port group when it captures from one of the group's inputs
 or launches to one of its outputs. Synchronizer stages count as registers,
 and clock gates do not. The tree does not depend on the grade. Table 3.2
-gives the figures of run ``r102``.
+gives the figures of run ``r108``, whose 9,164 ``clk_pix`` registers
+include the 18 hold registers of the SRAM port gates.
 
-.. list-table:: Table 3.2 Insertion delay and skew (ns, run ``r102``)
+.. list-table:: Table 3.2 Insertion delay and skew (ns, run ``r108``)
    :header-rows: 1
 
    * - Clock
@@ -284,143 +308,146 @@ gives the figures of run ``r102``.
    * - ``clk_pix``
      - ss_100C_1v60
      - registers
-     - 9,146
-     - 4.974
-     - 5.233
-     - 5.496
-     - 0.522
-     - 0.263
+     - 9,164
+     - 4.481
+     - 4.708
+     - 4.861
+     - 0.380
+     - 0.227
    * -
      -
      - SRAM clock pins
      - 18
-     - 4.966
-     - 5.222
-     - 5.338
-     - 0.372
-     - 0.267
+     - 4.475
+     - 4.680
+     - 4.836
+     - 0.361
+     - 0.233
    * -
      -
      - ``s_axis_*`` registers
      - 153
-     - 5.102
-     - 5.134
-     - 5.149
-     - 0.047
-     - 0.131
+     - 4.643
+     - 4.726
+     - 4.744
+     - 0.101
+     - 0.065
    * -
      -
      - scan registers
      - 16
-     - 5.004
-     - 5.226
-     - 5.448
-     - 0.443
-     - 0.228
+     - 4.542
+     - 4.685
+     - 4.793
+     - 0.251
+     - 0.166
    * - ``clk_pix``
      - ff_n40C_1v95
      - registers
-     - 9,146
-     - 1.806
-     - 1.894
-     - 1.999
-     - 0.193
-     - 0.105
+     - 9,164
+     - 1.645
+     - 1.716
+     - 1.776
+     - 0.131
+     - 0.071
    * -
      -
      - SRAM clock pins
      - 18
-     - 1.803
-     - 1.881
-     - 1.928
-     - 0.125
+     - 1.625
+     - 1.698
+     - 1.752
+     - 0.127
      - 0.091
    * -
      -
      - ``s_axis_*`` registers
      - 153
-     - 1.836
-     - 1.846
-     - 1.852
-     - 0.015
-     - 0.057
+     - 1.694
+     - 1.726
+     - 1.734
+     - 0.040
+     - 0.022
    * -
      -
      - scan registers
      - 16
-     - 1.815
-     - 1.891
-     - 1.985
-     - 0.170
-     - 0.091
+     - 1.675
+     - 1.712
+     - 1.752
+     - 0.077
+     - 0.041
    * - ``clk_fab``
      - ss_100C_1v60
      - registers
      - 140
-     - 1.668
-     - 1.698
-     - 1.754
-     - 0.086
-     - 0.056
+     - 1.628
+     - 1.683
+     - 1.722
+     - 0.094
+     - 0.055
    * -
      -
      - ``m_axis_*`` registers
      - 106
-     - 1.674
-     - 1.699
-     - 1.754
-     - 0.079
-     - 0.056
+     - 1.628
+     - 1.673
+     - 1.722
+     - 0.094
+     - 0.055
    * -
      -
      - scan registers
      - 2
-     - 1.682
-     - 1.709
-     - 1.737
-     - 0.056
-     - 0.040
+     - 1.710
+     - 1.716
+     - 1.721
+     - 0.010
+     - 0.037
    * - ``clk_fab``
      - ff_n40C_1v95
      - registers
      - 140
-     - 0.610
-     - 0.618
-     - 0.632
+     - 0.602
+     - 0.624
+     - 0.640
+     - 0.039
      - 0.022
-     - 0.013
    * -
      -
      - ``m_axis_*`` registers
      - 106
-     - 0.610
-     - 0.618
-     - 0.632
-     - 0.021
-     - 0.013
+     - 0.602
+     - 0.619
+     - 0.640
+     - 0.038
+     - 0.022
    * -
      -
      - scan registers
      - 2
-     - 0.612
-     - 0.621
      - 0.629
-     - 0.017
-     - 0.011
+     - 0.634
+     - 0.639
+     - 0.010
+     - 0.015
 
-The SRAM clock pins are the ``clk0`` and ``clk1`` pins of the nine macros.
-The earliest of them (``u_side_delay.u_sram_s.u_macro/clk1``) lies 0.267 ns
-before the register mean at ss_100C_1v60 in ``r102``, and that much is
+The SRAM clock pins are the ``clk0`` and ``clk1`` pins of the nine macros,
+each behind its port's clock gate (section 3.3). The earliest of them
+(``u_side_delay.u_sram_s.u_macro/clk1``) lies 0.233 ns before the register
+mean at ss_100C_1v60 in ``r108`` (0.267 ns on ``r102``), and that much is
 taken from the half cycle (5.358 ns at 72 fps) in which read data reaches
 its capture flops. The scan registers are the first and last flop of each
-chain. The timing-repair stage's own report, in which all three corners are loaded
-in one session, gave the same register and SRAM figures.
+chain. The timing-repair stage's own report, in which all three corners
+are loaded in one session, gave the same register and SRAM figures.
 
-Sign-off extracts the block itself and measured, on ``r102`` at 72 fps,
-port registers at most 0.277 ns (``clk_pix``) and 0.056 ns (``clk_fab``)
-from a register mean of 5.397 ns and 1.719 ns at ss_100C_1v60, against its
-limit of 0.5 ns. The worst register clock slew that it read at
-tt_025C_1v80 is 124 ps, against its limit of 150 ps.
+Sign-off extracts the block itself and measured, on ``r108`` at both
+grades, port registers at most 0.132 ns (``clk_pix``) and 0.052 ns
+(``clk_fab``) from a register mean of 4.835 ns and 1.737 ns at
+ss_100C_1v60, against its limit of 0.5 ns (0.277 ns and 0.056 ns on
+``r102``). The worst register clock slew that it read at tt_025C_1v80 is
+133 ps, against its limit of 150 ps and 124 ps on ``r102``. Without the
+clock leaf sizing of section 1 this layout read 165.77 ps (run ``r107``).
 
 3.2 Tree depth
 --------------
@@ -428,8 +455,9 @@ tt_025C_1v80 is 124 ps, against its limit of 150 ps.
 ``make clock-depth`` runs ``scripts/clock_depth.tcl`` on the timing-repair stage's
 database, one corner a session, and gives each clock's tree level by level,
 its clock gates, the root path to the register nearest the mean and the
-shares of the mean insertion delay. Table 3.3 gives both trees of ``r102``
-at ss_100C_1v60 beside the clk_pix tree of release 1.2 (``r89``).
+shares of the mean insertion delay. Table 3.3 gives both trees of ``r108``
+at ss_100C_1v60 beside the clk_pix trees of release 1.4 (``r102``) and
+release 1.2 (``r89``).
 
 .. list-table:: Table 3.3 Clock trees at ss_100C_1v60
    :header-rows: 1
@@ -437,46 +465,65 @@ at ss_100C_1v60 beside the clk_pix tree of release 1.2 (``r89``).
    * - Figure
      - clk_pix, ``r89``
      - clk_pix, ``r102``
-     - clk_fab, ``r102``
+     - clk_pix, ``r108``
+     - clk_fab, ``r108``
    * - tree levels
      - 16
      - 15
+     - 13
      - 4
    * - cells from port to register
      - 13 to 15
      - 12 to 15
+     - 11 to 13
      - 4
    * - tree buffers, leaf buffers, sinks a leaf
      - 1,549, 1,015, 9.0
      - 1,529, 1,011, 9.1
-     - 28, 21, 6.7
+     - 1,252, 877, 10.4
+     - 24, 15, 9.3
+   * - clock gates on the tree
+     - 83
+     - 83
+     - 101
+     - 0
    * - root trunk, port to first branch
      - 1.131 ns (21.6%)
      - 1.122 ns (21.4%)
-     - 0.494 ns (29.1%)
-   * - clock gates (83 on clk_pix, none on clk_fab)
+     - 0.942 ns (20.0%)
+     - 0.550 ns (32.7%)
+   * - clock gates
      - 0.299 ns (5.7%)
      - 0.312 ns (6.0%)
+     - 0.335 ns (7.1%)
      - 0 ns
    * - buffers that drive a single tree cell
      - 1.312 ns (25.1%)
      - 1.071 ns (20.5%)
+     - 1.196 ns (25.4%)
      - 0 ns
    * - branching levels
      - 2.493 ns (47.6%)
      - 2.728 ns (52.1%)
-     - 1.204 ns (70.9%)
+     - 2.236 ns (47.5%)
+     - 1.134 ns (67.3%)
    * - mean insertion delay
      - 5.235 ns
      - 5.233 ns
-     - 1.698 ns
+     - 4.708 ns
+     - 1.683 ns
 
-Every level of the clk_fab tree branches. The clk_pix tree of ``r102`` is
-5.233 ns deep at ss_100C_1v60 against the 3.8 ns that the 72 fps grade
-asks for (design specification, section 4.4). The sinks share only the
-root trunk, so with the 5% derates a path between two leaves pays about
-0.05 x 2 x (5.233 - 1.122) = 0.41 ns, 3.8% of the 10.716 ns period.
-Sign-off met setup at 72 fps with that cost included (Table 1.1).
+Every level of the clk_fab tree branches. The 18 SRAM port gates of
+``r108`` are leaves that each drive one macro clock pin, so they add gates
+but no level to the registers' paths. The clk_pix tree of ``r108`` is
+4.708 ns deep at ss_100C_1v60, 0.525 ns less than that of ``r102``,
+against the 3.8 ns that the 72 fps grade asks for (design specification,
+section 4.4). The depth follows the placement draw: with the flow of
+release 1.4, draw 1 took 4.772 ns and draw 3 5.233 ns (run ``r103``). The
+sinks share only the root trunk, so with the 5% derates a path between two
+leaves pays about 0.05 x 2 x (4.708 - 0.942) = 0.38 ns, 3.5% of the
+10.716 ns period (0.41 ns on ``r102``). Sign-off met setup at 72 fps with
+that cost included (Table 1.1).
 
 The depth that the sinks need follows from the ss Liberty and the layout
 of ``r89``. The farthest registers are those of a FIFO entry at the east
@@ -486,8 +533,8 @@ its wire take 0.55 ns, one 1 mm stage to the spine 0.45 ns, three
 branching levels of fanout 5 to the gates and the ungated leaves 1.0 ns,
 the gate 0.38 ns, and a three-cell subtree over a FIFO entry's 1.6 mm
 1.07 ns. A tree of about 9 cells and 3.4 ns (32% of the 72 fps period)
-therefore serves every sink, against the 12 to 15 cells and 5.233 ns
-measured on ``r102``.
+therefore serves every sink, against the 11 to 13 cells and 4.708 ns
+measured on ``r108`` (12 to 15 cells and 5.233 ns on ``r102``).
 
 Left to itself, the tree builder divides the sinks' box, which spans the
 die, down to the cluster diameter, and puts a buffer on every branch of
@@ -501,14 +548,16 @@ The flow therefore places one clock buffer per region on the ``clk_pix``
 net before the builder runs. The regions are the three bands of the spine
 between the side-data macros, the south channel, the two row channels and
 the north band. The builder then builds the whole tree from the port in one
-call and keeps those buffers in its tree. On ``r102`` the mean insertion
-delay is 5.233 ns against 6.121 ns on ``r57``, a path takes 12 to 15 cells
+call and keeps those buffers in its tree. On ``r108`` the mean insertion
+delay is 4.708 ns against 6.121 ns on ``r57``, a path takes 11 to 13 cells
 against 15 to 19, and the buffers that drive a single tree cell take
-1.071 ns (20.5% of the mean) against 2.067 ns (33.8%). After the tree is
-built, the flow sizes up the chain of single-fanout cells in front of any
-SRAM clock pin that lies more than 0.25 ns after the register mean, because
-on ``r101`` such a chain left ``u_vtrack_dr.u_sram_hi.u_macro/clk0``
-0.27 ns late.
+1.196 ns (25.4% of the mean) against 2.067 ns (33.8%). In release 1.4,
+after the tree was built, the flow sized up the chain of single-fanout
+cells in front of any SRAM clock pin more than 0.25 ns after the register
+mean, because on ``r101`` such a chain left
+``u_vtrack_dr.u_sram_hi.u_macro/clk0`` 0.27 ns late. Since release 1.5 the
+pin sits behind its port gate, and a late pin is mended at the gate
+(section 3.3).
 
 On ``r62`` the depth was put down to the 32 entry gates of the egress FIFO,
 which drive registers spread over 1.6 mm of the south channel. A gate per
@@ -582,16 +631,17 @@ The flow keeps the builder's tree, and its depth stays an open item. The
 tree stage's bound on the mean insertion delay is 5.5 ns
 (``flow/settings_back.tcl``), above the 4.36 to 5.04 ns that the tree
 stage took over the five draws of the release 1.2 flow (run ``r90``). On
-``r102`` it took 5.052 ns.
+``r108`` it took 4.529 ns (5.052 ns on ``r102``).
 
-The block holds 709 hold buffers on ``r102``, against 242 on ``r89`` and
-4,517 on ``r62``. The flow repairs hold only at the ends under a stage's
-margin (0 at the tree stage, 0.08 ns at global route and 0.06 ns in the
-timing-repair stage). Of the 709, 219 were placed at the tree stage on port paths, which
-the flow times against lower least delays than the constraints give
-(section 5), 281 at global route and 209 in the timing-repair stage. Table 3.5 gives them
-by the class of the ends that they serve, as ``make hold-classes`` reports
-them at ff_n40C_1v95.
+The block holds 92 hold buffers on ``r108``, against 709 on ``r102``, 242
+on ``r89`` and 4,517 on ``r62``. The flow repairs hold only at the ends
+under a stage's margin (0 at the tree stage, 0.08 ns at global route and
+0.06 ns in the timing-repair stage). Of the 92, 71 were placed at the tree
+stage on port paths, which the flow times against lower least delays than
+the constraints give (section 5), 21 at global route and none in the
+timing-repair stage (219, 281 and 209 of the 709 on ``r102``). Table 3.5
+gives them by the class of the ends that they serve, as ``make
+hold-classes`` reports them at ff_n40C_1v95.
 
 .. list-table:: Table 3.5 Hold buffers by class
    :header-rows: 1
@@ -600,40 +650,135 @@ them at ff_n40C_1v95.
      - ``r62``
      - ``r89``
      - ``r102``
+     - ``r108``
    * - scan hop
      - 3,775
      - 125
      - 450
+     - 10
    * - FIFO entry
      - 160
      - 16
      - 1
+     - 0
    * - synchronizer
      - 7
      - 2
      - 0
+     - 1
    * - port path
      - 14
      - 79
      - 223
+     - 80
    * - SRAM pin
      - 10
      - 0
      - 2
+     - 0
    * - functional
      - 551
      - 20
      - 33
+     - 1
    * - all
      - 4,517
      - 242
      - 709
+     - 92
 
-The growth against ``r89`` lies in the scan hops and the port paths. The
-clk_pix register skew at ff_n40C_1v95 is 0.193 ns on ``r102`` against
-0.158 ns on ``r89``. Sign-off met hold on ``r102`` in both modes, with a
-worst slack of +0.034 ns at ff_n40C_1v95 and +0.089 ns at tt_025C_1v80
-at both grades.
+The fall against ``r102`` lies in the scan hops and the port paths. The
+clk_pix register skew at ff_n40C_1v95 is 0.131 ns on ``r108`` against
+0.193 ns on ``r102``, and the count also varies with the draw (209 to 598
+over the five draws of the release 1.2 flow, run ``r90``). How much of the
+fall each of the two accounts for was not measured. No SRAM input needed a
+hold buffer behind the port gates (section 3.3). Sign-off met hold on
+``r108`` in both modes, with a worst slack of +0.064 ns at ff_n40C_1v95
+and +0.149 ns at tt_025C_1v80 at both grades (+0.034 ns and +0.089 ns on
+``r102``).
+
+3.3 SRAM port clocks
+--------------------
+
+Each of the 18 SRAM ports (``clk0`` and ``clk1`` of the nine macros) is
+clocked through a clock gate of its own, a ``sky130_fd_sc_hd__sdlclkp``
+cell in the SRAM wrapper (``u_write_gate`` for port 0, ``u_read_gate`` for
+port 1). A gate is enabled in every cycle that selects its port and in the
+cycle after. The macro keeps its word line, and on port 0 its write
+drivers, enabled while its clock stays low after a selected edge, so the
+edge after the last access must sample the select low and close the port
+(design specification, section 3.8). The wrapper's hold registers
+(``write_hold`` and ``read_hold``) are set while ``rst_pix_n`` is asserted,
+so every port is clocked with its select low during a reset and is closed
+when the reset is released. In ``shift`` the test enable (``scan_en``)
+opens every gate (section 8). The read-capture flops stay on the ungated
+clock, and nothing of the gating is seen at the ports. In every
+testbench run the project's macro models check that an edge which selects
+a port is followed by another edge within 1.5 clock periods.
+
+Placement fixes each gate on the free site nearest its macro's clock pin
+before global placement, and the clock tree balances each SRAM pin behind
+its gate with the registers. The tree stage holds every pin within 0.25 ns
+after the register mean at ss_100C_1v60. A late pin has its gate sized to
+``sdlclkp_4`` and, if that is not enough, the gate's clock moved to the
+input net of its leaf buffer, once after the tree is built and again after
+the stage's repair. At the end of the tree stage of ``r108`` the pins lay
+-0.011 to +0.096 ns from the register mean at ss_100C_1v60. Table 3.6 gives
+them on the routed block, from the timing-repair stage's clock report.
+
+.. list-table:: Table 3.6 SRAM clock pins against the register mean (ns, run ``r108``)
+   :header-rows: 1
+
+   * - Corner
+     - Register mean
+     - Earliest pin
+     - Latest pin
+   * - ss_100C_1v60
+     - 4.708
+     - -0.233 (``u_side_delay.u_sram_s``, ``clk1``)
+     - +0.128 (``u_vtrack_v.u_sram_hi``, ``clk0``)
+   * - tt_025C_1v80
+     - 2.598
+     - -0.135 (``u_side_delay.u_sram_s``, ``clk1``)
+     - +0.077 (``u_vtrack_v.u_sram_hi``, ``clk0``)
+   * - ff_n40C_1v95
+     - 1.716
+     - -0.091 (``u_side_delay.u_sram_s``, ``clk1``)
+     - +0.036 (``u_side_delay.u_sram_se``, ``clk0``)
+
+On ``r102``, without the gates, the pins lay -0.267 to +0.105 ns from the
+mean at ss_100C_1v60. ``make sram-paths`` times the paths that the gates
+touch on the routed block at 72 fps with the timing-repair stage's SPEF.
+Table 3.7 gives the worst of each. They pass through an SRAM or its gate,
+so they are estimates (section 10).
+
+.. list-table:: Table 3.7 SRAM gate and pin paths at 72 fps (ns, run ``r108``, estimate)
+   :header-rows: 1
+
+   * - Path
+     - Check, corner
+     - Worst slack
+     - Worst end
+   * - enable into a port gate
+     - setup, ss_100C_1v60
+     - +2.053
+     - ``u_vtrack_dr.u_sram_lo.u_read_gate``
+   * - read data into a capture flop
+     - setup, ss_100C_1v60
+     - +3.735
+     - ``u_vtrack_v.u_sram_lo.read_data[18]``
+   * - SRAM input pins
+     - hold, ss_100C_1v60
+     - +0.503
+     - ``u_side_delay.u_sram_s.u_macro/addr0[7]``
+   * - SRAM input pins
+     - hold, tt_025C_1v80
+     - +0.225
+     - ``u_side_delay.u_sram_s.u_macro/addr0[7]``
+   * - SRAM input pins
+     - hold, ff_n40C_1v95
+     - +0.153
+     - ``u_side_delay.u_sram_s.u_macro/addr0[7]``
 
 4 Resets
 ========
@@ -670,8 +815,8 @@ the synchronizers are bypassed, and both reset pins must be held high.
 
 The constraints count every port delay from the clock's arrival at a
 reference register, the one nearest the mean arrival of all the clock's
-registers (5.233 ns for ``clk_pix`` and 1.698 ns for ``clk_fab`` at
-ss_100C_1v60 in ``r102``, Table 3.2). An input delay of 4.823 ns therefore
+registers (4.708 ns for ``clk_pix`` and 1.683 ns for ``clk_fab`` at
+ss_100C_1v60 in ``r108``, Table 3.2). An input delay of 4.823 ns therefore
 lets the data reach the pin at most 4.823 ns after the clock edge reaches
 the block's registers on average, and the parent balances its own clock to
 that arrival. Every ``m_axis`` output and ``s_axis_tready`` come from flops.
@@ -759,12 +904,12 @@ of its corners at once, so the two can pick registers some tens of
 picoseconds apart.
 
 Table 5.2 gives the worst slack that the 72 fps budgets leave in run
-``r102``, timed with the timing-repair stage's SPEF, setup at ss_100C_1v60 and hold
-at ff_n40C_1v95, as ``make port-slack`` reports it (one mode and one
-corner a session, ``build/ofu/ports/port_slack.txt``). The report was not
-run with the 60 fps constraints.
+``r108``, timed with the timing-repair stage's SPEF, setup at ss_100C_1v60
+and hold at ff_n40C_1v95, as ``make port-slack`` reports it (one mode and
+one corner a session, ``build/ofu/ports/port_slack.txt``). The report was
+not run with the 60 fps constraints.
 
-.. list-table:: Table 5.2 Port slack at 72 fps (ns, run ``r102``)
+.. list-table:: Table 5.2 Port slack at 72 fps (ns, run ``r108``)
    :header-rows: 1
 
    * - Ports
@@ -772,33 +917,38 @@ run with the 60 fps constraints.
      - Setup, ``shift``
      - Hold, both modes
    * - ``s_axis`` inputs
-     - 1.124
-     - 25.231
-     - 0.251
+     - 1.129
+     - 25.236
+     - 0.167
    * - ``s_axis_tready``
-     - 3.714
-     - 27.821
-     - 0.159
+     - 3.589
+     - 27.696
+     - 0.340
    * - ``m_axis_tready``
-     - 1.077
-     - 25.467
-     - 0.241
+     - 1.050
+     - 25.440
+     - 0.187
    * - ``m_axis`` outputs
-     - 3.255
-     - 27.645
-     - 0.226
+     - 2.787
+     - 27.177
+     - 0.245
    * - ``scan_in``
-     - 2.050
-     - 25.620
-     - 0.240
+     - 1.996
+     - 25.566
+     - 0.219
    * - ``scan_out``
-     - 2.389
-     - 25.959
-     - 0.180
+     - 1.150
+     - 24.721
+     - 0.252
    * - ``rst_pix_n``, ``rst_fab_n`` (10.3 ns bound)
-     - 8.955
-     - 1.284
+     - 9.257
+     - 2.339
      -
+
+Against ``r102`` the largest moves are those of ``scan_out`` in ``func``
+(2.389 to 1.150 ns) and of the ``m_axis`` outputs (3.255 to 2.787 ns), and
+the reset bound in ``shift`` gained 1.055 ns (1.284 to 2.339 ns). Their
+causes were not traced.
 
 6 Pins
 ======
@@ -809,10 +959,11 @@ under the first two macro columns, and the test pins on the east edge
 between the northern and middle macro rows.
 Within its span the pin placer orders the pins by the logic that they
 connect to, so bits are not in index order, and the abstract gives each
-pin's place. Table 6.1 gives the spans of run ``r102``. The north and south
+pin's place. Table 6.1 gives the spans of run ``r108``, which are those of
+``r102``. The north and south
 pins are 0.14 x 0.485 um on met2, and the east pins 0.8 x 0.3 um on met3.
 
-.. list-table:: Table 6.1 Pin map by edge (run ``r102``, um)
+.. list-table:: Table 6.1 Pin map by edge (run ``r108``, um)
    :header-rows: 1
 
    * - Edge
@@ -843,8 +994,10 @@ pins are 0.14 x 0.485 um on met2, and the east pins 0.8 x 0.3 um on met3.
      -
 
 The unused bits ``s_axis_tdata[127:116]`` are the twelve pins at the west
-end of the north span (x = 40.71 to 50.83). ``clk_pix`` is at x = 221.03 on
-the north edge and ``clk_fab`` at x = 888.95 on the south edge. The supply
+end of the north span (x = 40.71 to 50.83). ``clk_pix`` is at x = 250.47 on
+the north edge and ``clk_fab`` at x = 1,161.27 on the south edge, where
+``r102`` had them at x = 221.03 and 888.95, because the pin order within a
+span follows the placed logic, which differs between draws. The supply
 pins are listed in section 9.
 
 7 Keep-out
@@ -872,25 +1025,40 @@ the ``clk_fab`` flops, so no chain changes clock and no lockup latch is
 needed. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Placement
 stitches each chain through 40 um columns within a horizontal band of the
 die, which keeps its hops short. Table 8.1 gives the chain lengths of run
-``r102``, which the project's scan shift test passed a pattern through.
+``r108``. The 18 hold registers of the SRAM port gates are scanned and
+lengthen chains 0 to 7 by two or three flops each.
 
-.. list-table:: Table 8.1 Scan chains (run ``r102``)
+.. list-table:: Table 8.1 Scan chains (run ``r108``)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops in each chain
-   * - 0 to 7
+   * - 0 to 2, 4 to 6
      - ``clk_pix``
-     - 1,141
+     - 1,143
+   * - 3 and 7
+     - ``clk_pix``
+     - 1,144
    * - 8
      - ``clk_fab``
      - 122
 
-A full load therefore takes 1,141 ``clk_pix`` cycles and 122 ``clk_fab``
-cycles. Placement writes the order of every chain, from the flop next to
-``scan_in`` onwards, to ``build/ofu/place/chains.txt``. Timing covers the
-modes ``func`` and ``shift``.
+A full load therefore takes 1,144 ``clk_pix`` cycles and 122 ``clk_fab``
+cycles (1,141 and 122 on ``r102``). Placement writes the order of every
+chain, from the flop next to ``scan_in`` onwards, to
+``build/ofu/place/chains.txt``. The project's scan shift test passed a
+pattern through every chain of the routed netlist of ``r108``. Timing covers the modes ``func`` and ``shift``.
+
+In ``shift`` the test enable opens every SRAM port's clock gate, so every
+macro is clocked with the select, address, write enable and data that the
+chains shift, as in release 1.4. The macros therefore take random writes.
+No output reads them, because the first row of a pass ignores the tracker
+state, DL is absent at column 0 and DR at the row's last column (design
+specification, section 3.1). In a capture cycle the gates' hold registers
+carry scan data, so a port can stay selected for that cycle, which changes
+only macro contents. The SRAM contents do not survive scan shift, and
+functional operation after a scan test needs no clearing of the macros.
 
 9 Power
 =======
@@ -904,10 +1072,10 @@ inside the block. The grid has met1 rails, met4 straps and met5 straps, and
 it ends in 3.2 x 3.2 um met5 pins at the strap ends on the east and west
 die edges. The parent feeds the block at those pins only. The straps south
 of the keep-out reach only the east edge. Table 9.1 gives the feed points of
-run ``r102``, which are also the sources of the block's own IR-drop
-analysis.
+run ``r108``, the same as on ``r102``, which are also the sources of the
+block's own IR-drop analysis.
 
-.. list-table:: Table 9.1 Feed points (met5 pin centres, run ``r102``, um)
+.. list-table:: Table 9.1 Feed points (met5 pin centres, run ``r108``, um)
    :header-rows: 1
 
    * - Net
@@ -928,19 +1096,19 @@ analysis.
 
 The specification's limit is 3% static drop per rail (54 mV at 1.8 V).
 The drops of the block and the chip add, so the chip may use what the block
-leaves of it. Sign-off analysed ``r102`` at the power of each grade
+leaves of it. Sign-off analysed ``r108`` at the power of each grade
 (section 9.3), with every feed point held at an ideal supply. At 72 fps
-(154.9 mW, about 86 mA per rail) the analysis takes 9.6 mW for each 512x32
+(129.5 mW, about 72 mA per rail) the analysis takes 9.6 mW for each 512x32
 macro and 6.0 mW for each 256x32 macro, the 60 fps figures of the
-specification scaled with the pixel clock. At 60 fps (130.0 mW, about
-72 mA per rail) it takes 8 mW and 5 mW. Table 9.2 gives the block's drop
+specification scaled with the pixel clock. At 60 fps (108.9 mW, about
+60 mA per rail) it takes 8 mW and 5 mW. Table 9.2 gives the block's drop
 and the part of the 54 mV left to the chip between its supply and the feed
 points. The worst point of both rails at both grades is
-``u_vtrack_dr.u_sram_lo`` at (1,301.57, 316.93). These figures are
-estimates, because the power rests on the specification's SRAM figures and
-a typical-only SRAM view.
+``u_vtrack_dr.u_sram_lo`` at (1,301.57, 316.93), as on ``r102``. These
+figures are estimates, because the power rests on the specification's SRAM
+figures and a typical-only SRAM view.
 
-.. list-table:: Table 9.2 Static IR drop (run ``r102``, estimate)
+.. list-table:: Table 9.2 Static IR drop (run ``r108``, estimate)
    :header-rows: 1
 
    * - Rail
@@ -948,43 +1116,57 @@ a typical-only SRAM view.
      - Block drop
      - Share of the 3%
      - Left to the chip
+     - Block drop, ``r102``
    * - ``VPWR``
      - 72 fps
-     - 8.75 mV (0.486%)
-     - 16.2%
-     - 45.3 mV
+     - 7.12 mV (0.395%)
+     - 13.2%
+     - 46.9 mV
+     - 8.75 mV
    * - ``VGND``
      - 72 fps
-     - 8.01 mV (0.445%)
-     - 14.8%
-     - 46.0 mV
+     - 6.53 mV (0.363%)
+     - 12.1%
+     - 47.5 mV
+     - 8.01 mV
    * - ``VPWR``
      - 60 fps
-     - 7.34 mV (0.408%)
-     - 13.6%
-     - 46.7 mV
+     - 5.99 mV (0.333%)
+     - 11.1%
+     - 48.0 mV
+     - 7.34 mV
    * - ``VGND``
      - 60 fps
-     - 6.72 mV (0.374%)
-     - 12.5%
-     - 47.3 mV
+     - 5.50 mV (0.306%)
+     - 10.2%
+     - 48.5 mV
+     - 6.72 mV
 
-The block's drop holds only if the chip feeds every point of Table 9.1 at
-one voltage. A strap fed at one end alone drops about three times as much
-as one fed at both ends (design specification, section 6).
+The drop fell with the power of section 9.3, by about 18% against ``r102``
+at both grades. The block's drop holds only if the
+chip feeds every point of Table 9.1 at one voltage. A strap fed at one end
+alone drops about three times as much as one fed at both ends (design
+specification, section 6).
 
 9.3 Power figures
 -----------------
 
-Sign-off took the power of ``r102`` at tt_025C_1v80 on the testbench's
+Sign-off took the power of ``r108`` at tt_025C_1v80 on the testbench's
 workload run at 72 fps (138.3 us of both passes at full rate, ``clk_pix``
 at 10.716 ns), with extracted parasitics. Each SRAM's figure is what its
 typical view gives on that activity plus the specification's figure for
 the macro at the grade, which sign-off adds to every instance (9.6 mW for
-each 512x32 and 6.0 mW for each 256x32 macro). Table 9.3 gives the
-figures, and every row that holds the SRAMs is an estimate.
+each 512x32 and 6.0 mW for each 256x32 macro). The parts below are the sums
+of sign-off's per-instance power by cell kind: SRAM macros, clock network
+(``clkbuf``, ``clkinv``, ``dlclkp`` and ``sdlclkp`` cells), flip-flops and
+combinational logic. Their totals equal sign-off's own (129.5 mW in all,
+93.7 mW of macros). Sign-off's own split puts 0.45 mW less in the clock
+network and that much more in combinational logic. The difference matches
+the power of the ``clkbuf`` and ``clkinv`` cells that synthesis and repair
+placed in data paths, which sign-off counts as logic. Table 9.3 gives the figures by cell kind beside those of
+``r102``, and every row that holds the SRAMs is an estimate.
 
-.. list-table:: Table 9.3 Power at 72 fps (run ``r102``, tt_025C_1v80)
+.. list-table:: Table 9.3 Power at 72 fps (run ``r108``, tt_025C_1v80)
    :header-rows: 1
 
    * - Part
@@ -992,50 +1174,71 @@ figures, and every row that holds the SRAMs is an estimate.
      - Typical view
      - Specification
      - Total
-   * - 512x32 macro, each (estimate)
-     - 6
-     - 5.18 mW
+     - Total, ``r102``
+   * - 512x32 macro, columns 0 to 511, each (estimate)
+     - 3
+     - 2.32 to 2.33 mW
      - 9.6 mW
+     - 11.92 to 11.93 mW
+     - 14.78 mW
+   * - 512x32 macro, columns 512 to 959, each (estimate)
+     - 3
+     - 2.05 mW
+     - 9.6 mW
+     - 11.65 mW
      - 14.78 mW
    * - 256x32 macro, each (estimate)
      - 3
-     - 3.60 mW
+     - 1.65 to 1.66 mW
      - 6.0 mW
+     - 7.65 to 7.66 mW
      - 9.60 mW
    * - all macros (estimate)
      - 9
-     - 41.9 mW
+     - 18.1 mW
      - 75.6 mW
+     - 93.7 mW
      - 117.5 mW
    * - clock network
      -
      -
      -
+     - 14.6 mW
      - 15.8 mW
    * - flip-flops
      -
      -
      -
      - 17.5 mW
+     - 17.5 mW
    * - combinational logic
      -
      -
      -
+     - 3.7 mW
      - 4.2 mW
    * - block (estimate)
      -
      -
      -
+     - 129.5 mW
      - 154.9 mW
 
 Leakage is 0.14 mW of the total. Glitch power is not counted, because the
-activity comes from a simulation without cell delays.
+activity comes from a simulation without cell delays. The block takes
+25.4 mW less than ``r102``, of which 23.8 mW is the SRAMs' typical view
+(41.9 to 18.1 mW). The clock network takes 1.2 mW less although it holds
+18 more gates, in line with its 277 fewer tree buffers (Table 3.3). The
+design specification (section 6.1) expected about 131 mW.
 
 At 60 fps sign-off took the power on the same workload with ``clk_pix`` at
 12.86 ns (161.6 us), adding 8 mW for each 512x32 and 5 mW for each 256x32
-macro. Table 9.4 gives the figures, with the same estimates as Table 9.3.
+macro. The totals again equal sign-off's own (108.9 mW, 78.3 mW of
+macros), whose split puts 0.40 mW less in the clock network and that much
+more in combinational logic. Table 9.4 gives the figures, with the same
+estimates as Table 9.3.
 
-.. list-table:: Table 9.4 Power at 60 fps (run ``r102``, tt_025C_1v80)
+.. list-table:: Table 9.4 Power at 60 fps (run ``r108``, tt_025C_1v80)
    :header-rows: 1
 
    * - Part
@@ -1043,41 +1246,112 @@ macro. Table 9.4 gives the figures, with the same estimates as Table 9.3.
      - Typical view
      - Specification
      - Total
-   * - 512x32 macro, each (estimate)
-     - 6
-     - 4.32 mW
+     - Total, ``r102``
+   * - 512x32 macro, columns 0 to 511, each (estimate)
+     - 3
+     - 1.97 mW
      - 8.0 mW
+     - 9.97 mW
+     - 12.32 mW
+   * - 512x32 macro, columns 512 to 959, each (estimate)
+     - 3
+     - 1.73 mW
+     - 8.0 mW
+     - 9.73 mW
      - 12.32 mW
    * - 256x32 macro, each (estimate)
      - 3
-     - 3.00 mW
+     - 1.40 mW
      - 5.0 mW
+     - 6.40 mW
      - 8.00 mW
    * - all macros (estimate)
      - 9
-     - 34.9 mW
+     - 15.3 mW
      - 63.0 mW
+     - 78.3 mW
      - 97.9 mW
    * - clock network
      -
      -
      -
+     - 12.5 mW
      - 13.5 mW
    * - flip-flops
      -
      -
      -
+     - 15.0 mW
      - 14.9 mW
    * - combinational logic
      -
      -
      -
+     - 3.2 mW
      - 3.6 mW
    * - block (estimate)
      -
      -
      -
+     - 108.9 mW
      - 130.0 mW
+
+The SRAMs' typical view takes 19.6 mW less than on ``r102`` (34.9 to
+15.3 mW), and the block 21.1 mW less, against about 110 mW that the design
+specification expected.
+
+Of the views' power, the clock pins take 17.86 mW at 72 fps and 15.06 mW
+at 60 fps, against the 17.7 mW and 15.0 mW that the design specification
+(section 6.1, Table 6.2) derives from the port duties. The project's SRAM
+power check measures each port's clock duty on the workload, which lies
+within 0.4 points of the port's selected cycles plus one edge for each run
+of them, and it passed at both grades.
+
+The typical view prices every clock edge alike, 13.808 pJ on the 512x32
+and 9.590 pJ on the 256x32 macro, whether or not the edge selects the port.
+Each edge that a gate removes therefore saves the price of an access, and
+the savings above are the most that the gating can save. A deselected edge
+costs less than an access in silicon, by an amount that no view of the PDK
+gives, so the saving in silicon is smaller, and it was not checked (design
+review, section 4, finding 2). The specification's 9.6 and 6.0 mW per
+macro at 72 fps (8 and 5 mW at 60 fps) do not change with the gating.
+
+9.4 Power over a frame
+----------------------
+
+The workload (both passes of a 960 x 6 image) lasts 12,909 ``clk_pix``
+cycles at 72 fps, and its reset, configuration and drain cycles weigh more
+than in a frame of 1,296,000 cycles. The design specification (section
+6.1, Table 6.2) derives the views' SRAM clock power over a frame as
+16.9 mW at 72 fps and 13.9 mW at 60 fps with the gates, against 41.7 and
+34.7 mW without them. The block's power over a frame is estimated as the
+workload total minus the views' SRAM clock pin power on the workload plus
+that over a frame. The cells' power is taken as on the workload, and the
+specification's per-macro figures as they stand. No run measured a frame.
+Table 9.5 gives the estimate.
+
+.. list-table:: Table 9.5 Power over a frame (run ``r108``, tt_025C_1v80, estimate)
+   :header-rows: 1
+
+   * - Figure
+     - 72 fps
+     - 60 fps
+   * - block on the workload (Tables 9.3 and 9.4)
+     - 129.49 mW
+     - 108.92 mW
+   * - SRAM clock pins of the views on the workload
+     - 17.86 mW
+     - 15.06 mW
+   * - SRAM clock pins of the views over a frame (design specification)
+     - 16.9 mW
+     - 13.9 mW
+   * - block over a frame (estimate)
+     - 128.5 mW
+     - 107.8 mW
+
+Over a frame the gates save at most 24.7 mW at 72 fps and 20.8 mW at
+60 fps of the views' clock power (design specification, Table 6.2), with
+the same caveat as above.
 
 10 Estimates
 ============
@@ -1087,12 +1361,59 @@ serves every corner. The following figures rest on it and are estimates:
 
 - timing of every path that starts or ends at an SRAM, at ss_100C_1v60 and
   ff_n40C_1v95, where the constraints double the derate on the SRAM cells
-  to 10%,
-- the insertion delay of the SRAM clock pins in Table 3.2, whose pin load
-  is the typical view's at every corner,
-- the SRAM and block power of Tables 9.3 and 9.4, which add the specification's
-  macro figures to the typical view's,
+  to 10%, including the gate and pin paths of Table 3.7,
+- the insertion delay of the SRAM clock pins in Tables 3.2 and 3.6, whose
+  pin load is the typical view's at every corner,
+- the SRAM and block power of Tables 9.3 and 9.4, which add the
+  specification's macro figures to the typical view's,
+- the SRAM clock power of the views and the saving of the port gates
+  (section 9.3 and Table 10.1),
+- the block's power over a frame (Table 9.5), which also takes the cells'
+  power as on the workload,
 - the IR drop of Table 9.2, which follows from that power.
 
 The timing views, the port budgets and the port slack of Table 5.2 do not
 pass through an SRAM, because every port meets a flop.
+
+The views charge a clock pin 13.808 pJ (512x32) or 9.590 pJ (256x32) on
+every rising and falling edge, whatever the select. A pin that toggles in
+every cycle therefore takes 2 x 13.808 pJ / 10.716 ns = 2.577 mW on a
+512x32 and 1.790 mW on a 256x32 macro at 72 fps, and 2.147 and 1.492 mW at
+60 fps. The 12 pins of the 512x32 and the 6 of the 256x32 macros take
+41.7 mW at 72 fps and 34.7 mW at 60 fps without the gates. Behind its gate
+a pin toggles only in its port's selected cycles and in the cycle after
+each run of them, so it takes that share of the cycles (its duty) of the
+figure. The duties over a frame, 37.9 to 43.3% at 72 fps (design
+specification, section 6.1, Table 6.1), give the frame figures, and the
+duties measured on the workload of ``r108`` give the workload figures.
+Table 10.1 gives them.
+
+.. list-table:: Table 10.1 SRAM clock pin power of the views (estimate)
+   :header-rows: 1
+
+   * - Case
+     - Without gates
+     - With gates
+     - Saving, at most
+   * - workload, 72 fps (run ``r108``)
+     - 41.7 mW
+     - 17.86 mW
+     - 23.8 mW
+   * - workload, 60 fps (run ``r108``)
+     - 34.7 mW
+     - 15.06 mW
+     - 19.7 mW
+   * - frame, 72 fps (design specification)
+     - 41.7 mW
+     - 16.9 mW
+     - 24.7 mW
+   * - frame, 60 fps (design specification)
+     - 34.7 mW
+     - 13.9 mW
+     - 20.8 mW
+
+Each saving is the most that the gates can save, because the view charges
+a deselected edge as much as an access. The saving in silicon was not
+checked (section 9.3). The views' leakage and input pin switching add
+0.24 mW at 72 fps and 0.22 mW at 60 fps to the clock pin power of
+``r108``, which gives the view totals of Tables 9.3 and 9.4.

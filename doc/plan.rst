@@ -791,7 +791,9 @@ power that the gates leave.
      - 13.9
      - 20.8
 
-The views' leakage and the switching of the macros' input pins add about
+While a reset is held every gate is open, which the workload's reset of
+about 44 cycles adds (0.16 mW at 72 fps, seen in run ``r108``). The
+views' leakage and the switching of the macros' input pins add about
 0.2 mW to each case. The sign-off power of the workload should therefore
 fall from 154.9 to about 131 mW at 72 fps and from 130.0 to about 110 mW
 at 60 fps, and the current that the grid carries for the drop by the same

@@ -7,11 +7,73 @@ listed here newest first. The notes of each release give its commit, the
 runs that its figures come from and the sign-off verdicts of its release
 run, followed by its changes and open items.
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Version 1.5 gates each SRAM port's clock with its use, which takes the
+SRAMs' typical-view power on the 72 fps workload from 41.9 to 18.1 mW and
+the block's from 154.9 to 129.5 mW. Its figures are those of Table 1 of
+the README, from run ``r108`` (placement draw 1).
+
+Release run: to be run from a clean checkout of the release commit.
+
+Changes since 1.4:
+
+- Each SRAM wrapper passes ``clk0`` and ``clk1`` through a clock gate,
+  enabled in every cycle that selects the port and in the cycle after,
+  with hold registers that are set in reset and ``scan_en`` on the test
+  enable (design specification, section 3.8). The RTL is frozen at commit
+  05ceba4. The reason is the ``r102`` power report, in which the views
+  priced every clock edge alike, selected or not.
+- The project's SRAM simulation models stop a run when a port whose last
+  edge sampled its select low sees no edge for 1.5 clock periods, and
+  ``tests/run_parked_port.sh`` shows the check pass on the RTL and fail on
+  a copy gated to its selected cycles only.
+- The design specification derives each port's duty and the clock power
+  that the gates leave, over a frame and on the workload at both grades
+  (section 6.1). ``make sram-power`` checks sign-off's power against it
+  (17.86 mW of clock pins against 17.7 mW at 72 fps, 15.06 against
+  15.0 mW at 60 fps) and the saving against release 1.4 (23.8 mW).
+- Placement fixes each port's gate next to its macro's clock pin, and the
+  tree stage mends a late gated pin by sizing the gate and then moving its
+  clock pin up one level, after the tree and again after its repair. With
+  the gates left to the placer, global route overflowed 132 and 253 gcells
+  on two draws (run ``r105``).
+- Draw 1 is the committed draw, because draw 3, committed up to release
+  1.4, overflows 35 gcells at global route with the gates (run ``r106``).
+- The ECO sizes a clock leaf whose registers read over 135 ps at
+  tt_025C_1v80, after the first sign-off of draw 1 failed sign-off's
+  150 ps clock slew on seven FIFO registers (run ``r107``).
+- The synthesis stage margin is refitted from -1.31 to -0.54 ns, because
+  synthesis maps its worst clk_pix path 0.71 ns faster with the gated RTL.
+- ``make sram-paths`` reports the gate enables (+2.055 ns), the read
+  capture (+3.735 ns) and the SRAM input hold (+0.153 ns at ff_n40C_1v95,
+  +0.225 ns at tt_025C_1v80).
+- The README is shorter, and the notes of every release are in this
+  document.
+
+Open items, each in ``signoff/pending`` with its figure and attempts:
+
+- per-net layer RC correlation, 78.4% of nets within 15% against 90%;
+- global route, 2 gcells over the reduced capacity on draw 1, and 10, 35
+  and 13 on draws 2, 3 and 4, so draw 3 fails the flow's gate;
+- mutant 113's FIFO proof, which runs out of its time limit.
+
+Weaknesses that are not limits of the specification: the clk_pix tree is
+4.708 ns against the 3.8 ns asked; draw 3 with its gate lifted ends its
+routed repair at -5.863 ns clk_pix and draw 4 misses the placement and tree
+margins (run ``r109``); the saving is the views' price of a deselected edge
+and was not checked in silicon; sign-off ran on draw 1 only.
+
+Release 1.4 is rebuilt from its tag: ``git checkout v1.4`` and ``make
+signoff`` with the lock beside the checkout.
+
+2 Release 1.4
 =============
 
 Version 1.4 is the 72 fps grade. Its figures are those of Table 1 of the
-README, from run ``r102``, and it is tagged ``v1.4`` on commit 9a46cb7.
+README at that tag, from run ``r102``, and it is tagged ``v1.4`` on commit
+9a46cb7.
 
 Run ``r104`` ran ``make signoff`` on a clean checkout of commit 9a46cb7
 with the lock beside it, in 35 minutes. It rebuilt a routed DEF equal to
@@ -75,7 +137,7 @@ out in a clean folder with the lock of that release beside it and run
 ``make signoff``, which rebuilds release 1.2's block and its zero-rule ECO
 as run ``r97`` did.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Version 1.3 is tagged ``v1.3`` on commit 090cd7d. Its figures are those of
@@ -135,7 +197,7 @@ Release 1.2 stays buildable from commit c67f261 (tag ``v1.2``): check it
 out and run ``make signoff``. The frozen block of release 1.3 is the same
 layout, since ``make`` rebuilds it from unchanged flow files.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Version 1.2 is tagged ``v1.2`` on commit c67f261. Its figures are those of
@@ -202,7 +264,7 @@ Release 1.1 stays buildable from commit e47d528 (tag ``v1.1``): check it
 out in a clean folder with the lock beside it and run ``make signoff``, as
 run ``r63`` did.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Version 1.1 is tagged ``v1.1`` on commit e47d528. Its figures are those of
@@ -260,7 +322,7 @@ Seed Spread"):
 - draw 1 of the committed flow misses clk_pix timing after the ECO
   (-4.682 ns), and the placement stage margin holds on three of five runs.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Version 1.0 is tagged ``v1.0`` on commit 649f291. Its figures came from

@@ -843,6 +843,51 @@ capacity at global route. Area is the cell area at the floorplan.
      - 6
      - 0
      - 376,858
+   * - ``r105``
+     - RTL with SRAM port gates (05ceba4), release 1.4 flow, draws 1 to 4
+     - global route; three draws over the gate
+     - +0.717, 0.239 (draws 1, 3; global route, flow)
+     -
+     -
+     - 7, 132, 39, 253
+     -
+     - 320,955 (synthesis)
+   * - ``r106``
+     - port gates fixed at their pins, late gated pins mended after repair
+     - global route on draws 1 to 4
+     - +0.614, +0.767, +0.516, -0.190 (global route, flow)
+     -
+     -
+     - 2, 10, 35, 13
+     -
+     - 320,955 (synthesis)
+   * - ``r107``
+     - committed flow, draw 1, sign-off at 72 fps
+     - sign-off, SIGNOFF FAIL on clock slew (7 pins at 165.77 ps)
+     - worst of both clocks +0.993 / 0
+     - +0.993
+     - +0.070
+     - 2
+     - 0
+     - 498,225
+   * - ``r108``
+     - clock leaves sized in the ECO, signed off at both grades
+     - sign-off, SIGNOFF PASS at 72 fps (29) and 60 fps (29)
+     - +1.208 / 0 (+2.375 at 60 fps)
+     - +0.993
+     - +0.064
+     - 2
+     - 0
+     - 498,294
+   * - ``r109``
+     - committed flow on draws 2, 3 and 4
+     - timing-repair stage; draw 3 past the gate in a copy
+     - +1.191, -5.863, +0.193 (flow, functional)
+     - +0.942, +1.005, +0.955
+     - +0.061, +0.062, +0.061
+     - 10, 35, 13
+     - 0
+     -
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -911,3 +956,8 @@ commit 9a46cb7 (tag ``v1.4``) from a clean checkout with the lock beside
 it: its routed DEF equalled that of ``r102``, both configurations ended
 SIGNOFF PASS with 30 checks, and ``signoff run --release`` of the 72 fps
 configuration passed with 30. Their record is ``r98_r104_72fps.rst``.
+
+Runs ``r105`` to ``r109`` gated each SRAM port's clock with its use,
+fixed the gates at their pins, closed the committed draw 1 and signed it
+off at both grades. In these rows the overflow counts the gcells of the
+global-route gate. Their record is ``r105_r110_sram_gating.rst``.
