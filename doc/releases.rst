@@ -13,9 +13,30 @@ run, followed by its changes and open items.
 Version 1.5 gates each SRAM port's clock with its use, which takes the
 SRAMs' typical-view power on the 72 fps workload from 41.9 to 18.1 mW and
 the block's from 154.9 to 129.5 mW. Its figures are those of Table 1 of
-the README, from run ``r108`` (placement draw 1).
+the README, from run ``r108`` (placement draw 1), and it is tagged
+``v1.5`` on commit 34dc8cc.
 
-Release run: to be run from a clean checkout of the release commit.
+Run ``r110`` ran ``make signoff`` on a clean checkout of commit 34dc8cc
+with the lock beside it, in 37 minutes. It rebuilt a routed DEF equal to
+that of ``r108``, every figure of Table 1 of the README came out the same,
+and both configurations ended::
+
+   SIGNOFF PASS ofu_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The SRAM power check passed at both grades, and the own checks passed but
+for the listed ones (the FIFO tasks of mutant 113's proof ran out of time,
+and the per-net RC correlation missed at 78.4%), so ``make`` exited
+non-zero, as it should while they stand. ``signoff run
+signoff/ofu_72fps.toml --release`` in the same checkout ended::
+
+   SIGNOFF PASS ofu_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone of 34dc8cc) passed in
+9.5 minutes. The release verdict covers the sign-off command's checks,
+and the block is not signed off while three of the project's own checks
+miss: the per-net RC correlation, the global route and the proof of
+mutant 113.
 
 Changes since 1.4:
 

@@ -888,6 +888,15 @@ capacity at global route. Area is the cell area at the floorplan.
      - 10, 35, 13
      - 0
      -
+   * - ``r110``
+     - clean checkout of 34dc8cc with the lock beside it, ``make signoff``
+     - both grades, SIGNOFF PASS (30 and 30 checks), ``--release`` PASS
+     - +1.208 / 0 (+2.375 at 60 fps)
+     - +0.993
+     - +0.064
+     - 2
+     - 0
+     - 498,294
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -960,4 +969,8 @@ configuration passed with 30. Their record is ``r98_r104_72fps.rst``.
 Runs ``r105`` to ``r109`` gated each SRAM port's clock with its use,
 fixed the gates at their pins, closed the committed draw 1 and signed it
 off at both grades. In these rows the overflow counts the gcells of the
-global-route gate. Their record is ``r105_r110_sram_gating.rst``.
+global-route gate. Run ``r110`` rebuilt the release commit 34dc8cc (tag
+``v1.5``) from a clean checkout with the lock beside it: its routed DEF
+equalled that of ``r108``, both configurations ended SIGNOFF PASS with 30
+checks, and ``signoff run --release`` of the 72 fps configuration passed
+with 30. Their record is ``r105_r110_sram_gating.rst``.

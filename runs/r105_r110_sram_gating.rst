@@ -437,8 +437,21 @@ Table 8.1 sets the block of release 1.5 against release 1.4.
      - 30 of 30, 18 of 20; 100.0%, 99.2%
      - 30 of 30, 19 of 20; 100.0%, 99.3%
 
-9 Not Checked or Failed
-=======================
+9 Release Run
+=============
+
+Run ``r110`` ran ``make signoff`` on a clean checkout of the release
+commit 34dc8cc with the lock beside it, in 37 minutes. Its routed DEF
+equals that of ``r108`` (sha256 33770dfa...), and both configurations
+ended SIGNOFF PASS with 30 checks, the lock and the record included. The
+SRAM power check passed at both grades. The own checks passed but for the
+listed per-net RC correlation (78.4%) and mutant 113's FIFO proof
+(time-out), so ``make`` exited 2. ``signoff run signoff/ofu_72fps.toml
+--release`` in the same checkout ended SIGNOFF PASS with 30 checks
+(11 minutes).
+
+10 Not Checked or Failed
+========================
 
 - Draw 3 fails the global-route gate (35 gcells), and with the gate lifted
   its routed repair ends at -5.863 ns. Draw 4 misses the placement and tree
