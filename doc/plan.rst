@@ -548,8 +548,16 @@ whose rows hold the free area that 45% needs. It starts from the least
 outline that the macro grid and the channels of section 5.2 allow, widens
 the die until the keep-out corridor keeps its width once the grid has
 snapped to the gcell grid, widens the spine while the die is narrower than
-an aspect of 1.6, and then grows the north strip a row at a time. Table 5.1
-derives it.
+an aspect of 1.65, and then grows the north strip a row at a time. The
+spine gains rows only when the grid snaps a gcell west, which can add more
+than a row of the core's width, so a widening that would overshoot the
+wanted area by more than a row gives way to a row. Table 5.1 derives it for
+release 1.2. Up to release 1.5 the aspect was 1.6. With the spare cells of
+section 5.3 that outline grew the north strip to 39 um, the logic there
+took the tracks that leave the spine above the S macro, and global route
+overflowed 30 gcells at that corner (run ``r123``). At 1.65 the spine
+widens instead, the north strip stays at 28.2 um, and the same placement
+overflowed 3 (run ``r124``).
 
 .. list-table:: Table 5.1 Outline of run r62
    :header-rows: 1
@@ -652,6 +660,161 @@ on the south edge east of the keep-out under the first two macro columns, so
 that the egress FIFO lies along the south channel, and the test pins on the
 east edge.
 Signals route on met1 to met4.
+
+5.3 Spare cells
+---------------
+
+The block carries spare cells from its first layout, so that a late fix
+changes only the metal and via masks. They are the base of a metal-only
+ECO and serve no function until one connects them. They are placed after
+synthesis, so the synthesized cell count and the cell target are those of
+the netlist, and the README counts the spares apart.
+
+The spares stand in clusters of one mix, given in Table 5.3, and in tap
+buffers, given below. The mix is
+sized from the one ECO that the block has had, the zero rule of release
+1.3, which took 14 logic cells of eight functions (``and2``, ``and2b``,
+``and4``, ``and4b``, ``nor3``, ``nor4``, ``xor2``, ``a21o``), one
+register with an asynchronous reset and 19 buffers, over nets up to
+0.5 mm long. Each of those functions maps onto at most four cells of the
+mix (an ``and4`` onto three ``and2``, a ``nor4`` onto two ``nor2`` and an
+``and2``, an inverted input onto an ``inv_2``), and a ``mux2_2`` or an
+``a21o_2`` with an input held by the tie serves as an ``and2``. The 26
+cells and 19 buffers that the zero rule would take then lie within the
+eight clusters nearest the ingress, gather, selector and egress. The
+registers are scan flops with an asynchronous reset, so that a spare
+register can hold configuration and stays in a scan chain.
+
+.. list-table:: Table 5.3 Cells of a spare cluster
+   :header-rows: 1
+
+   * - Master
+     - Cells
+     - Use
+   * - ``sdfrtp_4``
+     - 2
+     - register with reset, in a chain
+   * - ``buf_8``, ``buf_2``
+     - 2, 2
+     - buffers of two strengths
+   * - ``inv_2``
+     - 2
+     - inverters
+   * - ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``, ``xor2_2``
+     - 1 each
+     - two-input gates
+   * - ``mux2_2``
+     - 2
+     - multiplexer, hold of a register, gate
+   * - ``a21oi_2``, ``o21ai_2``, ``a21o_2``
+     - 1 each
+     - and-or gates
+   * - ``conb_1``
+     - 1
+     - the cluster's tie, high and low
+   * - ``diode_2``
+     - 1
+     - antenna diode for a changed net
+   * - total
+     - 20
+     - 215.2 um2
+
+The reach D is the largest Manhattan distance from a standard-cell site to
+the nearest spare of each kind. Because nothing can be added once the base
+is signed off, D is set by the constraints' 0.5 ns transition limit and
+not by the setup margin. At ss_100C_1v60 a spare register's output
+(``sdfrtp_4``, rising) reaches 0.45 ns, which leaves 0.05 ns for the
+wire's own slope, at 0.099 pF, and the strongest buffer (``buf_8``) at
+0.180 pF, both far below their Liberty capacitance limits. Less the
+largest spare input (0.009 pF, ``xor2_2``) and at 0.196 fF per um, the
+capacitance of met3 in the flow's slow layer RC and the highest of the
+signal layers, the register drives 457 um and the buffer 872 um of wire.
+With routes 1.2 times the Manhattan distance, the register reaches 381 um
+and the buffer 727 um. D is therefore 370 um. A spare register then drives
+any load within D of its cluster without a buffer, and clusters one tile
+apart (340 um) are within the flow's longest unbuffered wire of 400 um
+and the buffer's reach, so that a 1.5 mm net is built from its driver and
+at most four ``buf_8`` in the clusters along its way. A ``sdfrtp_1``, as
+in the zero rule, would reach only 0.2 mm.
+
+The clusters cover the whole standard-cell area (the spine, the north
+strip, the row channels and the south channel with the keep-out corridor).
+The core is cut into square tiles of 340 um. Within a tile the row pieces
+that touch form a part, and each part with at least 1,000 um2 of rows gets
+a cluster at its centroid. Parts of neighbouring tiles within half a tile
+of each other, such as the two halves of a channel that a tile edge
+splits, share one. A site then lies at most one tile pitch and the
+cluster's own width from its cluster, within D. The cells of a cluster
+take the free sites nearest its point, largest first, with a free site on
+each side of the tie (the kit's npc.2 rule), outside the placement
+blockages, whose tracks serve the channels' mouths, and are fixed before
+global placement, so that the logic is placed around them.
+
+D covers what the spares drive, but an ECO also takes signals from the
+design's own registers, most of which are ``sdfrtp_1``. Such an output
+reaches 0.45 ns at 0.033 pF. Less a ``buf_4`` input and 0.010 pF of its
+own loads it can drive 106 um of wire, 88 um of Manhattan distance, while
+a cluster may lie 370 um away. The base therefore also carries tap
+buffers: two ``buf_4`` with their own ``conb_1`` in each part of 80 um
+tiles, so that every register of the design has a tap within 88 um. A
+``buf_4`` reaches 395 um, so a tap carries the signal to the nearest
+cluster. The first ECO on a base without taps took bit 32 from the head
+register 140 um away and read 0.58 ns there (run ``r124``).
+
+Table 5.4 gives the spares of this release's outline (run ``r128``).
+
+.. list-table:: Table 5.4 Spare cells of the base
+   :header-rows: 1
+
+   * - Group
+     - Count
+     - Cells
+     - Area (um2)
+     - Reach (um), largest and D
+   * - clusters, 340 um tiles
+     - 31
+     - 620
+     - 6,671
+     - 331.7 to 362.9, D = 370, from every site
+   * - taps, 80 um tiles
+     - 208
+     - 624
+     - 3,904
+     - 77.9 (``buf_4``), D = 88, from every register
+   * - total
+     - 239
+     - 1,244
+     - 10,575
+     -
+
+The data inputs of a spare are tied low and high in turn, and every reset
+input high, through its cluster's tie cell, never straight to a rail, and
+every output is open. Two pins of one cell on one tie net put their
+contacts too close: sign-off found mcon cut spacing at the A and B pins of
+two ``xor2_2`` spares when every input was tied low (run ``r126``). The
+diode's pin is open, since a diode joins a net only when an
+ECO needs it. Spare registers sit on the clock tree of the domain around
+them and in the scan chains, as every other register does: a register
+with its clock tied off would be unclocked to the constraints, and scan
+stitching stops on it. A cluster takes the clock of most of the 16
+registers nearest it, and the cluster nearest the centroid of a domain's
+registers takes that domain, so that clk_fab, whose 142 registers lie
+along the south channel, has spare registers too. The scan enable drives
+their SCE pins, and the chains take them by location like every other
+scan flop. The combinational spares, the ties and the tie nets are
+``dont_touch``, so that no repair sizes, buffers or removes them. The
+registers are left free of it, because the tree builder stops on a
+``dont_touch`` sink, and every spare is FIRM. The spare reach check counts
+the spares by master in the routed DEF.
+
+The outline keeps 45% of the free area with the spares counted as cells,
+and the floorplan check keeps its band of 44.65 to 45%. With the spares
+the spine widens by 20.7 um (section 5.1) to a die of 2,432.48 x
+1,498.72 um (3,645,606 um2), within the die-area goal of 3,660,000 um2. The pins keep their edges and
+order and the macros their grid and orientation. The kit's spare-cell
+macro (``sky130_fd_sc_hd__macro_sparecell``) does not serve, because its
+abstract shows only a tie output, so its gates cannot be reached by a
+metal change, and the project's list of cells not to use already holds it.
 
 6 Power
 =======
@@ -981,3 +1144,22 @@ port clocks by the rule of section 3.8, with two hold registers that are
 set in reset. Nothing else in the RTL changes. Synthesis at 10.716 ns gives
 24,749 cells, against 24,312 before the change: the 18 gates and 18
 registers, their enable logic, and a different mapping of the same logic.
+
+Release 1.6 leaves the RTL as it is and adds a second change after the
+freeze, for a product request, as a patch beside it. The SoC's degraded
+mode needs holes filled with the selector's background-biased candidate
+alone, without the plane refiner's interpolation, so configuration bit 32,
+reserved up to release 1.5, turns the refiner off (interface
+specification, section 5.5). The ingress latches the bit with the other
+configuration registers when a configuration applies, gated by the range
+check, so that a rejected configuration and a reset clear it, and while
+it is set the pair count that the refiner's stage 8 reads is forced to 0,
+so the fill falls back to the chosen disparity and reports no pairs. A
+configuration applies only once every word of the pass before is written,
+so the refiner reads the ingress register directly. The change is made in
+metal from the spare cells of section 5.3, on the signed-off base, and its
+RTL, model, specification and test patches stand under
+``eco/refine_off``, so that the base's RTL, model and testbench stay the
+base's. Synthesis of the patched RTL, the reference for equivalence, gives
+24,660 cells, against 24,749 for the base, although the change adds a
+register and its gates. The difference was not traced.
