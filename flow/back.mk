@@ -263,6 +263,12 @@ sram-paths: $(ROUTED_DIR)/sram_paths.done
 $(ROUTED_DIR)/sram_paths.done: scripts/sram_paths.tcl $(BACK_COMMON) $(ECO_DIR)/eco.done | back-check-tools
 	$(call back_run,$(ROUTED_DIR),sram_paths,scripts/sram_paths.tcl,OFU_MODE=func)
 
+# Spare counts and reach of the routed DEF; the check must also fail on a
+# copy without one cluster
+.PHONY: spare-reach
+spare-reach: $(ECO_DIR)/eco.done
+	tests/run_spare_reach.sh $(ECO_DIR)/$(BACK_DESIGN).def $(BACK_RESULTS)/checks/spare_reach $(BACK_TECH)/cells.lef
+
 stage-margins: $(ROUTED_DIR)/routed.done
 	$(BACK_PYTHON) scripts/stage_margins.py --results $(BACK_RESULTS) \
 	    --settings flow/stage_margins.tcl --routed $(ROUTED_DIR)/routed_timing.rpt

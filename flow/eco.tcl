@@ -219,6 +219,68 @@ if {[dict size $leaves]} {
     puts "eco: clock leaves, $pass_cells cells, $pass_nets nets routed again"
 }
 
+# Tree nets at the slow corner
+#
+# The builder can string leaves along a channel from one buffer. On draw 2
+# of run r116 a FIFO entry's gated tree ran six leaves over 1 mm of the
+# south channel from one clkbuf_16, and their inputs read up to 0.547 ns at
+# ss_100C_1v60 at sign-off, over the 0.5 ns limit. Placement parasitics put
+# them near 0.3 ns, so the tree stage cannot see them, and sign-off and this
+# extraction differ by 0.03 to 0.07 ns either way on such nets (run r120).
+# Each clock buffer whose input reads over the target here has its driver
+# sized to the largest clock buffer, and a driver that is already the
+# largest gets one more at the centroid of those loads to drive them. Hold
+# is repaired after the split. A 400 um limit on every wire of the tree,
+# or a slew aim of 0.35 ns for the tree builder, cured the nets but took
+# global route from 18 to 47 and 48 gcells (runs r118 and r122).
+extract_corners $stage_dir
+set tree_target [expr {$limit * $eco_tree_slew_share}]
+set_max_transition $tree_target -clock_path [all_clocks]
+with_output_to_variable slews [list report_check_types -max_slew -corner $setup_corner \
+    -violators -digits 4]
+set_max_transition 1.5 -clock_path [all_clocks]
+set parents [dict create]
+set far [dict create]
+foreach line [split $slews \n] {
+    if {![regexp {^(\S+)/A\s} $line -> buffer]} continue
+    set cell [get_cells -quiet $buffer]
+    if {$cell eq "" || [get_property $cell ref_name] ni $tech(clock_buffer)} continue
+    set net [get_nets -of_objects [sta::find_pin $buffer/A]]
+    set parent [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+    if {[get_property $parent ref_name] ni $tech(clock_buffer)} continue
+    if {[get_property $parent ref_name] ne $largest_clock_buffer} {
+        dict set parents [get_full_name $parent] 1
+    } else {
+        dict lappend far [get_full_name $net] $buffer/A
+    }
+}
+puts "eco: [dict size $parents] clock buffers sized, [dict size $far] tree nets split, for inputs over [format %.3f $tree_target] ns at $setup_corner"
+if {[dict size $parents] || [dict size $far]} {
+    set snapshot [cell_snapshot]
+    global_route -start_incremental
+    foreach parent [dict keys $parents] {
+        puts "eco: clock buffer $parent sized to $largest_clock_buffer"
+        replace_cell $parent $largest_clock_buffer
+    }
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    dict for {net loads} $far {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            lassign [[[ord::get_db_block] findInst [file dirname $load]] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set location [list [expr {$sum_x / [llength $loads] / $unit}] [expr {$sum_y / [llength $loads] / $unit}]]
+        insert_buffer -buffer_cell $largest_clock_buffer -load_pins [get_pins $loads] \
+            -location $location -buffer_name clkbuf_far -net_name clknet_far
+        puts "eco: [llength $loads] loads of $net behind a new $largest_clock_buffer"
+    }
+    repair_hold $eco_hold_margin
+    lassign [place_and_route_changes $snapshot] pass_cells pass_nets
+    puts "eco: tree nets, $pass_cells cells, $pass_nets nets routed again"
+}
+
 fill_rows
 global_connect
 check_placement -verbose

@@ -74,7 +74,19 @@ foreach inst [$block getInsts] {
     incr flop_count
 }
 set placed_area [expr {$cell_area + $scan_delta}]
-set free_target [expr {$placed_area / $target_utilization}]
+
+# Spare clusters count as cells, and their number follows the rows
+source [file join $flow_dir spares.tcl]
+set cluster_area [expr {[spare_cluster_area $db $spare_mix] / $dbu / $dbu}]
+set tap_area [expr {[spare_cluster_area $db $spare_tap_mix] / $dbu / $dbu}]
+
+proc free_area_wanted {} {
+    global block placed_area cluster_area tap_area target_utilization
+    set clusters [llength [spare_cluster_points $block $::spare_tile $::spare_min_rows_area]]
+    set taps [llength [spare_cluster_points $block $::spare_tap_tile $::spare_tap_min_rows_area]]
+    set spare_area [expr {$clusters * $cluster_area + $taps * $tap_area}]
+    return [list [expr {($placed_area + $spare_area) / $target_utilization}] $clusters $taps $spare_area]
+}
 
 # ----------------------------------------------------------------------------
 # Macro slots
@@ -297,7 +309,10 @@ proc outline_width {width} {
 
 # The least outline stands where its rows already hold the free area
 # wanted. Otherwise the spine widens while the die is narrower than the
-# aspect target, and the north band grows a row at a time after that.
+# aspect target, and the north band grows a row at a time after that. The
+# spine widens only when the grid snaps a gcell west, which can add more
+# than a row of the core's width: where that would overshoot the wanted
+# area by more than a row, a row is added instead.
 set die_width  [outline_width $width_min]
 
 # The grid snaps west onto the gcell grid, so the die widens until the
@@ -307,20 +322,31 @@ while {[grid_west $die_width] < $keepout_x2 + $keepout_channel} {
 }
 set die_height [outline_height $height_min]
 lassign [build_rows $die_width $die_height] free_area
+lassign [free_area_wanted] free_target clusters taps spare_area
 for {set step 0} {$free_area < $free_target} {incr step} {
     if {$step > 500} {
         error "floorplan: no outline reaches [format %.0f $free_target] um2 of rows"
     }
     set core_height [expr {$die_height - 2 * $margin_y}]
+    set row_area [expr {$row_height * ($die_width - 2 * $margin_x)}]
+    set taller [outline_height [expr {$die_height + $row_height}]]
     if {$die_width / $die_height < $aspect_target} {
         set widening [expr {max($site_width, ($free_target - $free_area) / $core_height)}]
-        set die_width [outline_width [expr {$die_width + $widening}]]
+        set wider [outline_width [expr {$die_width + $widening}]]
+        lassign [build_rows $wider $die_height] wider_area
+        if {$wider_area > $free_target + $row_area} {
+            set die_height $taller
+        } else {
+            set die_width $wider
+        }
     } else {
-        set die_height [outline_height [expr {$die_height + $row_height}]]
+        set die_height $taller
     }
     lassign [build_rows $die_width $die_height] free_area
+    lassign [free_area_wanted] free_target clusters taps spare_area
 }
 lassign [build_rows $die_width $die_height] free_area grid_x
+set placed_area [expr {$placed_area + $spare_area}]
 set core_height [expr {$die_height - 2 * $margin_y}]
 
 set core_width   [expr {$die_width - 2 * $margin_x}]
@@ -340,7 +366,8 @@ set north_band   [expr {$die_height - $grid_top}]
 puts "Outline derivation"
 puts [format "  %-34s %12.0f um2" "synthesized cell area" $cell_area]
 puts [format "  %-34s %12.0f um2  (%d flops)" "scan flop growth" $scan_delta $flop_count]
-puts [format "  %-34s %12.0f um2" "cell area at the floorplan" $placed_area]
+puts [format "  %-34s %12.0f um2  (%d clusters, %d taps)" "spare cells" $spare_area $clusters $taps]
+puts [format "  %-34s %12.0f um2" "cell area with the spares" $placed_area]
 puts [format "  %-34s %12.0f um2" "free area for [expr {round($target_utilization * 100)}] %" $free_target]
 puts [format "  %-34s %12.2f x %.2f um" "least outline for the grid" [outline_width $width_min] [outline_height $height_min]]
 puts [format "  %-34s %12.2f x %.2f um" "die" $die_width $die_height]

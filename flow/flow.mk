@@ -5,8 +5,8 @@
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
 
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/pins.tcl
-PLACE_SCRIPTS     := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/spares.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/pins.tcl
+PLACE_SCRIPTS     := flow/settings.tcl flow/spares.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 CHECK_SCRIPTS     := flow/settings.tcl scripts/check_floorplan.tcl
 
 # Open-source OpenROAD reads the DEF for the check, apart from the tools

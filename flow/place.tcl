@@ -198,6 +198,20 @@ foreach macro [$block getInsts] {
 puts "SRAM port clock gates fixed at their pins: [llength $port_gates]"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The clusters of section 5.3 of the design specification are fixed before
+# global placement, so that the logic is placed around them
+source [file join $flow_dir spares.tcl]
+spare_keep_blockages $block
+set spare_points [spare_cluster_points $block $spare_tile $spare_min_rows_area]
+set spares [spare_place $block $spare_points $spare_mix %s%02d]
+set tap_points [spare_cluster_points $block $spare_tap_tile $spare_tap_min_rows_area]
+set taps [spare_place $block $tap_points $spare_tap_mix %st%03d]
+puts "Spare cells fixed: [llength $spares] in [llength $spare_points] clusters, [llength $taps] in [llength $tap_points] taps"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -222,6 +236,7 @@ source [file join $flow_dir scan_stitch.tcl]
 
 repair_tie_fanout -separation $tie_separation [join $tie_low_cell /]
 repair_tie_fanout -separation $tie_separation [join $tie_high_cell /]
+puts "Spare inputs tied: [spare_tie $block]"
 global_connect
 
 # Port buffers

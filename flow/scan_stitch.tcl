@@ -43,6 +43,15 @@ proc clock_port {iterm} {
     return ""
 }
 
+# Spare registers join the clock of the registers around them first, so
+# that the chains take them in
+set spare_domains [spare_connect_clocks $block]
+set spare_counts [dict create]
+dict for {cluster port} $spare_domains {
+    dict incr spare_counts $port
+}
+puts "Spare clusters by clock: $spare_counts"
+
 set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -49,7 +49,7 @@ set ground_net       VGND
 # refiner and selector compact.
 set target_utilization  0.45
 set utilization_band    0.02
-set aspect_target       1.6
+set aspect_target       1.65
 set aspect_band         {1.35 1.65}
 set core_margin         {10.12 10.88}
 set keepout_box         {0 0 250 250}
@@ -179,12 +179,49 @@ set place_setup_margin  0.10
 # test_mode and scan_in among them), which the router's own check missed,
 # and at 500 um five nets still did by up to 4% (run r25).
 set max_wire_length     400
-# With the SRAM port gates fixed at their pins, global route left 2, 10,
-# 35 and 13 gcells over the reduced capacity on draws 1 to 4 (run r106), so
-# draw 1 is the committed one; draw 3, committed up to release 1.4, fails
-# the gate of 20.
-set place_seed          1
+# With the spare cells of release 1.6, global route left 15, 1, 154 and
+# 284 gcells over the reduced capacity on draws 1 to 4 (runs r132 and
+# r128), so draw 2 is the committed one; release 1.5 committed draw 1.
+set place_seed          2
 set tie_separation      5.0
 set tie_padding_sites   1
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One cluster for each part of a tile that holds rows, so that every site
+# lies within the reach of section 5.3 of the design specification
+set spare_prefix        spare_
+set spare_reach         370.0
+set spare_tile          340.0
+set spare_min_rows_area 1000.0
+set spare_mix {
+    sky130_fd_sc_hd__sdfrtp_4 2
+    sky130_fd_sc_hd__buf_8    2
+    sky130_fd_sc_hd__buf_2    2
+    sky130_fd_sc_hd__inv_2    2
+    sky130_fd_sc_hd__nand2_2  1
+    sky130_fd_sc_hd__nor2_2   1
+    sky130_fd_sc_hd__and2_2   1
+    sky130_fd_sc_hd__or2_2    1
+    sky130_fd_sc_hd__xor2_2   1
+    sky130_fd_sc_hd__mux2_2   2
+    sky130_fd_sc_hd__a21oi_2  1
+    sky130_fd_sc_hd__o21ai_2  1
+    sky130_fd_sc_hd__a21o_2   1
+    sky130_fd_sc_hd__conb_1   1
+    sky130_fd_sc_hd__diode_2  1
+}
+
+# Tap buffers on a finer tile, each with its own tie, so that a weak
+# register output has a spare buffer within its reach
+set spare_tap_reach     88.0
+set spare_tap_tile      80.0
+set spare_tap_min_rows_area 400.0
+set spare_tap_mix {
+    sky130_fd_sc_hd__buf_4    2
+    sky130_fd_sc_hd__conb_1   1
+}
 set wns_limit           {clk_pix -0.64 clk_fab -0.56}
 set report_paths        5

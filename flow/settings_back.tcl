@@ -69,6 +69,11 @@ set clock_layers   met2-met4
 # conb_1 beside some cells breaks npc.2.
 set conb_padding   1
 
+# Spare cells keep the name prefix that placement gives them, and a tap
+# buffer reaches a weak register output within this distance
+set spare_prefix   spare_
+set spare_tap_reach 88.0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -183,6 +188,10 @@ set eco_routed_rounds  3
 # sizes a leaf whose registers read over 90% of it at the typical corner.
 set eco_clock_slew_target 0.135
 set eco_clock_slew_corner tt_025C_1v80
+
+# Clock buffer inputs over this share of the slew limit at the slow corner
+# get a larger or a further driver
+set eco_tree_slew_share   0.90
 
 # ----------------------------------------------------------------------------
 # Views

@@ -23,6 +23,15 @@
 # Draw 3 fails the global-route gate, and draw 4 (+0.193 ns) is held out
 # as before. Placement and the tree keep their margins: on draws 1 and 2
 # they read +0.069 and +0.245 ns, and -0.067 and +0.247 ns off.
-set stage_margin(synthesis) -0.54
-set stage_margin(placement)  0.49
-set stage_margin(cts)       -0.31
+#
+# The spare cells, fixed before global placement, and the wider spine of
+# release 1.6 moved every stage against the route. On draws 1 and 2 of
+# the spare base (runs r132 and r128, routed +1.406 and +0.967 ns) the
+# stages read -0.845 and -0.406 ns (synthesis), -0.056 and +0.186 ns
+# (placement) and -0.461 and -0.231 ns (tree) from the route, and the
+# placement margin of 0.49 left draw 2 0.304 ns off. Each margin is
+# refitted to the middle of those two draws; draws 3 and 4 fail the
+# global-route gate. The cause of the shift was not traced.
+set stage_margin(synthesis) -0.63
+set stage_margin(placement)  0.07
+set stage_margin(cts)       -0.35

@@ -88,7 +88,7 @@ proc source_of {net} {
             }
         }
         set master_name [[$inst getMaster] getName]
-        if {[llength $inputs] == 1 && [regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal)} $master_name]} {
+        if {[llength $inputs] == 1 && [regexp {__(buf|inv|clkbuf|clkinv|clkdlybuf|dlygate|dlymetal)} $master_name]} {
             set net [[lindex $inputs 0] getNet]
             continue
         }
@@ -121,8 +121,20 @@ proc check_rules {} {
     # Utilization at the floorplan
     # ------------------------------------------------------------------------
 
+    # Spare cells are placed after the floorplan and count as cells
+    set placed [load_def $placed_def]
+    set spare_area 0.0
+    set spare_count 0
+    foreach inst [$placed getInsts] {
+        if {[string match "$::spare_prefix*" [$inst getName]]} {
+            set master [$inst getMaster]
+            set spare_area [expr {$spare_area + [um $placed [$master getWidth]] * [um $placed [$master getHeight]]}]
+            incr spare_count
+        }
+    }
+
     set block [load_def $floorplan_def]
-    set cell_area 0.0
+    set cell_area $spare_area
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getName] eq $::tap_cell} {
@@ -144,15 +156,14 @@ proc check_rules {} {
     set row_area [expr {[um $block [[$row getSite] getHeight]] * ([um $block [$die dx]] - 2 * [lindex $::core_margin 0])}]
     set lowest [expr {$::target_utilization * $free_area / ($free_area + $row_area)}]
     check utilization [expr {$utilization <= $::target_utilization + 0.0005 && $utilization >= $lowest}] \
-        [format "%.2f %% of %.0f um2 free, target %.0f %% (least %.2f %% at a row of %.0f um2)" \
-            [expr {100 * $utilization}] $free_area [expr {100 * $::target_utilization}] \
+        [format "%.2f %% of %.0f um2 free, %d spare cells of %.0f um2 counted, target %.0f %% (least %.2f %% at a row of %.0f um2)" \
+            [expr {100 * $utilization}] $free_area $spare_count $spare_area [expr {100 * $::target_utilization}] \
             [expr {100 * $lowest}] $row_area]
 
     # ------------------------------------------------------------------------
     # Placed design
     # ------------------------------------------------------------------------
 
-    set placed [load_def $placed_def]
     set block $placed
     set tech [[$block getDataBase] getTech]
     set dbu [$block getDefUnits]
