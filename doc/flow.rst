@@ -501,3 +501,84 @@ that remain. It runs at the end of detailed routing, so that the ECO's slew
 repair sees the diodes' load, and the ECO repeats it for the nets that it
 changed. On ``r89`` the ECO added 9 diodes (1,373 on draw 3 of ``r72``,
 when the repair ran only in the ECO), and sign-off finds no antenna fault.
+
+7 Metal-Only ECO
+================
+
+A block made for metal-only fixes carries spare cells from its first
+layout, and a late change is then made by wiring spares of the signed-off
+block. The flow of release 1.6 does both, and the next blocks can take it
+as it stands. The design specification, section 5.3, derives the spare
+plan, and the ECO's own specification gives the first change made with it.
+
+7.1 Spare plan
+--------------
+
+The placement stage places the spares before global placement
+(``flow/spares.tcl``, settings under "Spare cells" in
+``flow/settings.tcl``). The core is cut into tiles of ``spare_tile``, and
+each part of a tile with rows gets a cluster of ``spare_mix`` at its
+centroid, outside the placement blockages. A finer tile of
+``spare_tap_tile`` gets tap buffers (``spare_tap_mix``), so that a weak
+register output has a buffer within ``spare_tap_reach``. The floorplan
+counts the spares as cells when it sizes the outline. Data inputs are tied
+low and high in turn to the group's own tie cell, resets high, and
+outputs stay open. Registers take the clock of the registers around them
+before the chains are cut, and join the chains. Combinational spares, ties
+and tie nets are dont_touch, and every spare is FIRM, so no stage moves,
+sizes or removes them. ``make spare-reach`` counts the spares of each kind
+in the routed DEF and measures their reach, against D from every site for
+the clusters and against the tap reach from every register for the taps.
+It must also fail on a copy of the DEF without cluster 00, and shows that
+each time.
+
+7.2 Change
+----------
+
+A change stands beside the base as patches (RTL, specification, model,
+test) that make applies to copies under ``build/NAME/src``, with a design
+file and sign-off configurations of its own, so that the base's files
+stay the base's. Synthesis of the patched RTL gives the reference netlist
+for equivalence. The layout change is a script that starts from the
+base's routed database and extracted parasitics, and:
+
+1. finds the design's objects by name,
+2. chooses spares by a mapping that it states: each the free spare of its
+   kind nearest the design cell it serves, a tap buffer within the tap
+   reach of a weak driver, and ``buf_8`` spares at most 400 um apart to
+   carry a signal farther,
+3. moves spare pins from their tie nets to their new nets, lifting and
+   setting dont_touch around each edit,
+4. removes the changed nets' wires, runs the global route incrementally,
+   and routes the changed nets in detail with every other routed net held
+   as special, so that the router moves no other wire, then checks the
+   whole block,
+5. extracts, reports the change's paths, and writes the database, DEF and
+   netlist, from which make writes the GDS and the views.
+
+No repair runs, and no cell is added, removed, moved or resized.
+
+7.3 Checks
+----------
+
+The change's sign-off configurations keep the base in a [frozen] table
+(ports, pins, pin order, outline, placement, base layers and clock tree),
+with goals of 0 cells added, removed, moved or resized and a bound on the
+nets rerouted that the change's specification derives from its mapping.
+``make base-masks`` compares the base's GDS and the changed GDS by XOR on
+the layers below the metal 1 contact, and must fail on a copy with one
+cell moved. ``make refine-off-checks`` runs the base's own checks on the
+changed block.
+
+7.4 Limits
+----------
+
+- The mapping is written for each change. A synthesis of the difference
+  onto the spare masters is not part of the flow.
+- Without the held nets the router moved 8 neighbouring nets for 28
+  changed ones (run ``r127``).
+- A design net that is already near its slew limit can break it with a
+  tap's load, and a change that needs more of one kind than the nearest
+  clusters hold takes spares farther away, with longer wires.
+- Hold cannot be repaired with buffers, only with the choice of spares and
+  routes.
