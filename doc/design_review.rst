@@ -425,3 +425,279 @@ capture +3.735 ns and the SRAM inputs +0.153 ns of hold at ff_n40C_1v95
 and +0.225 ns at tt_025C_1v80 (``make sram-paths``). At the end of the
 tree stage every SRAM pin was within -0.011 to +0.096 ns of the register
 mean, and the 92 hold buffers include none at an SRAM pin.
+
+5 Review of the Spare Cells and Refinement Off
+==============================================
+
+Release 1.6 adds spare cells to the layout (design specification, section
+5.3) and then makes configuration bit 32, refinement off, in metal only on
+that base (Metal-Only ECO of Refinement Off). Both were
+read against the requirements, the design and interface specifications,
+the flow and ECO scripts, the routed base (``build/ofu/eco``), the changed
+layout and its reports (``build/refine_off/layout``) and the sign-off logs
+of both, runs ``r128`` (base) and ``r130`` (changed block), at both grades,
+before either was committed. The fixes were made after the review, and
+runs ``r134`` to ``r140`` cover them.
+Concrete cases were worked through the RTL, the netlists and the sign-off
+timing reports. Three copies were run in the bench of the 72 fps
+configuration, built as sign-off builds it: the locked testbench and model
+on the patched RTL, the patched bench on the patched RTL, and the patched
+bench on a copy whose ingress loads bit 32 while the parser waits for the
+drain. Earlier scratch runs were also used, and are named where they
+appear: equivalence runs of the base's routed netlist with the spares
+removed and of the changed netlist against the patched RTL, the latency
+test on the patched RTL at both grades, and a static timing session that
+read the flow's extraction of both layouts. Table 5.1 lists the six faults
+found, the fix for each and the test or run that covers it.
+
+.. list-table:: Table 5.1 Review findings of release 1.6
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - The reach D of section 5.3 is derived for a spare register's output
+       and for ``buf_8``, but the change also drives design loads from
+       spare gates. Cluster 01's two ``mux2_2``, its ``and2_2`` and its
+       ``a21o_2`` went to the register's hold, its load gate and the gates
+       of ``pairs_7[0]`` and ``pairs_7[1]``, so the gate of ``pairs_7[2]``
+       is ``spare_02_mux2_2_1``, 233 um from that register and 334 um from
+       the refinement-off register. Its output carries 57.3 fF back to
+       stage 8 and reads 0.4771 ns at ss_100C_1v60 in sign-off's path
+       report of ``r130``, against the 0.5 ns limit. The same path
+       (``spare_01_sdfrtp_4_0/Q`` through that gate to
+       ``u_refine.simple_8[12]``) is now the block's worst setup at
+       72 fps, +0.697 ns against +1.089 ns on the base. From that one
+       point a ``mux2_2`` reaches 0.5 ns at about 0.06 pF, about 250 um of
+       Manhattan distance with the plan's wire figures (an estimate), less
+       than D = 370 um, so a gate taken from the nearest cluster can break
+       sign-off's slew check where nothing can be added. The script also
+       holds every hop to 400 um whatever drives it, a ``buf_4`` tap
+       (reach 395 um) included.
+     - serious
+     - Taken in part. The change script takes the pair gates first, keeps the
+       register and its multiplexer in one cluster, and stands the load
+       gate beside ``config_ok``, so that each weak spare output drives
+       inside its cluster or through a tap (runs ``r134`` and ``r139``). On
+       ``r139`` the flow's extraction shows no changed net over the slew
+       limit and the change's worst setup path keeps +1.080 ns. A reach for
+       each spare gate is not derived; the ECO's specification lists that
+       as a limit.
+     - the change's path report of ``r139``; sign-off slew and setup of
+       the changed block at both grades (``r140``)
+   * - 2
+     - The base's design file holds twelve runs. The change's design file
+       keeps five of them and moves seven (stalls with seed 2 and four
+       frames, config 2, resets 2, testmode, ``zero_edges``,
+       ``zero_switch``, ``zero_resets``) to extra benches. Sign-off's gate
+       simulation runs only the design file, so the changed netlist never
+       runs stalls (the netlist case of rows 1 and 3 of Table 1.1) or
+       testmode. On ``r130`` mutant 7 (``u_reset_sync_fab.rst_n_in``
+       inverted at the bypass) is caught only by the testmode extra, and
+       the mutant figure of the design's own bench, which binds at a
+       release, falls from 100% on the base to 96.7%.
+     - serious
+     - Done. The design file keeps stalls (seed 2, four frames) and
+       testmode beside five tests of the change; config 2, resets 2,
+       ``zero_edges``, ``zero_switch``, ``zero_resets``, ``refine_clear``
+       and ``refine_zero`` run as extra benches, which section 5 of the
+       ECO's specification lists.
+     - sign-off gate simulation and mutants of the changed block (``r140``)
+   * - 3
+     - Table 5.1 of the ECO's specification still holds the placeholders
+       ``NETS_BOUND`` and ``NETS_DERIVATION``, while both sign-off files
+       set ``nets_rerouted`` to at most 200 and say that the bounds are
+       derived there.
+     - minor
+     - Done. At most 47, derived in Table 5.1 of the ECO's specification
+       from the mapping of ``r139``, which reroutes 37.
+     - sign-off goals of the changed block (``r140``)
+   * - 4
+     - Section 2 of the ECO's specification says that the test of a bit
+       changed between passes kills a copy that loads the bit while the
+       parser waits, and cites section 6, which is the base-mask check. No
+       record holds that run.
+     - minor
+     - Done. The specification names the tests. The run stands here: a copy
+       that loads the bit in ``PARSE_WAIT`` failed ``refine_switch``,
+       ``refine_stalls``, ``refine_reject`` and ``refine_on`` (seed 1) on
+       pass-two word mismatches, and the unchanged patched RTL passed
+       ``refine_switch`` and ``refine_reject`` in the same build.
+     - this review, on a copy
+   * - 5
+     - Step 5 of the ECO's specification says that an antenna violation
+       would be cured by a layer change or by a cluster's spare diode. The
+       router's own repair inserted 4 jumpers on the one net that it found
+       (``GRT-0012``, ``GRT-0302``), but the change script has no diode
+       step and only reports what is left, and ``make refine-off-checks``
+       then fails.
+     - minor
+     - Done. The script wires the nearest free spare diode on each changed
+       net that breaks a rule and routes it again with the others held
+       (runs ``r138`` and ``r139``), and leaves the router's own cure out:
+       it put a ``buf_1`` in a decap's place on ``r135``, and its bridges
+       alone went into 11 nets of the base on ``r137``.
+     - the change's antenna report (one diode on ``r139``); sign-off
+       antenna and [frozen] of the changed block (``r140``)
+   * - 6
+     - Figures and text that do not match the files. The design
+       specification compares the patched RTL's 24,649 logic cells with the
+       base's 24,749 cells; like for like the synthesis gives 24,660 and
+       24,749 cells (24,649 and 24,738 logic cells), 89 fewer. Table 5.4
+       gives the cluster reach as 340.9 to 362.9 um and the tap reach as
+       77.8 um, where the spare reach check gives 331.7 um (``buf_2``) to
+       362.9 um and 79.9 um (the tap's ``conb_1``). Section 5.3 says that
+       every data input of a spare is tied low, but the script ties them
+       low and high in turn along each cell (the ``and2_2`` B pin and the
+       ``mux2_2`` A1 pins of cluster 01 were on the tie high). It also says
+       that the spare registers' masters are checked after each stage,
+       where only the routed DEF's counts by master are checked. In
+       ``flow/settings.tcl`` ``place_seed`` is 2 under a comment that names
+       draw 1 as the committed one.
+     - minor
+     - Done: the figures, the tie text, the check of the masters (the reach
+       check counts them by master in the routed DEF) and the draw's
+       comment are corrected.
+     - none
+
+Four findings were raised when the release was planned, before any of its
+work. Table 5.2 gives each with what answers it.
+
+.. list-table:: Table 5.2 Findings raised before the work
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - The locked testbench sets reserved configuration bits at random and
+       compares pass-two words with a release 1.2 model where bit 31 is
+       clear, so on the changed block it fails where bit 32 is drawn set.
+     - serious
+     - The locked bench passes on the base. The change's test patch amends
+       the release comparison and the reserved-bit draws and adds the
+       bit's own tests; the run record lists each hunk that touches an
+       existing check.
+     - lock of the base (``r131``); bench, mutants and coverage of the
+       patched bench on the changed block (``r140``)
+   * - A reach taken from the setup margin (about 1.7 mm) lets a 1.5 mm
+       net get one buffer and break the 0.5 ns transition limit.
+     - serious
+     - D is derived from the transition limit at ss_100C_1v60 for the
+       spare register's output and for ``buf_8`` (370 um), and tap
+       buffers serve the design's weak registers (88 um).
+     - spare reach check on the routed base (``r128``); sign-off slew of
+       the changed block (``r140``)
+   * - Spare registers with their clock tied off are unclocked to the
+       constraints and stop scan stitching.
+     - serious
+     - Spare registers sit on the tree of the domain around them and in
+       the chains; their clock power, leaf slew and chain lengths are in
+       the run record.
+     - sign-off timing and clocks of the base (``r131``); scan shift test;
+       chain lengths 1,150 or 1,151 and 124
+   * - Spare cells with tied inputs and open outputs serve no function in
+       the base.
+     - serious as reported
+     - Not adopted. They are the base of a metal-only fix and are placed
+       after synthesis, so the synthesis count (24,749) and the cell
+       target are unchanged; the design specification states their
+       purpose and the README counts them apart.
+     - synthesis cell count; README
+
+
+The other cases held. A spare register has its reset on the cluster's tie
+high and D on the tie low, so after power-up its output is unknown only
+until the first clock edge, and it reaches nothing but the next register's
+scan input, which is read only in shift. The scan shift test passed through
+every chain of the base and of the changed block (chain 8 at 124
+registers), sign-off's gate simulation passed 24 of 24 items from four start
+states on the base, and the routed base still holds all 62 ``sdfrtp_4``
+spares.
+
+On the clock tree every spare register sits on a leaf of its domain's tree
+(60 on clk_pix, 2 on clk_fab in cluster 10). In the scratch timing session
+at tt_025C_1v80 their clock pins read at most 0.1223 ns
+(``spare_16_sdfrtp_4_1``), under the 0.135 ns at which the flow sizes a
+leaf and the 0.15 ns limit, while the worst register of the block reads
+0.1341 ns. Chains 0 to 7 hold 1,150 or 1,151 registers and chain 8 holds
+124. Sign-off's clock checks passed 16 of 16, and sign-off power at 72 fps
+is 129.68 mW against the 129.5 mW of release 1.5. The new tree-slew pass
+of ``flow/eco.tcl`` changed nothing on this base (0 buffers sized, 0 nets
+split), so it is still unexercised. The spare registers' clock power, leaf
+slew and chain lengths are now given in the run record of release 1.6.
+
+The ingress loads ``refine_off`` only in ``PARSE_APPLY``, which follows
+``PARSE_WAIT`` (``in_flight`` at 0) and ``PARSE_STATUS``, and a rejected
+configuration takes the same path and clears the bit, so no pixel token of
+the earlier pass is in the refiner when the bit changes. The status token
+is still in the refiner then, but the status word uses no pair count. The
+copy run under finding 4 shows that the change's tests see a bit loaded
+early.
+
+The locked testbench and model are unchanged on the base, and lock passed
+on ``r128``. Run on the patched RTL, the locked bench failed ``zero_clear``
+(seed 1) with 10 word mismatches in pass two and passed edges, config and
+stalls. The locked model ignores bit 32, which the reserved draws of
+``zero_clear`` set at random, so the change needs its patched bench. Of the
+test patch's hunks that touch existing checks, the first adds a coverage
+line, the second gives the release comparison its bit and name with the old
+values as defaults, the third sets bit 32 from the step and so leaves
+127:33 to the reserved draws, and the fourth builds the zero tests' release
+model with bit 32 supported, so that the two models differ in bit 31 alone.
+None removes or loosens a comparison. The released tests now never set bit
+32, and since the patched model follows the bit, they could draw it at
+random to cross it with their own cases.
+
+Sign-off's equivalence passed on both blocks with scan_en and test_mode at
+0. The scratch equivalence runs held only scan_en at 0 and gave EQUIVALENT
+for the base's routed netlist with the spares removed and for the changed
+netlist against the patched RTL. The RTL register is clocked by the
+configuration gate, enabled by ``apply`` (and by scan_en on its test
+enable), while the spare register stands on an ungated leaf with a
+``mux2_2`` on the gate's own enable net. In function and in capture both
+load ``config_ok`` and bit 32 exactly when ``apply`` is high, because
+``apply`` is a register output that is stable through the cycle, and in
+shift both take their scan input. Capture is covered by the scratch runs
+with test_mode free, and shift by the scan shift test, in which the
+register holds its base position (chain 3, position 510). Its reset is the
+refiner's reset net, from the same clk_pix synchronizer.
+
+Every hop of a carried signal is at most 400 um, the flow's longest
+unbuffered wire, so a 1.5 mm net is built from its driver and three or four
+``buf_8``, and each hop meets the antenna rule as a base net does. In this
+change bit 32 crosses about 1.2 mm from its tap in hops of 265, 345,
+379 and 237 um of Manhattan distance, and the router's check, the change's check and
+sign-off found no antenna violation on the result.
+
+The register stands by the refiner, which is right, because its output
+path is the one that binds (+0.697 ns at sign-off), while its input from
+``parser[7]`` keeps +3.86 ns in the flow's extraction. Beside the ingress
+the output path kept +0.29 ns (``r129``). Hold at ff_n40C_1v95 on the
+change's paths is +0.277 ns at the least (the register's scan hop), +0.440
+ns into its D pin and +0.419 to +0.507 ns through the pair gates, and at
+tt_025C_1v80 +0.509 ns or more, so no hold buffer is needed. The worst hold
+of the changed block (+0.068 ns, ``u_ingress.bias[1]``) lies outside the
+change.
+
+The figures of section 5.3 follow from their inputs: 457 and 872 um of
+wire, 381 and 727 um of Manhattan distance, D of 370 um, and 106 and 88 um
+for a tap. The reach check on the routed base passed with 362.9 um for
+clusters and 79.9 um for taps, and it failed on a copy without one cluster.
+The [frozen] check found no change to ports, pins, pin order, outline,
+placement, base layers or clock tree.
+
+Some checks of the changed block had not run when it was read. In
+``build/refine_off/checks`` the latency test failed to start its simulator
+at both grades, and the base-mask check left no result. The scratch latency
+runs on the patched RTL gave 83 cycles at 10.716 ns and 79 at 12.86 ns.
+``make refine-off-checks`` has since run them on ``r139`` (run record of
+release 1.6). Both changed
+configurations passed every sign-off check except record, for which
+``runs/signoff.csv`` has no row yet, and the base's runs failed record only
+on excepted endpoints and wire length, which a recording run fixes.

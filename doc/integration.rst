@@ -1417,3 +1417,47 @@ a deselected edge as much as an access. The saving in silicon was not
 checked (section 9.3). The views' leakage and input pin switching add
 0.24 mW at 72 fps and 0.22 mW at 60 fps to the clock pin power of
 ``r108``, which gives the view totals of Tables 9.3 and 9.4.
+
+10 Spare Cells and the Refinement-Off Block
+===========================================
+
+Release 1.6 hands off two blocks of one layout. The base (run ``r128``)
+carries 1,244 spare cells in 31 clusters and 208 taps, so that a later fix
+changes only metal and vias. The changed block (run ``r139``) is the base
+with configuration bit 32 wired from 18 of them. Both keep the pins, their
+edges and order, the keep-out and the macro grid of section 6 and 7, on a
+die of 2,432.48 x 1,498.72 um (3,645,606 um2), which is 25.76 um wider and
+2.72 um lower than release 1.5's, and the hand-off views of either block
+replace those of release 1.5.
+
+At the interface the changed block differs in one bit. Configuration bit
+32 turns the plane refiner off for the pass of the configuration: every
+filled hole takes the chosen candidate's disparity and reports no pairs
+(interface specification, section 5.5). A source that leaves bit 32 clear
+sees every word of release 1.5; the reserved configuration bits become
+127:33. On the base bit 32 stays reserved and ignored.
+
+Table 10.1 gives power and IR drop of both blocks from sign-off on the
+workload, with the SRAMs' figures as estimates (section 9).
+
+.. list-table:: Table 10.1 Power and IR drop, 72 fps and 60 fps
+   :header-rows: 1
+
+   * - Block
+     - Power, 72 / 60 fps
+     - IR drop, 72 / 60 fps
+   * - base, ``r128``
+     - 129.7 / 109.1 mW
+     - 0.39% (7.08 mV) / 0.33% (5.96 mV)
+   * - refinement off, ``r139``
+     - 129.7 / 109.1 mW
+     - 0.39% (7.08 mV) / 0.33% (5.96 mV)
+   * - release 1.5, ``r108``
+     - 129.5 / 108.9 mW
+     - 0.40% / 0.33%
+
+Timing at the ports follows the new placement: the clk_pix setup slack at
+ss_100C_1v60 is +1.089 ns at 72 fps on the base and +1.087 ns on the
+changed block, clk_fab +1.123 ns on both, and hold at ff_n40C_1v95
++0.070 ns. The figures of sections 3 to 9 are those of release 1.5's
+run ``r108`` unless restated here.

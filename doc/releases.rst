@@ -7,7 +7,77 @@ listed here newest first. The notes of each release give its commit, the
 runs that its figures come from and the sign-off verdicts of its release
 run, followed by its changes and open items.
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Version 1.6 adds spare cells to the block, so that a fix after tape-out
+changes only the metal and via masks, and makes one such fix: configuration
+bit 32, refinement off, wired from spares of the signed-off base. The base
+is run ``r128`` (placement draw 2) and the changed block run ``r139``;
+their figures are those of Table 1 of the README. The release commit is
+the one that adds these notes, tagged ``v1.6``.
+
+On the working tree of that commit ``signoff run`` ended::
+
+   SIGNOFF PASS ofu_72fps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ofu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ofu_72fps_refine_off: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS ofu_refine_off: 30 passed; not applicable: rebuilt, levels, faults, record
+
+(runs ``r131`` and ``r140``, which recorded the figures). The own checks
+passed but for the listed ones.
+
+Changes since 1.5:
+
+- The base carries 31 clusters of 20 spare cells on 340 um tiles and 208
+  taps of two ``buf_4`` on 80 um tiles, 1,244 cells and 10,575 um2, placed
+  and fixed before global placement (design specification, section 5.3).
+  Spare registers are ``sdfrtp_4`` on the tree of the domain around them
+  and in the chains; inputs are tied to each group's own tie cell, low and
+  high in turn. The reach D, 370 um, comes from the 0.5 ns transition
+  limit at ss_100C_1v60, and ``make spare-reach`` checks it (362.9 um) and
+  the taps' 88 um (77.9 um), and fails on a DEF without one cluster.
+- The outline counts the spares as cells and widens the spine up to an
+  aspect of 1.65 (1.6 before), because a taller north strip overflowed
+  global route above the S macro (runs ``r123``, ``r124``). The die is
+  2,432.48 x 1,498.72 um (3,645,606 um2). Spares keep out of the placement
+  blockages.
+- Draw 2 is the committed draw; draws 1, 3 and 4 leave 15, 154 and 284
+  gcells at global route (runs ``r128``, ``r132``). The stage margins are
+  refitted to draws 1 and 2.
+- The timing-repair stage sizes a clock buffer whose input reads over 90%
+  of the slew limit at the slow corner, or splits its net where it is the
+  largest, after a FIFO entry's gated tree failed sign-off's slew at
+  0.547 ns (run ``r116``).
+- Refinement off (interface specification, section 5.5) stands as patches
+  under ``eco/refine_off``, applied by make to copies. ``make refine-off``
+  wires 18 spares on the base's routed database, routes the 37 changed
+  nets with every other net held, and cures antennas with spare diodes.
+  Its sign-off configurations freeze the base (0 cells added, removed,
+  moved or resized, at most 47 nets rerouted), and ``make base-masks``
+  finds the base masks of both GDS files identical and fails on a moved
+  cell. The ECO flow is described in section 7 of the Flow Set-up.
+- CI adds the changed block's bench.
+
+Open items of 1.6, each in ``signoff/pending``:
+
+- per-net layer RC: 78.4% on the base and 78.7% on the changed block of
+  nets above 10 fF within 15%, against 90%;
+- global route of the base: 1 gcell over the reduced capacity, against
+  none; draws 3 and 4 fail the flow's gate;
+- mutant 113's FIFO proof runs out of time;
+- weaknesses: the spare gates' own reach is not derived, so a later
+  change can pick a gate beyond it; the change's mapping is written for
+  this change; the spares' leakage and clock power were not split out of
+  the block's power; the stage-margin shift and the 89-cell difference of
+  the patched RTL's synthesis were not traced.
+
+Release 1.5 and earlier are rebuilt from their commits, since tags may be
+absent in a fresh clone: check out 34dc8cc (1.5), 9a46cb7 (1.4), 090cd7d
+(1.3), c67f261 (1.2), e47d528 (1.1) or 649f291 (1.0) in a clean folder
+with that release's lock beside it and run ``make signoff``.
+
+2 Release 1.5
 =============
 
 Version 1.5 gates each SRAM port's clock with its use, which takes the
@@ -89,7 +159,7 @@ and was not checked in silicon; sign-off ran on draw 1 only.
 Release 1.4 is rebuilt from its tag: ``git checkout v1.4`` and ``make
 signoff`` with the lock beside the checkout.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Version 1.4 is the 72 fps grade. Its figures are those of Table 1 of the
@@ -158,7 +228,7 @@ out in a clean folder with the lock of that release beside it and run
 ``make signoff``, which rebuilds release 1.2's block and its zero-rule ECO
 as run ``r97`` did.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Version 1.3 is tagged ``v1.3`` on commit 090cd7d. Its figures are those of
@@ -218,7 +288,7 @@ Release 1.2 stays buildable from commit c67f261 (tag ``v1.2``): check it
 out and run ``make signoff``. The frozen block of release 1.3 is the same
 layout, since ``make`` rebuilds it from unchanged flow files.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Version 1.2 is tagged ``v1.2`` on commit c67f261. Its figures are those of
@@ -285,7 +355,7 @@ Release 1.1 stays buildable from commit e47d528 (tag ``v1.1``): check it
 out in a clean folder with the lock beside it and run ``make signoff``, as
 run ``r63`` did.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Version 1.1 is tagged ``v1.1`` on commit e47d528. Its figures are those of
@@ -343,7 +413,7 @@ Seed Spread"):
 - draw 1 of the committed flow misses clk_pix timing after the ECO
   (-4.682 ns), and the placement stage margin holds on three of five runs.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Version 1.0 is tagged ``v1.0`` on commit 649f291. Its figures came from

@@ -729,21 +729,21 @@ capacity at global route. Area is the cell area at the floorplan.
    * - ``r92``
      - zero-rule ECO, first script: repair on the changed nets resized start cells and moved them to legalize its buffers
      - ECO layout, placement check failed
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 6
-     - 
-     - 
+     -
+     -
    * - ``r93``
      - start cells dont_touch for the repair; the legalizer still moved 8
      - ECO layout, placement check failed
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 6
-     - 
-     - 
+     -
+     -
    * - ``r94``
      - start cells put back after the repair, repair buffers placed in filler
      - ECO layout; sign-off stopped: a gate and its net shared a name
@@ -752,7 +752,7 @@ capacity at global route. Area is the cell area at the floorplan.
      - +0.061 (flow)
      - 6
      - 0
-     - 
+     -
    * - ``r95``
      - gates named u_*, nets plainly; partial sign-off without the bench
      - ECO, sign-off without the bench
@@ -897,6 +897,276 @@ capacity at global route. Area is the cell area at the floorplan.
      - 2
      - 0
      - 498,294
+   * - ``r111``
+     - spare clusters of ``sdfrtp_2`` on 200 um tiles (61), draw 1
+     - global route
+     - -0.135 (placement)
+     - +1.314
+     -
+     - 25
+     -
+     -
+   * - ``r112``
+     - parts under 3,000 um2 left out (56 clusters)
+     - tree stage
+     - reach 213.8 um over 210
+     -
+     -
+     -
+     -
+     -
+   * - ``r113``
+     - neighbouring parts merged (58 clusters)
+     - tree stage
+     - register spread 1.477 ns
+     -
+     -
+     -
+     -
+     -
+   * - ``r114``
+     - ``sdfrtp_4``, D = 370 um, 340 um tiles (30 clusters), draw 1
+     - global route
+     - +1.011
+     -
+     -
+     - 26
+     -
+     -
+   * - ``r115``
+     - draws 2 to 4; draw 1 with 70 um mouths
+     - global route, tree stage
+     - draw 2 +0.448; draw 3 spread 0.56 ns
+     -
+     -
+     - 18, -, 36, 89
+     -
+     -
+   * - ``r116``
+     - draw 2 routed and signed off
+     - sign-off, FAIL on clock slew (0.547 ns at ss)
+     -
+     -
+     -
+     - 18
+     - 0
+     -
+   * - ``r117``
+     - clock parents sized in the ECO stage
+     - timing-repair stage
+     - no parent to size
+     -
+     -
+     -
+     -
+     -
+   * - ``r118``
+     - every tree wire within 400 um
+     - global route
+     - tree spread 0.136 ns
+     -
+     -
+     - 47
+     -
+     -
+   * - ``r119``
+     - far tree loads behind a new buffer at 0.40 ns
+     - timing-repair stage
+     - hold -0.163 at ff (19 nets split)
+     -
+     -
+     -
+     -
+     -
+   * - ``r120``
+     - split at the limit, hold repaired
+     - sign-off, FAIL on clock slew (0.5069 ns)
+     -
+     -
+     -
+     - 18
+     - 0
+     -
+   * - ``r121``
+     - gated nets split at the tree stage
+     - tree stage
+     - register spread 0.977 ns (66 nets)
+     -
+     -
+     -
+     -
+     -
+   * - ``r122``
+     - tree slew aim 0.35 ns
+     - global route
+     -
+     -
+     -
+     - 48
+     -
+     -
+   * - ``r123``
+     - tap buffers (207 taps)
+     - global route
+     - +0.543
+     -
+     -
+     - 30
+     -
+     -
+   * - ``r124``
+     - aspect target 1.65, north strip 28.2 um
+     - global route; ECO finds no free tap
+     - +0.401
+     -
+     -
+     - 3
+     -
+     -
+   * - ``r125``
+     - two ``buf_4`` a tap
+     - global route
+     - +0.937
+     -
+     -
+     - 46
+     -
+     -
+   * - ``r126``
+     - spares kept out of the placement blockages
+     - sign-off, FAIL on mcon spacing at two ``xor2_2``
+     - +0.764 (worst)
+     -
+     - +0.058
+     - 8
+     - 2
+     -
+   * - ``r127``
+     - first ECO on ``r126``
+     - change stage
+     - 36 nets rerouted, 8 of them neighbours
+     -
+     -
+     -
+     - 0
+     -
+   * - ``r128``
+     - ties low and high in turn; the base
+     - sign-off, all but record pass
+     - +1.089 / 0 (+2.597 at 60 fps)
+     - +1.123
+     - +0.070
+     - 1
+     - 0
+     - 507,748
+   * - ``r129``
+     - ECO, register beside ``config_ok``
+     - change stage
+     - change path +0.293 (flow)
+     -
+     -
+     -
+     - 0
+     -
+   * - ``r130``
+     - ECO, register by the refiner
+     - sign-off, all but record pass; pair gate 0.477 ns
+     - +0.697
+     - +1.123
+     - +0.068
+     -
+     - 0
+     - 507,748
+   * - ``r131``
+     - ``r128`` with ``--record``
+     - sign-off, SIGNOFF PASS at 72 fps (29) and 60 fps (29)
+     - +1.089 / 0 (+2.597 at 60 fps)
+     - +1.123
+     - +0.070
+     - 1
+     - 0
+     - 507,748
+   * - ``r132``
+     - base on draws 1, 3 and 4
+     - global route, routed timing
+     - draw 1 +1.406 (flow)
+     -
+     -
+     - 15, 154, 284
+     -
+     -
+   * - ``r133``
+     - base rebuilt from the floorplan
+     - routed DEF equal to ``r128``
+     -
+     -
+     -
+     - 1
+     - 0
+     -
+   * - ``r134``
+     - ECO, gates' spares taken first
+     - change stage
+     - load gate output 0.52 ns
+     -
+     -
+     -
+     - 0
+     -
+   * - ``r135``
+     - ECO, register and multiplexer in one cluster
+     - sign-off, FAIL on [frozen] (router's ``buf_1``)
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - ``r136``
+     - ECO, router's antenna cure left out
+     - change stage
+     - 3 antenna nets
+     -
+     -
+     -
+     - 0
+     -
+   * - ``r137``
+     - ECO, bridges only
+     - change stage
+     - bridges in 11 base nets, 3 antenna nets
+     -
+     -
+     -
+     - 0
+     -
+   * - ``r138``
+     - ECO, spare diodes
+     - change stage
+     - 1 antenna net
+     -
+     -
+     -
+     - 0
+     -
+   * - ``r139``
+     - ECO, load gate in the ingress; the changed block
+     - change stage
+     - change path +1.080 (flow)
+     -
+     -
+     -
+     - 0
+     -
+   * - ``r140``
+     - ``r139`` with ``--record``
+     - sign-off, SIGNOFF PASS at 72 fps (30) and 60 fps (30)
+     - +1.087 / 0 (+2.593 at 60 fps)
+     - +1.123
+     - +0.070
+     -
+     - 0
+     - 507,748
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -974,3 +1244,10 @@ global-route gate. Run ``r110`` rebuilt the release commit 34dc8cc (tag
 equalled that of ``r108``, both configurations ended SIGNOFF PASS with 30
 checks, and ``signoff run --release`` of the 72 fps configuration passed
 with 30. Their record is ``r105_r110_sram_gating.rst``.
+
+Runs ``r111`` to ``r140`` added the spare-cell base and made the
+refinement-off change on it in metal only. ``r128`` is the base and
+``r139`` the changed block; ``r131`` and ``r140`` are their recording
+sign-offs. In these rows the overflow counts the gcells of the
+global-route gate, and the change stage's figures are the flow's. Their
+record is ``r111_r140_spare_cells.rst``.
