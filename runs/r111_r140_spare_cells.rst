@@ -116,9 +116,13 @@ recorded) and the flow, against ``r108``.
 The die grew by the spares' share of the 45% outline and by the wider
 spine (section 5.1 of the design specification). The clk_pix setup at
 72 fps fell 0.12 ns and clk_fab's rose 0.13 ns with the new placement;
-the cause of each was not traced beyond the draw. The tree's depth and the
-hold-buffer count were not measured on this base (``make clock-depth`` and
-``make hold-classes`` were not read for this record).
+the cause of each was not traced beyond the draw. ``make clock-depth``
+gives the clk_pix tree a mean insertion of 4.790 ns at ss_100C_1v60
+(4.708 ns on ``r108``), 12 to 14 cells a path (11 to 13), 1,219 tree
+buffers (1,252), 101 gates and 884 buffer and 18 gate leaves (877 and 18).
+``make hold-classes`` counts 221 hold buffers (92 on ``r108``): 17 on scan
+hops, 70 on port paths and 134 on functional paths, against 1 functional
+on ``r108``. The rise in functional hold buffers was not traced.
 
 4 The ECO
 =========
