@@ -27,6 +27,31 @@ On the working tree of that commit ``signoff run`` ended::
 (runs ``r131`` and ``r140``, which recorded the figures). The own checks
 passed but for the listed ones.
 
+Run ``r141`` ran ``make signoff`` on a clean checkout of commit eb72415
+with the lock beside it, in 52 minutes. It rebuilt routed DEFs equal to
+those of ``r128`` and ``r139`` and ended::
+
+   SIGNOFF PASS ofu_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu_72fps_refine_off: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ofu_refine_off: 31 passed; not applicable: rebuilt, levels, faults
+
+The SRAM power check passed at both grades, and the own checks of both
+blocks passed (spare reach, base masks, parked port, latency, scan shift,
+four-state, floorplan, stage margins, views) but for the listed ones: the
+FIFO tasks of mutant 113's proof ran out of time, and the per-net RC
+correlation missed on both blocks, so ``make`` exited non-zero, as it
+should while they stand. ``signoff run
+signoff/ofu_72fps_refine_off.toml --release`` in the same checkout
+ended, in 16 minutes::
+
+   SIGNOFF PASS ofu_72fps_refine_off: 31 passed; not applicable: rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone of eb72415) passed in
+13.4 minutes, beside the release run. The release verdict covers the
+sign-off command's checks; the blocks are not signed off while the
+project's own checks listed below miss.
+
 Changes since 1.5:
 
 - The base carries 31 clusters of 20 spare cells on 340 um tiles and 208

@@ -1167,6 +1167,15 @@ capacity at global route. Area is the cell area at the floorplan.
      -
      - 0
      - 507,748
+   * - ``r141``
+     - clean checkout of eb72415 with the lock beside it, ``make signoff``
+     - four configurations, SIGNOFF PASS (30, 30, 31, 31), ``--release`` PASS (31)
+     - +1.089 / 0, changed block +1.087 / 0
+     - +1.123
+     - +0.070
+     - 1
+     - 0
+     - 507,748
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -1248,6 +1257,10 @@ with 30. Their record is ``r105_r110_sram_gating.rst``.
 Runs ``r111`` to ``r140`` added the spare-cell base and made the
 refinement-off change on it in metal only. ``r128`` is the base and
 ``r139`` the changed block; ``r131`` and ``r140`` are their recording
-sign-offs. In these rows the overflow counts the gcells of the
+sign-offs. Run ``r141`` rebuilt the release commit eb72415 (tag ``v1.6``)
+from a clean checkout with the lock beside it: both routed DEFs equalled
+those of ``r128`` and ``r139``, the four configurations ended SIGNOFF
+PASS, and ``signoff run --release`` of the changed block's 72 fps
+configuration passed with 31. In these rows the overflow counts the gcells of the
 global-route gate, and the change stage's figures are the flow's. Their
 record is ``r111_r140_spare_cells.rst``.
