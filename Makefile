@@ -44,7 +44,6 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/back.mk
--include eco/refine_off/refine_off.mk
 
 # ----------------------------------------------------------------------------
 # Technology set-up
@@ -125,32 +124,21 @@ check-design: tech
 check-design-60: tech
 	signoff run $(SIGNOFF_60) --only design,bench -j $(THREADS) --out $(BUILD)/signoff-ci-60
 
-# The refinement-off block's patched RTL and bench
-.PHONY: check-design-refine-off
-check-design-refine-off: tech refine-off-src
-	signoff run $(RO_SIGNOFF) --only design,bench -j $(THREADS) --out $(BUILD)/signoff-ci-refine-off
-
-# Whole rebuild from the committed files: the spare-cell base and the
-# refinement-off block made from it in metal, both grades' sign-off of
-# each, and the project's own checks, which run even where sign-off fails.
-# The two grades of one block are signed off side by side.
+# Whole rebuild from the committed files: the block, both grades' sign-off
+# side by side, and the project's own checks, which run even where
+# sign-off fails.
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD) $(TECH_DIR) $(RO_DIR)
+	rm -rf $(BUILD) $(TECH_DIR)
 	$(MAKE) gds views
-	$(MAKE) refine-off refine-off-synth
 	status=0; \
-	for pair in "$(SIGNOFF) $(SIGNOFF_60)" "$(RO_SIGNOFF) $(RO_SIGNOFF_60)"; do \
-	    set -- $$pair; \
-	    logs="build/$$(basename $$1 .toml).log build/$$(basename $$2 .toml).log"; \
-	    signoff run $$1 -j 7 > $${logs%% *} 2>&1 & first=$$!; \
-	    signoff run $$2 -j 7 > $${logs##* } 2>&1 & second=$$!; \
-	    wait $$first || status=1; wait $$second || status=1; \
-	    tail -n 1 $$logs; \
-	done; \
+	logs="build/$$(basename $(SIGNOFF) .toml).log build/$$(basename $(SIGNOFF_60) .toml).log"; \
+	signoff run $(SIGNOFF) -j 7 > $${logs%% *} 2>&1 & first=$$!; \
+	signoff run $(SIGNOFF_60) -j 7 > $${logs##* } 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -n 1 $$logs; \
 	$(MAKE) sram-power || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) refine-off-checks || status=1; \
 	exit $$status
 
 # SRAM port clock duty and view power of both grades' sign-off, against
@@ -206,7 +194,7 @@ checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
 # ----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: check-tools check-design check-design-60 check-design-refine-off proof
+ci: check-tools check-design check-design-60 proof
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early

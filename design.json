@@ -57,14 +57,14 @@
       "+test=stalls +seed=2 +frames=4",
       "+test=edges +seed=1",
       "+test=config +seed=1",
-      "+test=config +seed=2",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
       "+test=testmode +seed=1",
-      "+test=zero_edges +seed=1",
       "+test=zero_clear +seed=1",
-      "+test=zero_switch +seed=1",
-      "+test=zero_resets +seed=1"
+      "+test=refine_on +seed=1",
+      "+test=refine_switch +seed=1",
+      "+test=refine_reject +seed=1",
+      "+test=refine_resets +seed=1",
+      "+test=refine_stalls +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

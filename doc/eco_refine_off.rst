@@ -2,6 +2,15 @@
 Occlusion-Fill Unit: Metal-Only ECO of Refinement Off
 ============================================================
 
+.. note::
+
+   This document describes the change as release 1.6 made it, in metal on
+   the spare-cell base. Release 1.7 folded the change into the RTL, model,
+   testbench and interface specification; the files named below as
+   ``eco/refine_off``, its make targets and its sign-off configurations
+   stand in the release 1.6 commit eb72415 (tag ``v1.6``) and no longer in
+   the project.
+
 1 Change
 ========
 

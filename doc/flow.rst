@@ -511,6 +511,15 @@ block. The flow of release 1.6 does both, and the next blocks can take it
 as it stands. The design specification, section 5.3, derives the spare
 plan, and the ECO's own specification gives the first change made with it.
 
+The worked example is release 1.6: configuration bit 32, refinement off,
+made in metal on the spare-cell base. Its scripts stand in the release
+commit eb72415 (tag ``v1.6``): ``eco/refine_off`` (patches, design files,
+``change.tcl``, ``refine_off.mk``), the change's sign-off configurations,
+``scripts/base_masks.py`` and ``tests/run_base_masks.sh``. Release 1.7
+folded the change into the RTL, and those files left the project, so the
+make targets named below are release 1.6's. A next change takes them from
+that commit as its starting point.
+
 7.1 Spare plan
 --------------
 
@@ -567,7 +576,7 @@ with goals of 0 cells added, removed, moved or resized and a bound on the
 nets rerouted that the change's specification derives from its mapping.
 ``make base-masks`` compares the base's GDS and the changed GDS by XOR on
 the layers below the metal 1 contact, and must fail on a copy with one
-cell moved. ``make refine-off-checks`` runs the base's own checks on the
+cell moved. In release 1.6, ``make refine-off-checks`` ran the base's own checks on the
 changed block.
 
 7.4 Limits

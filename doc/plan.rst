@@ -1163,3 +1163,16 @@ RTL, model, specification and test patches stand under
 base's. Synthesis of the patched RTL, the reference for equivalence, gives
 24,660 cells, against 24,749 for the base, although the change adds a
 register and its gates. The difference was not traced.
+
+Release 1.7 folds refinement off into the RTL, as release 1.4 folded the
+zero rule, for the product request of release 1.6 (the SoC's degraded
+mode): a block laid out again from the RTL of release 1.6 would lose the
+bit, which lived only in the patches beside it. The four patches
+(interface specification, RTL, model, test) apply to ``doc/``, ``rtl/``,
+``model/`` and ``tb/`` hunk for hunk as written, 41 hunks, none changed,
+and ``eco/refine_off`` leaves the project; the release 1.6 commit holds its
+scripts (section 7 of the flow document). The folded RTL equals the
+patched RTL of release 1.6 file for file, and synthesis gives the same
+netlist, byte for byte, with 24,660 cells, against 24,749 for the RTL of
+releases 1.5 and 1.6. Both grades' design files hold the same twelve bench
+runs, among them the bit's own tests.

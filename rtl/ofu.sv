@@ -76,6 +76,7 @@ module ofu #(
     logic [REACH:1]   reach_mask;
     logic [2:0]       bias;
     logic             pass;
+    logic             refine_off;
 
     logic             status_issue;
     logic [8:0]       status_flags;
@@ -105,6 +106,7 @@ module ofu #(
         .reach_mask     (reach_mask),
         .bias           (bias),
         .pass           (pass),
+        .refine_off     (refine_off),
         .status_issue   (status_issue),
         .status_flags   (status_flags)
     );
@@ -355,6 +357,7 @@ module ofu #(
         .sel_index      (sel_index),
         .sel_disparity  (sel_disparity),
         .sel_label      (sel_label),
+        .refine_off     (refine_off),
         .fill_valid     (fill_valid),
         .fill_status    (fill_status),
         .fill_pass      (fill_pass),

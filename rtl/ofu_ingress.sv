@@ -37,6 +37,7 @@ module ofu_ingress #(
     output logic [REACH:1]     reach_mask,
     output logic [2:0]         bias,
     output logic               pass,
+    output logic               refine_off,
 
     // Status request
     output logic               status_issue,
@@ -120,6 +121,7 @@ module ofu_ingress #(
         if (!rst_n) begin
             configured  <= 1'b0;
             zero_rule   <= 1'b0;
+            refine_off  <= 1'b0;
             width_last  <= '0;
             height_last <= '0;
             reach       <= '0;
@@ -129,6 +131,7 @@ module ofu_ingress #(
         end else begin
             configured  <= config_ok;
             zero_rule   <= config_ok & head_data[31];
+            refine_off  <= config_ok & head_data[32];
             width_last  <= head_data[9:0] - 10'd1;
             height_last <= head_data[19:10] - 10'd1;
             reach       <= head_data[26:20];

@@ -32,6 +32,9 @@ module ofu_refine (
     input  logic [10:0]      sel_disparity,
     input  logic [7:0]       sel_label,
 
+    // Configuration in force
+    input  logic             refine_off,
+
     // Token and fill result, seven cycles after the selector
     output logic             fill_valid,
     output logic             fill_status,
@@ -538,6 +541,17 @@ module ofu_refine (
     end
 
     // ------------------------------------------------------------------------
+    // Refinement off
+    // ------------------------------------------------------------------------
+
+    // The bit is used as the ingress holds it. A configuration is applied
+    // only once every word of the pass before has been written to the FIFO,
+    // so no token of that pass is left in the refiner when it changes.
+    logic [2:0] pairs_used_7;
+
+    assign pairs_used_7 = refine_off ? 3'd0 : pairs_7;
+
+    // ------------------------------------------------------------------------
     // Stage 8: average by Q(m)
     // ------------------------------------------------------------------------
 
@@ -546,7 +560,7 @@ module ofu_refine (
     logic [13:0] simple_in;
 
     always_comb begin
-        case (pairs_7)
+        case (pairs_used_7)
             3'd0:    simple_in = 14'(chosen_7);
             3'd1:    simple_in = total_7;
             3'd2:    simple_in = 14'((15'(total_7) + 15'd1) >> 1);
@@ -570,8 +584,8 @@ module ofu_refine (
         end else begin
             third_8  <= 21'(total_7) * 21'd85;
             simple_8 <= simple_in;
-            thirds_8 <= pairs_7 == 3'd3;
-            pairs_8  <= pairs_7;
+            thirds_8 <= pairs_used_7 == 3'd3;
+            pairs_8  <= pairs_used_7;
             choice_8 <= choice_7;
         end
     end

@@ -49,13 +49,30 @@ reason = "the SRAM view limits these pins to a 0.04 ns slew, which no cell meets
 # Bench
 # ----------------------------------------------------------------------------
 
-# A bench takes twelve runs. The design file holds the main runs of the
-# released tests and one of each zero-rule test; these are the other seeds.
+# A bench takes twelve runs. Both grades' design files hold the same
+# twelve: the first runs of workload, stalls, edges, config, resets and
+# testmode, zero_clear with its release comparison, and five tests of
+# refinement off (configuration bit 32). The rest run here only, so gate
+# simulation and a release run do not see them: refine_clear, refine_zero,
+# the second runs of config and resets, three zero-rule tests, and every
+# further seed.
+[[extra_bench]]
+top      = "ofu_tb"
+files    = ["model/ofu_model_pkg.sv", "tb/ofu_tb.sv"]
+plusargs = ["+test=config +seed=2", "+test=resets +seed=2", "+test=zero_edges +seed=1", "+test=zero_switch +seed=1",
+            "+test=zero_resets +seed=1", "+test=refine_clear +seed=1", "+test=refine_zero +seed=1"]
+
 [[extra_bench]]
 top      = "ofu_tb"
 files    = ["model/ofu_model_pkg.sv", "tb/ofu_tb.sv"]
 plusargs = ["+test=stalls +seed=1", "+test=edges +seed=2", "+test=resets +seed=3", "+test=resets +seed=4",
             "+test=zero_edges +seed=2", "+test=zero_clear +seed=2", "+test=zero_switch +seed=2", "+test=zero_resets +seed=2"]
+
+[[extra_bench]]
+top      = "ofu_tb"
+files    = ["model/ofu_model_pkg.sv", "tb/ofu_tb.sv"]
+plusargs = ["+test=refine_on +seed=2", "+test=refine_clear +seed=2", "+test=refine_switch +seed=2", "+test=refine_reject +seed=2",
+            "+test=refine_resets +seed=2", "+test=refine_zero +seed=2", "+test=refine_stalls +seed=2"]
 
 # ----------------------------------------------------------------------------
 # Scan
