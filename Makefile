@@ -8,17 +8,25 @@ SHELL       := /bin/bash
 .DEFAULT_GOAL := place
 
 DESIGN    := ofu
-BUILD     := build/$(DESIGN)
 TECH_DIR  := build/tech
 SDC       := constraints/ofu.sdc
 
-# The block is closed and handed off at 72 fps, and the same layout is also
-# signed off as the 60 fps grade.
-SIGNOFF    := signoff/ofu_72fps.toml
-SIGNOFF_60 := signoff/ofu.toml
+# The outline is a setting: the wide 3:2 block by default, or another
+# outline under flow/outline. Each has its own build folder and sign-off
+# configurations, and one synthesis serves them all. Each block is closed
+# and handed off at 72 fps, and the same layout is also signed off as the
+# 60 fps grade.
+OFU_OUTLINE ?= wide
+export OFU_OUTLINE
+OUTLINE_DIR := flow/outline/$(OFU_OUTLINE)
+include $(OUTLINE_DIR)/outline.mk
+BUILD        := build/$(OUTLINE_DESIGN)
+BACK_RESULTS := $(BUILD)
+SIGNOFF      := signoff/$(OUTLINE_DESIGN)_72fps.toml
+SIGNOFF_60   := signoff/$(OUTLINE_DESIGN).toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-SYNTH_DIR     := $(BUILD)/synth
+SYNTH_DIR     := build/ofu/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/ofu.v
 
 # Last netlist and DEF of the placed flow, set by the stage rules
@@ -146,9 +154,9 @@ signoff:
 .PHONY: sram-power
 sram-power:
 	status=0; \
-	python3 scripts/sram_power.py build/signoff/ofu_72fps --period 10.716 --expected-mw 17.7 \
+	python3 scripts/sram_power.py build/signoff/$(OUTLINE_DESIGN)_72fps --period 10.716 --expected-mw 17.7 \
 	    --baseline-mw 41.9 --least-saving-mw 20 || status=1; \
-	python3 scripts/sram_power.py build/signoff/ofu --period 12.86 --expected-mw 15.0 || status=1; \
+	python3 scripts/sram_power.py build/signoff/$(OUTLINE_DESIGN) --period 12.86 --expected-mw 15.0 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

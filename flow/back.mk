@@ -172,7 +172,7 @@ $(VIEWS_DIR)/%.done: $(VIEWS_DIR)/inputs.sha256 | back-check-tools
 check-views: views $(ECO_DIR)/$(BACK_DESIGN).gds
 	$(BACK_PYTHON) scripts/check_views.py --design $(BACK_DESIGN) --views $(VIEWS_DIR) \
 	    --def $(ECO_DIR)/$(BACK_DESIGN).def --gds $(ECO_DIR)/$(BACK_DESIGN).gds \
-	    --tech $(BACK_TECH)/tech.tcl --limits signoff/$(BACK_DESIGN)_72fps.limits.toml \
+	    --tech $(BACK_TECH)/tech.tcl --limits signoff/$(OUTLINE_DESIGN)_72fps.limits.toml \
 	    --corners $(BACK_CORNERS) --spef-corners $(VIEWS_TYPICAL) \
 	    | tee $(VIEWS_DIR)/check_views.log
 
@@ -212,7 +212,7 @@ $(HOLD_DIR)/hold.done: scripts/hold_classes.tcl $(BACK_COMMON) $(ECO_DIR)/eco.do
 
 # Cells by function, synthesized against routed
 census: $(ECO_DIR)/eco.done
-	$(BACK_PYTHON) scripts/cell_census.py $(BACK_RESULTS)/synth/$(BACK_DESIGN).v \
+	$(BACK_PYTHON) scripts/cell_census.py build/ofu/synth/$(BACK_DESIGN).v \
 	    $(ECO_DIR)/$(BACK_DESIGN).v --csv $(BACK_RESULTS)/census.csv
 
 # ----------------------------------------------------------------------------
@@ -271,4 +271,5 @@ spare-reach: $(ECO_DIR)/eco.done
 
 stage-margins: $(ROUTED_DIR)/routed.done
 	$(BACK_PYTHON) scripts/stage_margins.py --results $(BACK_RESULTS) \
-	    --settings flow/stage_margins.tcl --routed $(ROUTED_DIR)/routed_timing.rpt
+	    --settings $(OUTLINE_DIR)/margins.tcl --synthesis build/ofu/synth/paths.txt \
+	    --routed $(ROUTED_DIR)/routed_timing.rpt

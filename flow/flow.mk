@@ -5,9 +5,11 @@
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
 
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/spares.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/pins.tcl
-PLACE_SCRIPTS     := flow/settings.tcl flow/spares.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
-CHECK_SCRIPTS     := flow/settings.tcl scripts/check_floorplan.tcl
+OUTLINE_SETTINGS  := $(OUTLINE_DIR)/settings.tcl
+FLOORPLAN_SCRIPTS := flow/settings.tcl $(OUTLINE_SETTINGS) flow/spares.tcl flow/floorplan.tcl $(OUTLINE_DIR)/floorplan.tcl \
+                     flow/scan_insert.tcl flow/pdn.tcl flow/pins.tcl
+PLACE_SCRIPTS     := flow/settings.tcl $(OUTLINE_SETTINGS) flow/spares.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+CHECK_SCRIPTS     := flow/settings.tcl $(OUTLINE_SETTINGS) scripts/check_floorplan.tcl
 
 # Open-source OpenROAD reads the DEF for the check, apart from the tools
 # that made it
@@ -50,7 +52,7 @@ $(PLACE_DIR)/ofu.odb $(PLACE_DIR)/ofu.def $(PLACE_DIR)/ofu.v $(PLACE_DIR)/chains
 	$(call flow_run,$(PNR),flow/place.tcl,$(PLACE_DIR)/place.log)
 	@grep -A3 '^Setup at' $(PLACE_DIR)/place.log
 
-$(PLACE_DIR)/ofu.png: $(PLACE_DIR)/ofu.def flow/picture.tcl flow/settings.tcl
+$(PLACE_DIR)/ofu.png: $(PLACE_DIR)/ofu.def flow/picture.tcl flow/settings.tcl $(OUTLINE_SETTINGS)
 	$(call flow_run,$(VIEWER),flow/picture.tcl,$(PLACE_DIR)/picture.log)
 
 .PHONY: place picture

@@ -44,47 +44,18 @@ set ground_net       VGND
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline from the cell area; the spine and the north band take up the slack.
-# An aspect of 1.6 lets the spine grow before the north band, which keeps the
-# refiner and selector compact.
-set target_utilization  0.45
-set utilization_band    0.02
-set aspect_target       1.65
-set aspect_band         {1.35 1.65}
 set core_margin         {10.12 10.88}
 set keepout_box         {0 0 250 250}
 set macro_halo          10.0
 set macro_edge_gap      20.0
-set column_channel      60.0
 set row_min_width       14.0
-set channel_range       {40.0 60.0}
-
-# Every wire between the spine and the south channel passes east of the
-# keep-out. The west faces then snap up to the gcell grid, which leaves the
-# corridor 165 to 172 um wide. The corridor and the south channel carry the
-# area taken for the 45% outline, because their tracks were among the least
-# used in run r41 (met3 at 34% and 46% of its track length). The upper row
-# channel, at 61%, is one 6.9 um step wider. The lower one stays at 52 um:
-# at 45 um its rows were full, and the ECO's buffers were legalized up to
-# 460 um away (run r48, -5.8 and -32 ns in two of three draws).
-set keepout_channel     165.0
-
-# Row channels from south to north. Row channels narrower by less than one
-# 6.9 um step leave the snapped macros where they are.
-set south_channel       106.0
-set row_channels        {52.0 59.0}
-
-# The strip north of the V row holds its read-capture flops. Tap insertion
-# drops rows in a strip under 14 um between a macro and the core edge, so
-# the strip is the core margin plus 14 um at least.
-set north_band_min      26.0
 
 # Rows stay this far above and below macros, so the row channels keep a few
 # rows for the capture flops and carry wires otherwise; with a 10 um halo the
 # placer spread the refiner along them and missed clk_pix by up to 4 ns.
 set channel_halo        16.0
-# The V row's read-capture flops stand in rows of the north edge strip, so
-# rows there start this close to the macros' top edge.
+# The northern macros' read-capture flops stand in rows of the north edge
+# strip, so rows there start this close to the macros' top edge.
 set north_halo          2.0
 set mouth_overhang      40.0
 set mouth_depth         50.0
@@ -115,13 +86,8 @@ set sram_west_inset     0.92
 set tracker_master      sky130_sram_2kbyte_1rw1r_32x512_8
 set side_master         sky130_sram_1kbyte_1rw1r_32x256_8
 
-# Rows from north to south: side data next to the spine, then the tracker's
-# low and high columns
-set macro_rows {
-    {u_side_delay[./]u_sram_s[./]  u_vtrack_v[./]u_sram_lo[./]  u_vtrack_v[./]u_sram_hi[./]}
-    {u_side_delay[./]u_sram_sw[./] u_vtrack_dl[./]u_sram_lo[./] u_vtrack_dl[./]u_sram_hi[./]}
-    {u_side_delay[./]u_sram_se[./] u_vtrack_dr[./]u_sram_lo[./] u_vtrack_dr[./]u_sram_hi[./]}
-}
+# The supply rings are met4 on the east and west faces only, where the met5
+# straps land, so no macro is turned by 90 degrees.
 set macro_orient        R0
 
 # Port 0 pins of both macros, on the south and west faces in R0
@@ -136,9 +102,18 @@ set south_ports         {clk_fab rst_fab_n m_axis_*}
 set east_ports          {scan_en test_mode scan_in* scan_out*}
 set pin_corner_gap      30.0
 
-# Egress pins spread east under this many macro columns, so that the FIFO
-# lies along the south channel and not in the corridor beside the keep-out
-set south_pin_columns   2
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Sizing, macro rows, pin regions and the placement draw follow the outline,
+# and stand in its own folder; the wide 3:2 outline is the default.
+set outline             [setting_from_env OFU_OUTLINE wide]
+set outline_dir         [file join $flow_dir outline $outline]
+if {![file exists [file join $outline_dir settings.tcl]]} {
+    error "settings: no outline $outline under [file dirname $outline_dir]"
+}
+source [file join $outline_dir settings.tcl]
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -179,10 +154,6 @@ set place_setup_margin  0.10
 # test_mode and scan_in among them), which the router's own check missed,
 # and at 500 um five nets still did by up to 4% (run r25).
 set max_wire_length     400
-# With the spare cells of release 1.6, global route left 15, 1, 154 and
-# 284 gcells over the reduced capacity on draws 1 to 4 (runs r132 and
-# r128), so draw 2 is the committed one; release 1.5 committed draw 1.
-set place_seed          2
 set tie_separation      5.0
 set tie_padding_sites   1
 

@@ -160,6 +160,12 @@ proc check_rules {} {
             [expr {100 * $utilization}] $free_area $spare_count $spare_area [expr {100 * $::target_utilization}] \
             [expr {100 * $lowest}] $row_area]
 
+    # The outline's own aspect window
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    check aspect [expr {$aspect >= [lindex $::aspect_band 0] && $aspect <= [lindex $::aspect_band 1]}] \
+        [format "%.3f (%.2f x %.2f um) within %s, outline %s" $aspect [um $block [$die dx]] [um $block [$die dy]] \
+            $::aspect_band $::outline]
+
     # ------------------------------------------------------------------------
     # Placed design
     # ------------------------------------------------------------------------

@@ -84,7 +84,7 @@ def figure(path, parser):
 def main():
     parser = argparse.ArgumentParser(description="stage clk_pix slack against the extracted route")
     parser.add_argument("--results", default="build/ofu")
-    parser.add_argument("--settings", default="flow/stage_margins.tcl")
+    parser.add_argument("--settings", default="flow/outline/wide/margins.tcl")
     parser.add_argument("--synthesis", help="default RESULTS/synth/paths.txt")
     parser.add_argument("--placement", help="default RESULTS/place/place.log")
     parser.add_argument("--cts", help="default RESULTS/cts/cts_timing.rpt")

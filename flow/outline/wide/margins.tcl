@@ -1,5 +1,5 @@
 # ============================================================================
-# stage_margins.tcl          clk_pix stage margins against the route
+# margins.tcl                clk_pix stage margins of the wide outline
 # ============================================================================
 
 # Setup slack of clk_pix by which each stage's report differs from the

@@ -1,0 +1,6 @@
+# ============================================================================
+# outline.mk                 wide outline's build folder
+# ============================================================================
+
+# Build folder and sign-off configurations are named after this
+OUTLINE_DESIGN := ofu
