@@ -93,6 +93,29 @@ clear_rows
 set before [cell_snapshot]
 global_route -start_incremental
 
+# Every input reaches logic through a buffer of its own. On the square
+# outline the placement stage left rst_fab_n on its reset synchronizer's
+# pins (run r149), which sign-off's port rule fails, so such loads get a
+# port buffer here and are placed and routed with the ECO's other cells.
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$term getName] in {clk_pix clk_fab test_mode}} {
+        continue
+    }
+    set logic_pins {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf|diode)} [$master getName]]} {
+            lappend logic_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {[llength $logic_pins] > 0} {
+        insert_buffer -buffer_cell $tech(port_buffer) -load_pins $logic_pins -buffer_name input_port
+        puts "eco: port buffer added on [$term getName] before [llength $logic_pins] pins"
+    }
+}
+
 # Slew on the extracted wires: the routed block of run r25 had 93 pins over
 # the 0.5 ns limit at the slow corner, most behind long nets and antenna
 # diodes. On an early trial without setup margin this repair cost 1.2 ns of
