@@ -64,7 +64,7 @@
       "+test=refine_switch +seed=1",
       "+test=refine_reject +seed=1",
       "+test=refine_resets +seed=1",
-      "+test=refine_stalls +seed=1"
+      "+test=refine_zero +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -52,15 +52,15 @@ reason = "the SRAM view limits these pins to a 0.04 ns slew, which no cell meets
 # A bench takes twelve runs. Both grades' design files hold the same
 # twelve: the first runs of workload, stalls, edges, config, resets and
 # testmode, zero_clear with its release comparison, and five tests of
-# refinement off (configuration bit 32). The rest run here only, so gate
-# simulation and a release run do not see them: refine_clear, refine_zero,
-# the second runs of config and resets, three zero-rule tests, and every
-# further seed.
+# refinement off (configuration bit 32), refine_zero among them with the
+# zero rule. The rest run here only, so gate simulation and a release run
+# do not see them: refine_clear, refine_stalls, the second runs of config
+# and resets, three zero-rule tests, and every further seed.
 [[extra_bench]]
 top      = "ofu_tb"
 files    = ["model/ofu_model_pkg.sv", "tb/ofu_tb.sv"]
 plusargs = ["+test=config +seed=2", "+test=resets +seed=2", "+test=zero_edges +seed=1", "+test=zero_switch +seed=1",
-            "+test=zero_resets +seed=1", "+test=refine_clear +seed=1", "+test=refine_zero +seed=1"]
+            "+test=zero_resets +seed=1", "+test=refine_clear +seed=1", "+test=refine_stalls +seed=1"]
 
 [[extra_bench]]
 top      = "ofu_tb"
@@ -136,32 +136,32 @@ reason = "FIFO words, read into the clk_fab output register only where the synch
 [power]
 workload = "test=workload,seed=1"
 sources.VPWR = [
-    ["met5", 2430.88, 245.48], ["met5", 2430.88, 190.28], ["met5", 2430.88, 135.08], ["met5", 2430.88, 79.88],
-    ["met5", 2430.88, 24.68], ["met5", 1.60, 1459.88], ["met5", 2430.88, 1459.88], ["met5", 1.60, 1404.68],
-    ["met5", 2430.88, 1404.68], ["met5", 1.60, 1349.48], ["met5", 2430.88, 1349.48], ["met5", 1.60, 1294.28],
-    ["met5", 2430.88, 1294.28], ["met5", 1.60, 1239.08], ["met5", 2430.88, 1239.08], ["met5", 1.60, 1183.88],
-    ["met5", 2430.88, 1183.88], ["met5", 1.60, 1128.68], ["met5", 2430.88, 1128.68], ["met5", 1.60, 1073.48],
-    ["met5", 2430.88, 1073.48], ["met5", 1.60, 1018.28], ["met5", 2430.88, 1018.28], ["met5", 1.60, 963.08],
-    ["met5", 2430.88, 963.08], ["met5", 1.60, 907.88], ["met5", 2430.88, 907.88], ["met5", 1.60, 852.68],
-    ["met5", 2430.88, 852.68], ["met5", 1.60, 797.48], ["met5", 2430.88, 797.48], ["met5", 1.60, 742.28],
-    ["met5", 2430.88, 742.28], ["met5", 1.60, 687.08], ["met5", 2430.88, 687.08], ["met5", 1.60, 631.88],
-    ["met5", 2430.88, 631.88], ["met5", 1.60, 576.68], ["met5", 2430.88, 576.68], ["met5", 1.60, 521.48],
-    ["met5", 2430.88, 521.48], ["met5", 1.60, 466.28], ["met5", 2430.88, 466.28], ["met5", 1.60, 411.08],
-    ["met5", 2430.88, 411.08], ["met5", 1.60, 355.88], ["met5", 2430.88, 355.88], ["met5", 1.60, 300.68],
-    ["met5", 2430.88, 300.68],
+    ["met5", 2428.12, 245.48], ["met5", 2428.12, 190.28], ["met5", 2428.12, 135.08], ["met5", 2428.12, 79.88],
+    ["met5", 2428.12, 24.68], ["met5", 1.60, 1459.88], ["met5", 2428.12, 1459.88], ["met5", 1.60, 1404.68],
+    ["met5", 2428.12, 1404.68], ["met5", 1.60, 1349.48], ["met5", 2428.12, 1349.48], ["met5", 1.60, 1294.28],
+    ["met5", 2428.12, 1294.28], ["met5", 1.60, 1239.08], ["met5", 2428.12, 1239.08], ["met5", 1.60, 1183.88],
+    ["met5", 2428.12, 1183.88], ["met5", 1.60, 1128.68], ["met5", 2428.12, 1128.68], ["met5", 1.60, 1073.48],
+    ["met5", 2428.12, 1073.48], ["met5", 1.60, 1018.28], ["met5", 2428.12, 1018.28], ["met5", 1.60, 963.08],
+    ["met5", 2428.12, 963.08], ["met5", 1.60, 907.88], ["met5", 2428.12, 907.88], ["met5", 1.60, 852.68],
+    ["met5", 2428.12, 852.68], ["met5", 1.60, 797.48], ["met5", 2428.12, 797.48], ["met5", 1.60, 742.28],
+    ["met5", 2428.12, 742.28], ["met5", 1.60, 687.08], ["met5", 2428.12, 687.08], ["met5", 1.60, 631.88],
+    ["met5", 2428.12, 631.88], ["met5", 1.60, 576.68], ["met5", 2428.12, 576.68], ["met5", 1.60, 521.48],
+    ["met5", 2428.12, 521.48], ["met5", 1.60, 466.28], ["met5", 2428.12, 466.28], ["met5", 1.60, 411.08],
+    ["met5", 2428.12, 411.08], ["met5", 1.60, 355.88], ["met5", 2428.12, 355.88], ["met5", 1.60, 300.68],
+    ["met5", 2428.12, 300.68],
 ]
 sources.VGND = [
-    ["met5", 2430.88, 217.88], ["met5", 2430.88, 162.68], ["met5", 2430.88, 107.48], ["met5", 2430.88, 52.28],
-    ["met5", 1.60, 1487.48], ["met5", 2430.88, 1487.48], ["met5", 1.60, 1432.28], ["met5", 2430.88, 1432.28],
-    ["met5", 1.60, 1377.08], ["met5", 2430.88, 1377.08], ["met5", 1.60, 1321.88], ["met5", 2430.88, 1321.88],
-    ["met5", 1.60, 1266.68], ["met5", 2430.88, 1266.68], ["met5", 1.60, 1211.48], ["met5", 2430.88, 1211.48],
-    ["met5", 1.60, 1156.28], ["met5", 2430.88, 1156.28], ["met5", 1.60, 1101.08], ["met5", 2430.88, 1101.08],
-    ["met5", 1.60, 1045.88], ["met5", 2430.88, 1045.88], ["met5", 1.60, 990.68], ["met5", 2430.88, 990.68],
-    ["met5", 1.60, 935.48], ["met5", 2430.88, 935.48], ["met5", 1.60, 880.28], ["met5", 2430.88, 880.28],
-    ["met5", 1.60, 825.08], ["met5", 2430.88, 825.08], ["met5", 1.60, 769.88], ["met5", 2430.88, 769.88],
-    ["met5", 1.60, 714.68], ["met5", 2430.88, 714.68], ["met5", 1.60, 659.48], ["met5", 2430.88, 659.48],
-    ["met5", 1.60, 604.28], ["met5", 2430.88, 604.28], ["met5", 1.60, 549.08], ["met5", 2430.88, 549.08],
-    ["met5", 1.60, 493.88], ["met5", 2430.88, 493.88], ["met5", 1.60, 438.68], ["met5", 2430.88, 438.68],
-    ["met5", 1.60, 383.48], ["met5", 2430.88, 383.48], ["met5", 1.60, 328.28], ["met5", 2430.88, 328.28],
-    ["met5", 1.60, 273.08], ["met5", 2430.88, 273.08],
+    ["met5", 2428.12, 217.88], ["met5", 2428.12, 162.68], ["met5", 2428.12, 107.48], ["met5", 2428.12, 52.28],
+    ["met5", 1.60, 1487.48], ["met5", 2428.12, 1487.48], ["met5", 1.60, 1432.28], ["met5", 2428.12, 1432.28],
+    ["met5", 1.60, 1377.08], ["met5", 2428.12, 1377.08], ["met5", 1.60, 1321.88], ["met5", 2428.12, 1321.88],
+    ["met5", 1.60, 1266.68], ["met5", 2428.12, 1266.68], ["met5", 1.60, 1211.48], ["met5", 2428.12, 1211.48],
+    ["met5", 1.60, 1156.28], ["met5", 2428.12, 1156.28], ["met5", 1.60, 1101.08], ["met5", 2428.12, 1101.08],
+    ["met5", 1.60, 1045.88], ["met5", 2428.12, 1045.88], ["met5", 1.60, 990.68], ["met5", 2428.12, 990.68],
+    ["met5", 1.60, 935.48], ["met5", 2428.12, 935.48], ["met5", 1.60, 880.28], ["met5", 2428.12, 880.28],
+    ["met5", 1.60, 825.08], ["met5", 2428.12, 825.08], ["met5", 1.60, 769.88], ["met5", 2428.12, 769.88],
+    ["met5", 1.60, 714.68], ["met5", 2428.12, 714.68], ["met5", 1.60, 659.48], ["met5", 2428.12, 659.48],
+    ["met5", 1.60, 604.28], ["met5", 2428.12, 604.28], ["met5", 1.60, 549.08], ["met5", 2428.12, 549.08],
+    ["met5", 1.60, 493.88], ["met5", 2428.12, 493.88], ["met5", 1.60, 438.68], ["met5", 2428.12, 438.68],
+    ["met5", 1.60, 383.48], ["met5", 2428.12, 383.48], ["met5", 1.60, 328.28], ["met5", 2428.12, 328.28],
+    ["met5", 1.60, 273.08], ["met5", 2428.12, 273.08],
 ]
