@@ -12,7 +12,7 @@ foreach lef $macro_lefs {
 # The placed block by default, or the stage that OFU_PICTURE_STAGE names
 set stage [setting_from_env OFU_PICTURE_STAGE place]
 set stage_dir [file join $results_dir $stage]
-read_def [file join $stage_dir ofu.def]
+read_def [file join $stage_dir [setting_from_env OFU_PICTURE_DEF ofu.def]]
 
 # Wires hide the cells, so by default only cells, macros and blockages are
 # drawn; OFU_PICTURE_NETS=1 draws the signal and clock wires too, and

@@ -303,6 +303,12 @@ proc check_rules {} {
                 lappend faults "$name [format %.1f [expr {$distance / double($dbu)}]] um from the edge"
             }
         }
+        # A macro turned by 90 degrees leaves its met4 supply ring parallel
+        # to the met5 straps
+        set orient [$inst getOrient]
+        if {$orient ni {R0 MX MY R180} || $orient ne $::macro_orient} {
+            lappend faults "$name in $orient, not $::macro_orient"
+        }
         lassign [$inst getLocation] x y
         if {$x % $manufacturing || $y % $manufacturing} {
             lappend faults "$name off the manufacturing grid"

@@ -3,7 +3,7 @@
 # power_sources.py           sign-off feed points from the floorplan
 # ============================================================================
 
-"""Rewrites the sources lines of the [power] table in signoff/ofu.toml from
+"""Rewrites the sources lines of the [power] table in a sign-off file from
 the feed-point list that the floorplan stage writes, so that sign-off feeds
 the grid where the parent will."""
 

@@ -25,13 +25,17 @@
 # they read +0.069 and +0.245 ns, and -0.067 and +0.247 ns off.
 #
 # The spare cells, fixed before global placement, and the wider spine of
-# release 1.6 moved every stage against the route. On draws 1 and 2 of
-# the spare base (runs r132 and r128, routed +1.406 and +0.967 ns) the
-# stages read -0.845 and -0.406 ns (synthesis), -0.056 and +0.186 ns
-# (placement) and -0.461 and -0.231 ns (tree) from the route, and the
-# placement margin of 0.49 left draw 2 0.304 ns off. Each margin is
-# refitted to the middle of those two draws; draws 3 and 4 fail the
-# global-route gate. The cause of the shift was not traced.
-set stage_margin(synthesis) -0.63
-set stage_margin(placement)  0.07
-set stage_margin(cts)       -0.35
+# release 1.6 moved every stage against the route (runs r132 and r128).
+#
+# The folded netlist of release 1.7 draws every placement anew. Synthesis
+# reads +0.066 ns on every draw, while the routed figure of draws 1, 3 and
+# 4 (runs r144 and r150) is +0.677, +1.171 and +1.440 ns, so one margin
+# cannot serve all three within 0.3 ns. Each margin is the middle of draws
+# 1 and 3, the two with the least overflow: the stages read -0.611 and
+# -1.105 ns (synthesis), +0.733 and +0.814 ns (placement) and +0.338 and
+# -0.235 ns (tree) from the route. Draw 4 reads 0.52, 0.67 and 0.93 ns off
+# and is held out, and draw 2 stops at the tree's register spread. The
+# spread of the routed figure over draws was not traced to its paths.
+set stage_margin(synthesis) -0.86
+set stage_margin(placement)  0.77
+set stage_margin(cts)        0.05
