@@ -132,21 +132,28 @@ check-design: tech
 check-design-60: tech
 	signoff run $(SIGNOFF_60) --only design,bench -j $(THREADS) --out $(BUILD)/signoff-ci-60
 
-# Whole rebuild from the committed files: the block, both grades' sign-off
-# side by side, and the project's own checks, which run even where
-# sign-off fails.
+# Whole rebuild from the committed files: every outline's block, both
+# grades' sign-off of each side by side, and the project's own checks,
+# which run even where sign-off fails.
+OUTLINES := wide $(filter-out wide,$(notdir $(wildcard flow/outline/*)))
+outline_design = $(shell sed -n 's/^OUTLINE_DESIGN *:= *//p' flow/outline/$(1)/outline.mk)
+
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD) $(TECH_DIR)
-	$(MAKE) gds views
+	rm -rf $(foreach outline,$(OUTLINES),build/$(call outline_design,$(outline))) build/checks $(TECH_DIR)
+	$(foreach outline,$(OUTLINES),$(MAKE) gds views OFU_OUTLINE=$(outline);)
 	status=0; \
-	logs="build/$$(basename $(SIGNOFF) .toml).log build/$$(basename $(SIGNOFF_60) .toml).log"; \
-	signoff run $(SIGNOFF) -j 7 > $${logs%% *} 2>&1 & first=$$!; \
-	signoff run $(SIGNOFF_60) -j 7 > $${logs##* } 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	tail -n 1 $$logs; \
-	$(MAKE) sram-power || status=1; \
-	$(MAKE) checks || status=1; \
+	for design in $(foreach outline,$(OUTLINES),$(call outline_design,$(outline))); do \
+	    logs="build/$${design}_72fps.log build/$${design}.log"; \
+	    signoff run signoff/$${design}_72fps.toml -j 7 > $${logs%% *} 2>&1 & first=$$!; \
+	    signoff run signoff/$${design}.toml -j 7 > $${logs##* } 2>&1 & second=$$!; \
+	    wait $$first || status=1; wait $$second || status=1; \
+	    tail -n 1 $$logs; \
+	done; \
+	$(MAKE) design-checks || status=1; \
+	for outline in $(OUTLINES); do \
+	    $(MAKE) sram-power layout-checks OFU_OUTLINE=$$outline || status=1; \
+	done; \
 	exit $$status
 
 # SRAM port clock duty and view power of both grades' sign-off, against
@@ -159,34 +166,53 @@ sram-power:
 	python3 scripts/sram_power.py build/signoff/$(OUTLINE_DESIGN) --period 12.86 --expected-mw 15.0 || status=1; \
 	exit $$status
 
+# The spare cells' leakage and clock power at both grades, from sign-off's
+# power reports of the workload
+.PHONY: spare-power
+spare-power:
+	python3 scripts/spare_power.py build/signoff/$(OUTLINE_DESIGN)_72fps build/signoff/$(OUTLINE_DESIGN) \
+	    --def $(BUILD)/eco/ofu.def --tech $(TECH_DIR)
+
 # ----------------------------------------------------------------------------
 # The project's own checks
 # ----------------------------------------------------------------------------
 
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR        := $(BUILD)/checks
+DESIGN_CHECKS_DIR := build/checks
 
 # Induction proof of the ingress skid buffer
 .PHONY: proof
 proof:
-	tests/run_skid_proof.sh $(CHECKS_DIR)/skid_proof
+	tests/run_skid_proof.sh $(DESIGN_CHECKS_DIR)/skid_proof
 
 # Proofs of the two mutants that the bench leaves alive, each task with a
 # time limit; a task that runs out of time fails
 .PHONY: mutant-proofs
 mutant-proofs:
-	PROOF_LIMIT=120 tests/run_mutant_proofs.sh $(CHECKS_DIR)/mutant_proofs
+	PROOF_LIMIT=120 tests/run_mutant_proofs.sh $(DESIGN_CHECKS_DIR)/mutant_proofs
 
-.PHONY: checks
 # Every check runs even when an earlier one fails; the target fails at the
-# end if any did.
-checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
+# end if any did. The design's checks serve every outline, and the layout's
+# checks run on the outline chosen.
+.PHONY: checks design-checks layout-checks
+checks:
 	status=0; \
-	tests/run_skid_proof.sh $(CHECKS_DIR)/skid_proof || status=1; \
+	$(MAKE) design-checks || status=1; \
+	$(MAKE) layout-checks || status=1; \
+	exit $$status
+
+design-checks:
+	status=0; \
+	tests/run_skid_proof.sh $(DESIGN_CHECKS_DIR)/skid_proof || status=1; \
 	$(MAKE) mutant-proofs || status=1; \
-	tests/run_xprop.sh $(CHECKS_DIR)/xprop || status=1; \
-	tests/run_parked_port.sh $(CHECKS_DIR)/parked_port || status=1; \
-	PIX_PERIOD=10.716 tests/run_latency.sh $(CHECKS_DIR)/latency_72fps || status=1; \
-	PIX_PERIOD=12.86 tests/run_latency.sh $(CHECKS_DIR)/latency_60fps || status=1; \
+	tests/run_xprop.sh $(DESIGN_CHECKS_DIR)/xprop || status=1; \
+	tests/run_parked_port.sh $(DESIGN_CHECKS_DIR)/parked_port || status=1; \
+	PIX_PERIOD=10.716 tests/run_latency.sh $(DESIGN_CHECKS_DIR)/latency_72fps || status=1; \
+	PIX_PERIOD=12.86 tests/run_latency.sh $(DESIGN_CHECKS_DIR)/latency_60fps || status=1; \
+	exit $$status
+
+layout-checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
+	status=0; \
 	tests/run_scan_shift.sh $(BUILD)/eco/ofu.v $(CHECKS_DIR)/scan_shift $(BUILD)/place/chains.txt || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) spare-reach || status=1; \
@@ -203,11 +229,8 @@ checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
 
 .PHONY: ci
 ci: check-tools check-design check-design-60 proof
-	$(MAKE) place
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	$(foreach outline,$(OUTLINES),$(MAKE) place equivalence early check-floorplan OFU_OUTLINE=$(outline);)
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD) $(TECH_DIR)
+	rm -rf build/ofu* build/checks $(TECH_DIR)

@@ -12,7 +12,8 @@ clock tree, global and detailed routing, finishing, an ECO on the routed
 block, and the hand-off views. The tools' README gives the tool of each
 step. The settings are arranged by stage in ``flow/settings.tcl``
 (floorplan and placement) and ``flow/settings_back.tcl`` (clock tree,
-routing, ECO and views), and the stage margins in ``flow/stage_margins.tcl``. The technology set-up, the
+routing, ECO and views), with the settings that follow the outline, and
+the stage margins, in the outline's own folder (section 8). The technology set-up, the
 per-layer RC and the stage margins below can serve further blocks on the
 kit, but each margin and RC value was fitted on this block and must be
 checked again on a new one.
@@ -574,9 +575,9 @@ The change's sign-off configurations keep the base in a [frozen] table
 (ports, pins, pin order, outline, placement, base layers and clock tree),
 with goals of 0 cells added, removed, moved or resized and a bound on the
 nets rerouted that the change's specification derives from its mapping.
-``make base-masks`` compares the base's GDS and the changed GDS by XOR on
-the layers below the metal 1 contact, and must fail on a copy with one
-cell moved. In release 1.6, ``make refine-off-checks`` ran the base's own checks on the
+In release 1.6, ``make base-masks`` compared the base's GDS and the
+changed GDS by XOR on the layers below the metal 1 contact, and was shown
+to fail on a copy with one cell moved. In release 1.6, ``make refine-off-checks`` ran the base's own checks on the
 changed block.
 
 7.4 Limits
@@ -591,3 +592,66 @@ changed block.
   clusters hold takes spares farther away, with longer wires.
 - Hold cannot be repaired with buffers, only with the choice of spares and
   routes.
+
+8 Outlines
+==========
+
+The outline is a setting. ``OFU_OUTLINE`` names a folder under
+``flow/outline`` (``wide``, the 3:2 block, by default, and ``square``, the
+derivative of section 5.4 of the design specification), and make builds
+that outline in ``build/NAME``, where ``NAME`` is the outline's design
+name. One synthesis (``build/ofu/synth``) serves every outline, and every
+stage but the floorplan's macro places is shared. Table 8.1 lists the
+outline's files.
+
+.. list-table:: Table 8.1 Files of an outline
+   :header-rows: 1
+
+   * - File
+     - Holds
+   * - ``settings.tcl``
+     - utilization target and band, aspect target and window, channel
+       widths and the floorplan check's channel range, macro rows, pin
+       regions, placement draw
+   * - ``floorplan.tcl``
+     - macro places, rows for a given die, the outline's search,
+       placement blockages at the channel mouths, and the pin regions
+   * - ``margins.tcl``
+     - stage margins against the routed block (section 5), read only by
+       the stage-margin check
+   * - ``outline.mk``
+     - the design name, which names the build folder and the sign-off
+       configurations ``signoff/NAME_72fps.toml`` and ``signoff/NAME.toml``
+
+The floorplan stage reads the cell area, the scan growth and the spares,
+sources the outline's ``floorplan.tcl`` to place the macros and size the
+die, and then applies the shared checks (utilization band and aspect
+window), the keep-out, taps, scan swap, grid and pins. The outline's
+``floorplan.tcl`` must set the die, the rows' free area, ``grid_insts``
+(the macro rows from north to south, which the grid and the pins read),
+``width_min`` and ``height_min``, and ``outline_figures``, and define
+``outline_blockages`` and ``pin_regions``.
+
+A new outline is added in five steps:
+
+1. Size candidate arrangements with ``scripts/outline_sizing.py`` (or an
+   arrangement added to it) and record the fitting one in the design
+   specification with its reasons.
+2. Copy an outline folder, set its design name, rows, channels, aspect
+   window and pin regions, and write its macro places.
+3. Write the sign-off configurations: the two grades' files of the wide
+   block with the new limits files, ``build`` set to the new folder, the
+   shared synthesis, and the feed points from the floorplan's
+   ``feed_points.txt`` (``scripts/power_sources.py``).
+4. Run ``make route-global OFU_OUTLINE=NAME`` on draws 1 to 4 (the
+   outline's ``place_seed``), commit the draw with the least overflow, and
+   refit the outline's stage margins from its routed runs.
+5. Check that the other outlines' routed DEFs keep their checksums, since
+   a shared file changed for the new outline changes them too.
+
+``make signoff`` rebuilds every outline, signs off both grades of each,
+and runs the design's checks once and the layout's checks for each
+outline. CI places every outline to global placement and runs its
+floorplan check, ``signoff run --early`` and the equivalence of its placed
+netlist.
+

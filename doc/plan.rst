@@ -816,6 +816,184 @@ macro (``sky130_fd_sc_hd__macro_sparecell``) does not serve, because its
 abstract shows only a tie output, so its gates cannot be reached by a
 metal change, and the project's list of cells not to use already holds it.
 
+5.4 Square outline
+------------------
+
+The SoC family's second member gives the unit a slot of about 1:1. The
+same netlist (``REACH`` = 64, clocks, grades, modes, port budgets and
+uncertainties) is laid out in a rectangle whose width over height lies
+within 0.9 to 1.1, with the ingress pins (``s_axis_*``, ``clk_pix``,
+``rst_pix_n``) on the north edge, the egress pins (``m_axis_*``,
+``clk_fab``, ``rst_fab_n``) on the south edge, the test pins on the east
+edge, the 250 x 250 um keep-out in the south-west corner, the grid fed only
+at the met5 strap ends on the east and west edges, and signals on met1 to
+met4. The outline holds 45% of its free area with the spares counted, and
+the die stays within 3,720,000 um2. Its settings and floorplan stand in
+``flow/outline/square``, and every other stage is the wide block's.
+
+Every macro keeps orientation R0. The SRAMs' supply rings are met4 on
+their east and west faces only, where the horizontal met5 straps (3.2 um on
+a 55.2 um pitch) land. Turned by 90 degrees, a ring runs parallel to the
+straps and meets one in about 4.9 um of every 55.2 um, so most placements
+leave a supply unconnected, and the met4 port 0 pins then face sides that
+met4 reaches only the wrong way. MX, MY and R180 would keep the rings, but
+they turn port 0 (south and west faces in R0) away from the spine or the
+channel that feeds it, so none is used.
+
+Candidate arrangements were sized before any run with
+``scripts/outline_sizing.py``, which builds each arrangement with the
+wide block's channels, halos and edge gaps, counts its rows on a 0.5 um
+raster and widens the corridor east of the keep-out from 120 um until the
+rows hold the wanted area. Table 5.5 gives the result for the cell area
+of run ``r147`` (388,785 um2 with scan flops and spares, 863,967 um2 of
+rows wanted). Only the west spine with the side-data row along the north
+edge fits. A central spine needs the west tracker column to clear the
+keep-out, which makes the die 2,201 um tall and too narrow. The wide
+block's 3 x 3 grid cannot be made square without doubling the free area,
+and a side-data row along the south edge has more rows in its least
+outline than 45% needs. The one fitting arrangement went to placement and
+global route; there was no second one to judge against it.
+
+.. list-table:: Table 5.5 Candidate arrangements (``scripts/outline_sizing.py``, cells of ``r147``)
+   :header-rows: 1
+
+   * - Arrangement
+     - Least die (um)
+     - Sized die (um)
+     - Aspect
+     - Die (um2)
+     - Result
+   * - west spine, side-data row north
+     - 1,826.3 x 1,951.3
+     - 1,849.4 x 1,951.3, corridor 143.1 um
+     - 0.948
+     - 3,608,822
+     - fits
+   * - central spine between the tracker columns
+     - 1,656.3 x 2,201.3
+     - 1,656.3 x 2,201.3
+     - 0.752
+     - 3,646,090
+     - aspect out of the window, 41.4% at the least die
+   * - 3 x 3 grid of the wide block
+     - 2,366.1 x 1,494.8
+     - 2,366.1 x 1,532.9
+     - 1.544
+     - 3,626,995
+     - aspect out of the window
+   * - west spine, side-data row south
+     - 1,959.5 x 1,944.3
+     - 1,959.5 x 1,944.3
+     - 1.008
+     - 3,809,817
+     - 36.6% at the least die, over the die-area goal
+
+The logic spine runs along the west edge from the ingress pins to the
+keep-out, and east of it the six tracker macros stand in three rows (V,
+DL and DR from north to south) with each tracker's low half next to the
+spine. The three side-data macros form a row along the north edge, S next
+to the spine. The 96-bit side word and the trackers' write data leave the
+ingress at the top of the spine: the side-data macros take port 0 on
+their south faces from the channel under their row, and the trackers on
+the low column's west faces and on their south faces from the row
+channels. The selector, refiner and gather logic stay in the spine, and the
+egress pins sit east of the keep-out under the low column. The egress
+FIFO is not fenced: its entries spread from the south channel up the
+corridor and the spine (on run ``r147``, 994 of its 3,168 entry flops lie in
+the south channel), and its output register stands within 500 um of the
+pins. Table 5.6
+gives the places of run ``r147``.
+
+.. list-table:: Table 5.6 Macro places of the square outline (lower-left corner, um, run ``r147``)
+   :header-rows: 1
+
+   * - Row
+     - West
+     - Middle
+     - East
+   * - side data, north
+     - ``u_sram_s`` at (268.18, 1,532.60)
+     - ``u_sram_sw`` at (808.22, 1,532.60)
+     - ``u_sram_se`` at (1,348.26, 1,532.60)
+   * - V
+     - low at (406.18, 1,053.96)
+     - high at (1,149.54, 1,053.96)
+     -
+   * - DL
+     - low at (406.18, 577.86)
+     - high at (1,149.54, 577.86)
+     -
+   * - DR, south
+     - low at (406.18, 108.66)
+     - high at (1,149.54, 108.66)
+     -
+
+Channel widths follow the routing demand measured on the wide block. The
+row channels (52 and 59 um), the column channels (60 um) and the south
+channel (106 um) are the wide block's, because they carry the same pins and
+capture rows. The channel under the side-data row is 59 um, as the upper
+row channel is, because it holds the V row's capture flops and the side
+macros' port 0 pins. The corridor east of the keep-out starts at 120 um,
+twice the met3 demand measured there in run ``r41`` (34% of 180 um), and
+takes the area that sizing moves, so that it ends at 156.2 um after the
+gcell snap. The snapping rules of section 5.2 hold for every row, and the
+side-data row's bottom edges, which carry port 0, are snapped as the wide
+block's side macros are. Each SRAM's capture flops stand in the rows
+north of its ``dout1`` pins: the side-data row's in the 28.3 um north
+strip, and each tracker row's in the channel above it.
+
+The ingress pins have only the pocket west of the side-data row: 218.1 um
+from the 30 um corner gap to the S macro's halo. Its 134 pins stand at a
+mean pitch of 1.63 um (at least two met2 tracks of 0.46 um), 474 met2
+tracks in all, and the S macro's capture rows in the north strip lie east
+of the pocket, so the pins and the capture flops do not share tracks. The
+test pins stand in the east mouth of the channel under the side-data row,
+and the egress pins from 280 um to the low column's east face
+(1,089.28 um).
+
+The ``clk_pix`` pin sits at (148.35, 1,958.16) in the pocket. The SRAM
+clock pins lie 574 to 3,089 um from it (mean 1,780 um), against 616 to
+3,043 um (mean 1,736 um) on the wide block, so the tree should reach the
+wide block's depth, 12 to 14 cells a path, and its mean insertion at ss
+(4.79 ns on ``r128``) within about 0.1 ns. ``clk_fab`` enters on the south edge
+under the FIFO and serves its 142 registers from a short tree.
+
+The spare plan keeps the reach of section 5.3, which follows from the
+transition limit and not from the outline: clusters on 340 um tiles (D =
+370 um) and taps on 80 um tiles (88 um). On the square's rows this gives
+32 clusters and 201 taps, 1,243 cells of 10,659 um2, counted as cells
+when the outline is sized. The grid is the wide block's: met4 straps on a
+36.8 um pitch and met5 straps of 3.2 um on a 55.2 um pitch, each met5
+strap fed at both ends except the five south of the keep-out, which have
+an east end only. The straps are 1.85 mm long against 2.43 mm on the wide
+block. Table 5.7 derives the outline.
+
+.. list-table:: Table 5.7 Square outline of run r147
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - die, 1,853.80 x 1,958.40 um (aspect 0.947)
+     - 3,630,482
+   * - six 512x32 and three 256x32 macros
+     - 2,279,368
+   * - keep-out
+     - 62,500
+   * - halos, routing-only gaps, edge strips and core margin
+     - 420,665
+   * - free area in rows
+     - 867,949
+   * - free area that 45% needs
+     - 863,968
+   * - cells at the floorplan, with scan flops and spares
+     - 388,785
+   * - utilization of the free area
+     - 44.79%
+
+One row of the square's core holds 4,987 um2, so the floorplan check holds
+its utilization between 44.74% and 45%. The die is 2.4% under the
+derivative's die-area goal.
+
 6 Power
 =======
 
@@ -1174,5 +1352,14 @@ and ``eco/refine_off`` leaves the project; the release 1.6 commit holds its
 scripts (section 7 of the flow document). The folded RTL equals the
 patched RTL of release 1.6 file for file, and synthesis gives the same
 netlist, byte for byte, with 24,660 cells, against 24,749 for the RTL of
-releases 1.5 and 1.6. Both grades' design files hold the same twelve bench
-runs, among them the bit's own tests.
+releases 1.5 and 1.6. The 89 cells are not saved by the change, which costs
+7 cells (the register and an AND gate in the ingress, five gates on the
+refiner's pair count): technology mapping draws the whole netlist anew
+once the logic changes. Over eight mapping orders each, the base gives
+24,524 to 24,749 cells and the folded RTL 24,559 to 24,787, a mean
+difference of 11 cells (run ``r142``). Both grades' design files hold the
+same twelve bench runs: workload, stalls, edges, config, resets, testmode,
+zero_clear, and five of the bit's seven tests (refine_on, refine_switch,
+refine_reject, refine_resets and refine_zero, which sets the zero rule and
+the bit together). refine_clear and refine_stalls run as extra benches
+only.

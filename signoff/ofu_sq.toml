@@ -1,0 +1,175 @@
+# ============================================================================
+# ofu_sq.toml                square-slot derivative, 60 fps grade sign-off
+# ============================================================================
+
+include = "signoff/ofu_sq.limits.toml"
+design  = "design.json"
+
+[vars]
+build = "build/ofu_sq"              # another build folder: -D build=FOLDER
+
+[files]
+synth = "build/ofu/synth/ofu.v"     # one synthesis serves every outline
+def   = "$build/eco/ofu.def"
+gds   = "$build/eco/ofu.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ofu.sdc"]
+vars = { OFU_MODE = "func", OFU_GRADE = "60fps" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ofu.sdc"]
+vars = { OFU_MODE = "shift", OFU_GRADE = "60fps" }
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/tech/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name   = ["*/addr0*", "*/addr1*", "*/wmask0*"]
+reason = "the SRAM view limits these pins to a 0.04 ns slew, which no cell meets; the constraints' 0.5 ns design limit holds them"
+
+# ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+
+# A bench takes twelve runs. Both grades' design files hold the same
+# twelve: the first runs of workload, stalls, edges, config, resets and
+# testmode, zero_clear with its release comparison, and five tests of
+# refinement off (configuration bit 32), refine_zero among them with the
+# zero rule. The rest run here only, so gate simulation and a release run
+# do not see them: refine_clear, refine_stalls, the second runs of config
+# and resets, three zero-rule tests, and every further seed.
+[[extra_bench]]
+top      = "ofu_tb"
+files    = ["model/ofu_model_pkg.sv", "tb/ofu_tb.sv"]
+plusargs = ["+test=config +seed=2", "+test=resets +seed=2", "+test=zero_edges +seed=1", "+test=zero_switch +seed=1",
+            "+test=zero_resets +seed=1", "+test=refine_clear +seed=1", "+test=refine_stalls +seed=1"]
+
+[[extra_bench]]
+top      = "ofu_tb"
+files    = ["model/ofu_model_pkg.sv", "tb/ofu_tb.sv"]
+plusargs = ["+test=stalls +seed=1", "+test=edges +seed=2", "+test=resets +seed=3", "+test=resets +seed=4",
+            "+test=zero_edges +seed=2", "+test=zero_clear +seed=2", "+test=zero_switch +seed=2", "+test=zero_resets +seed=2"]
+
+[[extra_bench]]
+top      = "ofu_tb"
+files    = ["model/ofu_model_pkg.sv", "tb/ofu_tb.sv"]
+plusargs = ["+test=refine_on +seed=2", "+test=refine_clear +seed=2", "+test=refine_switch +seed=2", "+test=refine_reject +seed=2",
+            "+test=refine_resets +seed=2", "+test=refine_zero +seed=2", "+test=refine_stalls +seed=2"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tdata[116]", "s_axis_tdata[117]", "s_axis_tdata[118]", "s_axis_tdata[119]", "s_axis_tdata[120]", "s_axis_tdata[121]",
+          "s_axis_tdata[122]", "s_axis_tdata[123]", "s_axis_tdata[124]", "s_axis_tdata[125]", "s_axis_tdata[126]", "s_axis_tdata[127]"]
+reason = "reserved bits of the pixel and configuration beats, ignored by the interface"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_pix_n", "rst_fab_n"]
+modes  = ["func"]
+reason = "each reset asserts at once and is released through its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_pix_n", "rst_fab_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers in scan shift, and the tester holds the reset pins static there"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress_fifo.write_gray", "u_egress_fifo.read_gray"]
+reason = "FIFO pointers in Gray code, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress_fifo.pix_request", "u_egress_fifo.pix_ack", "u_egress_fifo.fab_request", "u_egress_fifo.fab_ack"]
+reason = "reset request and acknowledge flags between the domains, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_egress_fifo.g_entry*"]
+to     = ["u_egress_fifo.out_data"]
+reason = "FIFO words, read into the clk_fab output register only where the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The grid is fed only at the met5 strap ends on the east and west die edges,
+# as the integration notes state. Straps south of the keep-out have an east
+# end only.
+[power]
+workload = "test=workload,seed=1"
+sources.VPWR = [
+    ["met5", 1852.20, 245.48], ["met5", 1852.20, 190.28], ["met5", 1852.20, 135.08], ["met5", 1852.20, 79.88],
+    ["met5", 1852.20, 24.68], ["met5", 1.60, 1901.48], ["met5", 1852.20, 1901.48], ["met5", 1.60, 1846.28],
+    ["met5", 1852.20, 1846.28], ["met5", 1.60, 1791.08], ["met5", 1852.20, 1791.08], ["met5", 1.60, 1735.88],
+    ["met5", 1852.20, 1735.88], ["met5", 1.60, 1680.68], ["met5", 1852.20, 1680.68], ["met5", 1.60, 1625.48],
+    ["met5", 1852.20, 1625.48], ["met5", 1.60, 1570.28], ["met5", 1852.20, 1570.28], ["met5", 1.60, 1515.08],
+    ["met5", 1852.20, 1515.08], ["met5", 1.60, 1459.88], ["met5", 1852.20, 1459.88], ["met5", 1.60, 1404.68],
+    ["met5", 1852.20, 1404.68], ["met5", 1.60, 1349.48], ["met5", 1852.20, 1349.48], ["met5", 1.60, 1294.28],
+    ["met5", 1852.20, 1294.28], ["met5", 1.60, 1239.08], ["met5", 1852.20, 1239.08], ["met5", 1.60, 1183.88],
+    ["met5", 1852.20, 1183.88], ["met5", 1.60, 1128.68], ["met5", 1852.20, 1128.68], ["met5", 1.60, 1073.48],
+    ["met5", 1852.20, 1073.48], ["met5", 1.60, 1018.28], ["met5", 1852.20, 1018.28], ["met5", 1.60, 963.08],
+    ["met5", 1852.20, 963.08], ["met5", 1.60, 907.88], ["met5", 1852.20, 907.88], ["met5", 1.60, 852.68],
+    ["met5", 1852.20, 852.68], ["met5", 1.60, 797.48], ["met5", 1852.20, 797.48], ["met5", 1.60, 742.28],
+    ["met5", 1852.20, 742.28], ["met5", 1.60, 687.08], ["met5", 1852.20, 687.08], ["met5", 1.60, 631.88],
+    ["met5", 1852.20, 631.88], ["met5", 1.60, 576.68], ["met5", 1852.20, 576.68], ["met5", 1.60, 521.48],
+    ["met5", 1852.20, 521.48], ["met5", 1.60, 466.28], ["met5", 1852.20, 466.28], ["met5", 1.60, 411.08],
+    ["met5", 1852.20, 411.08], ["met5", 1.60, 355.88], ["met5", 1852.20, 355.88], ["met5", 1.60, 300.68],
+    ["met5", 1852.20, 300.68],
+]
+sources.VGND = [
+    ["met5", 1852.20, 217.88], ["met5", 1852.20, 162.68], ["met5", 1852.20, 107.48], ["met5", 1852.20, 52.28],
+    ["met5", 1.60, 1929.08], ["met5", 1852.20, 1929.08], ["met5", 1.60, 1873.88], ["met5", 1852.20, 1873.88],
+    ["met5", 1.60, 1818.68], ["met5", 1852.20, 1818.68], ["met5", 1.60, 1763.48], ["met5", 1852.20, 1763.48],
+    ["met5", 1.60, 1708.28], ["met5", 1852.20, 1708.28], ["met5", 1.60, 1653.08], ["met5", 1852.20, 1653.08],
+    ["met5", 1.60, 1597.88], ["met5", 1852.20, 1597.88], ["met5", 1.60, 1542.68], ["met5", 1852.20, 1542.68],
+    ["met5", 1.60, 1487.48], ["met5", 1852.20, 1487.48], ["met5", 1.60, 1432.28], ["met5", 1852.20, 1432.28],
+    ["met5", 1.60, 1377.08], ["met5", 1852.20, 1377.08], ["met5", 1.60, 1321.88], ["met5", 1852.20, 1321.88],
+    ["met5", 1.60, 1266.68], ["met5", 1852.20, 1266.68], ["met5", 1.60, 1211.48], ["met5", 1852.20, 1211.48],
+    ["met5", 1.60, 1156.28], ["met5", 1852.20, 1156.28], ["met5", 1.60, 1101.08], ["met5", 1852.20, 1101.08],
+    ["met5", 1.60, 1045.88], ["met5", 1852.20, 1045.88], ["met5", 1.60, 990.68], ["met5", 1852.20, 990.68],
+    ["met5", 1.60, 935.48], ["met5", 1852.20, 935.48], ["met5", 1.60, 880.28], ["met5", 1852.20, 880.28],
+    ["met5", 1.60, 825.08], ["met5", 1852.20, 825.08], ["met5", 1.60, 769.88], ["met5", 1852.20, 769.88],
+    ["met5", 1.60, 714.68], ["met5", 1852.20, 714.68], ["met5", 1.60, 659.48], ["met5", 1852.20, 659.48],
+    ["met5", 1.60, 604.28], ["met5", 1852.20, 604.28], ["met5", 1.60, 549.08], ["met5", 1852.20, 549.08],
+    ["met5", 1.60, 493.88], ["met5", 1852.20, 493.88], ["met5", 1.60, 438.68], ["met5", 1852.20, 438.68],
+    ["met5", 1.60, 383.48], ["met5", 1852.20, 383.48], ["met5", 1.60, 328.28], ["met5", 1852.20, 328.28],
+    ["met5", 1.60, 273.08], ["met5", 1852.20, 273.08],
+]
