@@ -204,11 +204,18 @@ $(DEPTH_DIR)/%.done: scripts/clock_depth.tcl $(BACK_COMMON) $(ECO_DIR)/eco.done 
 # Hold buffers by class of the ends they serve, at the fast corner
 HOLD_DIR      := $(BACK_RESULTS)/hold
 
-.PHONY: hold-classes census
+.PHONY: hold-classes hold-trace census
 hold-classes: $(HOLD_DIR)/hold.done
 
 $(HOLD_DIR)/hold.done: scripts/hold_classes.tcl $(BACK_COMMON) $(ECO_DIR)/eco.done | back-check-tools
 	$(call back_run,$(HOLD_DIR),hold,scripts/hold_classes.tcl,)
+
+# Hold buffers with the stage that put each in, its path and the clock
+# branches at both ends, at the fast corner
+hold-trace: $(HOLD_DIR)/hold_trace.done
+
+$(HOLD_DIR)/hold_trace.done: scripts/hold_trace.tcl $(BACK_COMMON) $(ECO_DIR)/eco.done | back-check-tools
+	$(call back_run,$(HOLD_DIR),hold_trace,scripts/hold_trace.tcl,)
 
 # Cells by function, synthesized against routed
 census: $(ECO_DIR)/eco.done
