@@ -32,6 +32,7 @@ CLASSES = [
     ("electrical", "slew, capacitance and fanout repair"),
     ("port",       "port buffers"),
     ("antenna",    "antenna diodes and repair cells"),
+    ("spare",      "spare cells"),
     ("other",      "taps, decap and filler"),
 ]
 
@@ -39,6 +40,7 @@ CLASSES = [
 # their master below. The region buffers of the clock tree stage and the
 # tree builder's copies of them are clock tree cells, so clone_* is split.
 NAME_RULES = [
+    (r"spare_\S+",                "spare"),
     (r"_\d+_",                    "synthesized"),
     (r"u_\S+",                    "synthesized"),
     (r"hold\d+",                  "hold"),
@@ -52,8 +54,10 @@ NAME_RULES = [
     (r"remap\d+",                 "setup"),
     (r"load_slew\d+",             "electrical"),
     (r"max_length\d+",            "electrical"),
+    (r"max_cap\d+",               "electrical"),
     (r"wire\d+",                  "electrical"),
     (r"input\d+",                 "port"),
+    (r"input_port\d+",            "port"),
     (r"output\d+",                "port"),
     (r"ANTENNA_\d+",              "antenna"),
     (r"test_mode_diode_\d+",      "antenna"),
