@@ -701,3 +701,168 @@ release 1.6). Both changed
 configurations passed every sign-off check except record, for which
 ``runs/signoff.csv`` has no row yet, and the base's runs failed record only
 on excepted endpoints and wire length, which a recording run fixes.
+
+6 Review of the Fold and the Square Outline
+===========================================
+
+Release 1.7 folds refinement off into the RTL (commit d94427f) and adds the
+square-slot derivative (design specification, section 5.4). The fold was
+read after its commit and the square's plan, outline files and sign-off
+configurations before theirs, against the requirements, the patches of
+release 1.6, the locked bench, the routed square of run ``r147`` and the
+wide block of run ``r144``. Each hunk of the four patches was applied to
+an export of the release 1.6 commit and compared with the folded files,
+and a static timing session read the square's routed DEF and parasitics.
+Sign-off itself was not run for the review. Table 6.1 lists the faults
+found, the fix for each and the test or run that covers it.
+
+.. list-table:: Table 6.1 Review findings of release 1.7
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - CI and ``make signoff`` built only the default outline, so nothing
+       placed the square, checked its floorplan, ran its early sign-off or
+       proved its placed netlist, and the wide block's clean-up removed
+       the shared synthesis that the square's configurations name.
+     - serious
+     - ``make ci`` and ``make signoff`` loop over every outline, and the
+       clean-up removes every outline's folder before the wide block
+       rebuilds the synthesis.
+     - CI time and log with both outlines; the release run
+   * - 2
+     - The square's stage margins were a copy of the wide block's and
+       missed synthesis by 0.38 ns and placement by 0.54 ns on ``r147``;
+       the wide block's margins were not refitted after the fold, and the
+       square had run one placement draw.
+     - serious
+     - Both outlines were taken to global route on draws 1 to 4 (runs
+       ``r143``, ``r147`` and ``r148``) and routed on three or four draws
+       (``r150``); each outline's margins are the middle of its two draws
+       with the least overflow.
+     - ``make stage-margins`` on both outlines (pass on the committed
+       draws)
+   * - 3
+     - refine_clear and refine_zero were extra benches only, and none of
+       the twelve design-file runs set the zero rule, so gate simulation
+       and a release run never saw bits 31 and 32 together.
+     - minor
+     - refine_zero takes refine_stalls' place in both grades' design
+       files; refine_stalls and refine_clear stay extra benches.
+     - bench and gate simulation of the recording runs (``r152``); the
+       ``--release`` run's gate-simulation list
+   * - 4
+     - The change record of the design specification named the bit's
+       tests as all in the design file and gave no result of the folded
+       RTL.
+     - minor
+     - The record names the five in the design file and the two that are
+       not, and the 89-cell difference with its cause.
+     - none beyond the documents
+   * - 5
+     - README and the flow document's section 7.3 still described the ECO
+       files and targets of release 1.6 as present.
+     - minor
+     - Rewritten for release 1.7; they name the release 1.6 commit.
+     - a search of the repository for the removed names
+   * - 6
+     - The floorplan check did not check macro orientation.
+     - minor
+     - The check fails a macro in an orientation other than the outline's
+       or turned by 90 degrees.
+     - floorplan check on both outlines; seen to fail on a copy with one
+       macro in R90
+   * - 7
+     - The plan placed the egress FIFO along the south channel, while on
+       ``r147`` 994 of its 3,168 entry flops lie there.
+     - minor
+     - The plan states where the FIFO lies; port slack holds (+2.95 ns on
+       ``m_axis`` outputs on ``r147``).
+     - port budgets of sign-off on the square
+   * - 8
+     - The plan's mean insertion for the square's tree (4.8 to 5.0 ns) was
+       exceeded by the farthest SRAM clock pin on ``r147`` (5.115 ns).
+     - minor
+     - The plan gives the wide block's figure as the aim, and the run
+       record the measured one.
+     - clock depth report on the square
+
+The other cases held. Every macro is R0, and on ``r147`` each supply
+ring's east and west faces take 7 to 8 met4 to met5 vias per supply. The
+ingress reaches the side-data macros and the trackers with +1.26 ns on the
+``s_axis`` inputs, and every ``dout1`` pin faces north with its capture
+flops 26 to 63 um north of it (worst read path +3.41 ns at ss). The
+floorplan check found no port 0 face short of its channel, and the routed
+square has no DRC marker. The sign-off feed points equal the floorplan's,
+and an estimate of the drop on the five straps fed from the east only gave
+about 20 mV against the 48 mV allowed. The chains keep their lengths in the
+taller die (stitched length 162.2 mm against 173.1 mm), the keep-out holds
+no cell or wire, the spare reach check passes on the square and fails
+without cluster 00, the 45% band binds before the die-area goal (3.68 mm2
+with 31,000 um2 more cells), and the ingress pocket holds 134 pins at a
+mean pitch of 1.63 um with no congestion at global route.
+
+Seven findings were raised when the release was planned, before any of its
+work. Table 6.2 gives each with what answers it.
+
+.. list-table:: Table 6.2 Findings raised before the work
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - The bit's tests stood in the 60 fps design file only, while the
+       72 fps configurations read their own, so gate simulation, CI and
+       the 72 fps release would never run bit 32.
+     - serious
+     - Both design files hold the same twelve runs, five of them the
+       bit's, and each grade's configuration names its own file.
+     - the ``--release`` report at 10.716 ns lists the bit's runs among
+       its gate-simulation runs
+   * - A macro turned by 90 degrees leaves its met4 supply ring parallel
+       to the met5 straps, with most placements unconnected.
+     - serious
+     - R0, MX, MY and R180 only (every macro R0), with the reason in the
+       plan.
+     - the floorplan's grid check, the floorplan check's orientation rule,
+       sign-off's macros and grid checks on the square
+   * - A central spine between two tracker columns makes the die about
+       2,130 um tall and falls outside the aspect window or the goal.
+     - serious
+     - Four arrangements sized before any run (Table 5.5 of the plan);
+       only the west spine with the side-data row north fits, and the
+       derivative's die goal is 3,720,000 um2.
+     - the sizing table; the floorplan check on the square; sign-off's
+       die goal
+   * - The fold re-rolls every placement draw, and a shared seed or
+       margin file would tie the wide block to the square.
+     - serious
+     - Draw, margins, aspect, band, pin regions, macro rows and channel
+       rules are each outline's own. The wide block took draw 1 and the
+       square draw 2.
+     - overflow on draws 1 to 4 of each outline; the wide block's routed
+       DEF checksum before and after the square's files landed
+   * - CI placed only the wide block.
+     - serious
+     - CI places every outline with its floorplan check, early sign-off
+       and equivalence.
+     - ``.ci/run`` time and log with both outlines
+   * - The wide block's band floor of 44.65% was quoted for the square,
+       whose row gives about 44.74%.
+     - minor
+     - The floorplan check derives the band from the outline's own row.
+     - floorplan check on the square (44.79%, floor 44.74%)
+   * - With the side-data row along the north edge, the ingress pins have
+       only the spine's width, shared with the capture rows of the north
+       strip.
+     - minor
+     - The plan gives the pocket (218.1 um), pin pitch (1.63 um mean) and
+       met2 tracks (474), and the S macro's capture rows lie east of it.
+     - pin placement and global route on the square's four draws

@@ -1461,3 +1461,148 @@ ss_100C_1v60 is +1.089 ns at 72 fps on the base and +1.087 ns on the
 changed block, clk_fab +1.123 ns on both, and hold at ff_n40C_1v95
 +0.070 ns. The figures of sections 3 to 9 are those of release 1.5's
 run ``r108`` unless restated here.
+
+11 Release 1.7: Wide Block with Refinement Off
+==============================================
+
+In release 1.7 configuration bit 32, refinement off, is part of the RTL,
+so the wide block (run ``r144``, placement draw 1) has the changed block's
+interface of section 10 and carries the spare cells of section 10 for the
+next metal-only fix: 1,244 spares in 31 clusters and 208 taps. Its die is
+2,429.72 x 1,498.72 um (3,641,470 um2), 2.76 um narrower than release
+1.6's, with the same pin edges, keep-out and macro grid. The east feed
+points move with the edge to x = 2,428.12; the west ones and every strap's
+y are those of Table 9.1.
+
+Table 11.1 gives its sign-off figures (run ``r152``) beside release 1.6's
+base.
+
+.. list-table:: Table 11.1 Wide block of release 1.7 (72 fps, 60 fps in brackets)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6, ``r128``
+     - Release 1.7, ``r144``
+   * - setup, func ss, clk_pix / clk_fab
+     - +1.089 (+2.597) / +1.123 ns
+     - +0.702 (+2.514) / +1.065 ns
+   * - hold ff / tt, clk_pix
+     - +0.070 / +0.147 ns
+     - +0.027 / +0.092 ns
+   * - reset bound path, shift
+     - +2.235 (+3.035) ns
+     - +0.507 (+1.307) ns
+   * - clk_pix insertion, mean at ss
+     - 4.790 ns
+     - 4.908 ns
+   * - power, workload at tt
+     - 129.7 (109.1) mW
+     - 132.0 (111.0) mW
+   * - IR drop, worst rail
+     - 0.39% (0.33%)
+     - 0.40% (0.34%)
+
+The views of ``r144`` replace those of release 1.6. A parent balanced to
+release 1.6's clk_pix insertion sees 0.12 ns more on this block.
+
+12 Square Derivative
+====================
+
+The square derivative, ``ofu`` in the second SoC slot, is the same
+design, RTL and netlist as the wide block, laid out on a die of 1,853.80 x
+1,958.40 um (3,630,482 um2, aspect 0.947; run ``r151``, placement draw 2).
+The logic spine runs along the west edge, the three side-data macros form
+a row along the north edge, and the six tracker macros stand in three rows
+east of the spine (design specification, section 5.4). Its views are
+built in ``build/ofu_sq/views`` and checked as the wide block's are. The
+block name, ports, clocks, modes, grades and port budgets are those of
+sections 3 to 5 and 8.
+
+12.1 Pins
+---------
+
+Table 12.1 gives the pin spans of ``r151``. The ingress pins fill the
+pocket west of the side-data row, so their pitch is half the wide block's.
+The pins are 0.14 x 0.485 um on met2 (north, south) and 0.8 x 0.3 um on
+met3 (east), and the pin placer orders them by the logic they connect to.
+
+.. list-table:: Table 12.1 Pin map of the square by edge (run ``r151``, um)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span
+     - Least pitch
+   * - north, y = 1,958.40
+     - ``clk_pix`` (x = 148.35), ``rst_pix_n``, ``s_axis_*`` (134 pins)
+     - met2
+     - x = 40.71 to 257.83
+     - 0.92
+   * - south, y = 0
+     - ``clk_fab`` (x = 450.11), ``rst_fab_n``, ``m_axis_*`` (102 pins)
+     - met2
+     - x = 280.83 to 989.23
+     - 0.92
+   * - east, x = 1,853.80
+     - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+       (20 pins)
+     - met3
+     - y = 1,481.38 to 1,520.82
+     - 1.36
+   * - west, x = 0
+     - none
+     -
+     -
+     -
+
+12.2 Keep-out
+-------------
+
+The keep-out is the same 250 x 250 um square at the south-west corner, from
+(0, 0) to (250, 250), with a placement blockage and a routing obstruction
+on every layer, and the abstract leaves it out of every obstruction. The
+nearest south pin is at x = 280.83 and the nearest west feed point at
+y = 273.08.
+
+12.3 Power
+----------
+
+The grid is the wide block's, fed only at the 3.2 x 3.2 um met5 pins at
+the strap ends on the east (x = 1,852.20) and west (x = 1.60) edges; the
+straps south of the keep-out reach the east edge only. Table 12.2 gives
+the feed points, which are also the sources of the block's IR-drop
+analysis.
+
+.. list-table:: Table 12.2 Feed points of the square (met5 pin centres, run ``r151``, um)
+   :header-rows: 1
+
+   * - Net
+     - East edge, x = 1,852.20
+     - West edge, x = 1.60
+     - Points
+   * - ``VPWR``
+     - y = 24.68 + 55.2 n, n = 0 to 34
+     - y = 300.68 + 55.2 n, n = 0 to 29
+     - 65
+   * - ``VGND``
+     - y = 52.28 + 55.2 n, n = 0 to 34
+     - y = 273.08 + 55.2 n, n = 0 to 30
+     - 66
+
+Sign-off (run ``r152``) gives a static drop of 0.28% (4.98 mV) on the
+worst rail at 72 fps and 0.23% (4.19 mV) at 60 fps, against 3%, and a
+workload power of 130.3 mW at 72 fps and 109.5 mW at 60 fps at
+tt_025C_1v80, of which 93.7 and 78.3 mW are the SRAMs' typical views
+(estimates, section 9).
+
+12.4 Timing and clocks
+----------------------
+
+Sign-off (run ``r152``) met setup with +1.127 ns on clk_pix and +0.946 ns
+on clk_fab at ss_100C_1v60 and 72 fps (+2.351 ns on clk_pix at 60 fps), and
+hold with +0.019 ns at ff_n40C_1v95 and +0.051 ns at tt_025C_1v80. The
+reset bound path holds +1.923 ns (+2.723 ns at 60 fps). The clk_pix tree
+is 4.309 ns deep on the mean at ss (11 to 13 cells a path, 1,248 buffers),
+0.60 ns less than the wide block's, so a parent that drives both blocks
+from one source must balance them apart. clk_fab is 1.404 ns deep.

@@ -7,7 +7,89 @@ listed here newest first. The notes of each release give its commit, the
 runs that its figures come from and the sign-off verdicts of its release
 run, followed by its changes and open items.
 
-1 Release 1.6
+1 Release 1.7
+=============
+
+Version 1.7 folds refinement off (configuration bit 32), which release 1.6
+made in metal only, into the RTL, and hands off the same design in two
+outlines: the wide 3:2 block (run ``r144``, placement draw 1), rebuilt from
+the folded RTL as the spare-cell base for the next metal-only fix, and a
+square derivative for the second SoC slot (run ``r151``, draw 2). Their
+figures are those of Table 1 of the README. The release commit is the one
+that adds these notes, tagged ``v1.7``.
+
+On the working tree of that commit ``signoff run`` ended::
+
+   SIGNOFF PASS ofu_72fps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ofu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ofu_sq_72fps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ofu_sq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+(run ``r152``, which recorded the figures). The own checks passed but for
+the listed ones.
+
+Changes since 1.6:
+
+- Refinement off is in the RTL, model, testbench and interface
+  specification; the four patches applied as written (41 hunks), and the
+  bench equals the locked bench. Synthesis gives 24,660 cells, the
+  reference netlist of release 1.6's change byte for byte; the 89 cells
+  fewer than release 1.6's RTL come from a new draw of technology
+  mapping, not from the change, which costs 7 cells.
+- Both grades' design files hold the same twelve bench runs, five of them
+  the bit's tests with refine_zero, so gate simulation and a release run
+  see bits 31 and 32 together; the rest are extra benches.
+- ``eco/refine_off``, its targets, its sign-off configurations and the
+  base-mask check leave the project; the release 1.6 commit keeps them as
+  the worked example of the metal-only ECO flow (Flow Set-up, section 7).
+- The outline is a setting (``OFU_OUTLINE``), with each outline's sizing,
+  macro rows, pin regions, draw and stage margins in its own folder; one
+  synthesis serves both. The wide block's routed DEF kept its checksum
+  when the square's files landed.
+- The wide block takes draw 1 (8, 12 and 16 gcells on draws 1, 3 and 4;
+  draw 2 stops at the tree's register spread), with stage margins
+  refitted to draws 1 and 3.
+- The square outline (design specification, section 5.4): west spine,
+  side-data row along the north edge, tracker rows east of the spine,
+  1,853.80 x 1,958.40 um, aspect 0.947, 44.79%, sized among four
+  arrangements before any run. Draw 2 is committed (3, 1, 12 and 4 gcells
+  on draws 1 to 4), with its own stage margins.
+- The timing-repair stage gives an input that reaches logic directly a
+  port buffer (found on the square, run ``r149``); the floorplan check
+  holds the aspect window and the macro orientation.
+- ``make spare-power`` splits the spares' power out of the block's
+  (0.29%), and ``make hold-trace`` traces hold buffers to their stage and
+  clock branches: release 1.6's 134 functional hold buffers came from the
+  refiner's stages straddling two spine branches of the tree on that
+  draw, with the spares raising the skew.
+- CI places both outlines with their floorplan checks, early sign-off and
+  equivalence, and drops the changed block's bench.
+
+Open items of 1.7, each in ``signoff/pending`` where the specification
+binds them:
+
+- per-net layer RC: 79.1% (wide) and 76.4% (square) of nets above 10 fF
+  within 15%, against 90%;
+- global route: 8 gcells (wide) and 1 (square) over the reduced capacity,
+  against none; detailed routes are clean;
+- mutant 113's FIFO proof runs out of time;
+- weaknesses: hold at ff_n40C_1v95 is +0.027 ns (wide) and +0.019 ns
+  (square); the wide block's reset bound path fell to +0.507 ns and its
+  clock slew to 145.5 ps against 150; its tree grew by 342 buffers on this
+  draw and the routed slack spreads by 0.76 ns over its draws, neither
+  traced to its cause; the stage margins of each outline fit two draws and
+  hold out draw 4; the square's placement margin is 0.38 ns below the wide
+  block's, not traced; the spare gates' own reach is not derived.
+
+Releases 1.6 and earlier are rebuilt from their commits with the lock of
+their time, since the lock now holds the folded bench: check out eb72415
+(1.6), 34dc8cc (1.5), 9a46cb7 (1.4), 090cd7d (1.3), c67f261 (1.2),
+e47d528 (1.1) or 649f291 (1.0) in a clean folder, put beside it a lock
+made of that commit's own ``tb/ofu_tb.sv`` and ``signoff/*.limits.toml``,
+which are the locked files of that release, with today's ``tb/pending``
+(unchanged), and run ``make signoff``.
+
+2 Release 1.6
 =============
 
 Version 1.6 adds spare cells to the block, so that a fix after tape-out
@@ -102,7 +184,7 @@ absent in a fresh clone: check out 34dc8cc (1.5), 9a46cb7 (1.4), 090cd7d
 (1.3), c67f261 (1.2), e47d528 (1.1) or 649f291 (1.0) in a clean folder
 with that release's lock beside it and run ``make signoff``.
 
-2 Release 1.5
+3 Release 1.5
 =============
 
 Version 1.5 gates each SRAM port's clock with its use, which takes the
@@ -184,7 +266,7 @@ and was not checked in silicon; sign-off ran on draw 1 only.
 Release 1.4 is rebuilt from its tag: ``git checkout v1.4`` and ``make
 signoff`` with the lock beside the checkout.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Version 1.4 is the 72 fps grade. Its figures are those of Table 1 of the
@@ -253,7 +335,7 @@ out in a clean folder with the lock of that release beside it and run
 ``make signoff``, which rebuilds release 1.2's block and its zero-rule ECO
 as run ``r97`` did.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Version 1.3 is tagged ``v1.3`` on commit 090cd7d. Its figures are those of
@@ -313,7 +395,7 @@ Release 1.2 stays buildable from commit c67f261 (tag ``v1.2``): check it
 out and run ``make signoff``. The frozen block of release 1.3 is the same
 layout, since ``make`` rebuilds it from unchanged flow files.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Version 1.2 is tagged ``v1.2`` on commit c67f261. Its figures are those of
@@ -380,7 +462,7 @@ Release 1.1 stays buildable from commit e47d528 (tag ``v1.1``): check it
 out in a clean folder with the lock beside it and run ``make signoff``, as
 run ``r63`` did.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Version 1.1 is tagged ``v1.1`` on commit e47d528. Its figures are those of
@@ -438,7 +520,7 @@ Seed Spread"):
 - draw 1 of the committed flow misses clk_pix timing after the ECO
   (-4.682 ns), and the placement stage margin holds on three of five runs.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Version 1.0 is tagged ``v1.0`` on commit 649f291. Its figures came from

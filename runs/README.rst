@@ -1176,6 +1176,105 @@ capacity at global route. Area is the cell area at the floorplan.
      - 1
      - 0
      - 507,748
+   * - ``r142``
+     - refinement off folded into the RTL, synthesis
+     - synthesis, 24,660 cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 320,110
+   * - ``r143``
+     - wide block, folded netlist, draws 1 to 4
+     - global route; draw 2 stops at the tree's register spread
+     - +0.730, +0.259 (d2), +0.730, +0.772 (flow)
+     - -
+     - -
+     - 8, 11 (d2, gate lifted), 12, 16
+     - -
+     - 388,702
+   * - ``r144``
+     - wide block, draw 1, committed
+     - GDS and views
+     - +0.677 (flow, routed)
+     - -
+     - -
+     - 8
+     - 0
+     - 388,702
+   * - ``r145``
+     - ``r144`` after the outline split
+     - GDS; routed DEF unchanged
+     - +0.677 (flow)
+     - -
+     - -
+     - 8
+     - 0
+     - 388,702
+   * - ``r146``
+     - sign-off of ``r144``, both grades
+     - SIGNOFF FAIL: ir (feed points of the old die), record
+     - +0.702 / 0
+     - +1.065
+     - +0.027
+     - 8
+     - 0
+     - 388,702
+   * - ``r147``
+     - square outline, west spine and side-data row north, draw 1
+     - GDS and views
+     - +0.738 (flow)
+     - +0.873 (flow)
+     - +0.037 (flow)
+     - 3
+     - 0
+     - 388,785
+   * - ``r148``
+     - square outline, draws 2 to 4
+     - global route
+     - +0.475, +0.871, +0.359 (flow)
+     - -
+     - -
+     - 1, 12, 4
+     - -
+     - 388,785
+   * - ``r149``
+     - square, draw 2, committed; sign-off of both grades
+     - SIGNOFF FAIL: electrical (``rst_fab_n`` without a port buffer), record
+     - +1.127 / 0
+     - +0.936
+     - +0.019
+     - 1
+     - 0
+     - 388,785
+   * - ``r150``
+     - routed draws for the stage margins: wide 3 and 4, square 1, 3 and 4
+     - routed timing
+     - wide +1.171, +1.440; square +0.877, +1.132, +0.580 (flow)
+     - -
+     - -
+     - 12, 16; 3, 12, 4
+     - 0
+     - -
+   * - ``r151``
+     - square, draw 2, with the ECO's port buffer
+     - GDS and views
+     - +1.075 (flow, routed)
+     - +0.624 (flow)
+     - +0.064 (flow)
+     - 1
+     - 0
+     - 388,785
+   * - ``r152``
+     - recording sign-off of ``r144`` and ``r151``, both grades
+     - SIGNOFF PASS 29, 29 (wide), 29, 29 (square)
+     - wide +0.702 / 0, square +1.127 / 0
+     - +1.065, +0.946
+     - +0.027, +0.019
+     - 8, 1
+     - 0
+     - 388,702, 388,785
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -1264,3 +1363,11 @@ PASS, and ``signoff run --release`` of the changed block's 72 fps
 configuration passed with 31. In these rows the overflow counts the gcells of the
 global-route gate, and the change stage's figures are the flow's. Their
 record is ``r111_r140_spare_cells.rst``.
+
+Runs ``r142`` to ``r152`` folded refinement off into the RTL, rebuilt the
+wide block on the draw with the least overflow, and laid out the square
+derivative; ``r152`` recorded the sign-off figures of both. In these rows
+the overflow counts the gcells of the global-route gate, area is the cell
+area at the floorplan with the spares, and the flow's figures are marked.
+Their record is ``r142_r154_fold_and_square.rst``.
+
