@@ -28,6 +28,36 @@ On the working tree of that commit ``signoff run`` ended::
 (run ``r152``, which recorded the figures). The own checks passed but for
 the listed ones.
 
+Run ``r153`` ran ``make signoff`` on a clean checkout of commit 4fa2a1a
+with the lock beside it, in 56 minutes. It rebuilt routed DEFs equal to
+those of ``r144`` (``50933e70eaa59a65``) and ``r151``
+(``e6fee4a28730d2f3``) and ended::
+
+   SIGNOFF PASS ofu_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu_sq_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu_sq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The SRAM power check passed at both grades of both outlines, and the own
+checks passed (skid proof, four-state, parked port, latency 83 and 79
+cycles, and on each outline scan shift, floorplan, spare reach with its
+fail on a DEF without cluster 00, stage margins, views, clock report and
+port slack) but for the listed ones: the FIFO tasks of mutant 113's proof
+ran out of time, and the per-net RC correlation missed on both outlines
+(79.1% and 76.4%), so ``make`` exited non-zero, as it should while they
+stand. ``signoff run signoff/ofu_sq_72fps.toml --release`` in the same
+checkout ended, in 11 minutes::
+
+   SIGNOFF PASS ofu_sq_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its gate simulation at 10.716 ns ran zero_clear, refine_on,
+refine_switch, refine_reject, refine_resets and refine_zero on the
+synthesized and the final netlist, 24 of 24 items passed. CI (``.ci/run``
+with an empty HOME, in a fresh clone of 4fa2a1a, both outlines) passed in
+18.6 minutes, beside the release run (run ``r154``). The release verdict
+covers the sign-off command's checks; the blocks are not signed off while
+the project's own checks listed below miss.
+
 Changes since 1.6:
 
 - Refinement off is in the RTL, model, testbench and interface

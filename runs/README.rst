@@ -1275,6 +1275,24 @@ capacity at global route. Area is the cell area at the floorplan.
      - 8, 1
      - 0
      - 388,702, 388,785
+   * - ``r153``
+     - clean checkout of 4fa2a1a with the lock beside it, ``make signoff``
+     - four configurations, SIGNOFF PASS (30 each), ``--release`` of ``ofu_sq_72fps`` PASS (30)
+     - wide +0.702 / 0, square +1.127 / 0
+     - +1.065, +0.946
+     - +0.027, +0.019
+     - 8, 1
+     - 0
+     - 388,702, 388,785
+   * - ``r154``
+     - CI, ``.ci/run`` with an empty HOME in a fresh clone of 4fa2a1a, both outlines
+     - passed in 18.6 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -1366,7 +1384,11 @@ record is ``r111_r140_spare_cells.rst``.
 
 Runs ``r142`` to ``r152`` folded refinement off into the RTL, rebuilt the
 wide block on the draw with the least overflow, and laid out the square
-derivative; ``r152`` recorded the sign-off figures of both. In these rows
+derivative; ``r152`` recorded the sign-off figures of both. Run ``r153``
+rebuilt the release commit 4fa2a1a (tag ``v1.7``) from a clean checkout
+with the lock beside it: both routed DEFs equalled those of ``r144`` and
+``r151``, the four configurations ended SIGNOFF PASS, and ``signoff run
+--release`` of the square's 72 fps configuration passed with 30. In these rows
 the overflow counts the gcells of the global-route gate, area is the cell
 area at the floorplan with the spares, and the flow's figures are marked.
 Their record is ``r142_r154_fold_and_square.rst``.

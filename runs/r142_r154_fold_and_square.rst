@@ -438,6 +438,29 @@ taps; fails without cluster 00), stage margins, views (LEF 1,853.80 x
 timing), clock report and port slack. The SRAM power check passed at both
 grades (18.10 mW of views, 23.80 mW saved).
 
+4 Release Run and CI (r153, r154)
+=================================
+
+``make signoff`` on a clean checkout of the release commit 4fa2a1a, with
+the lock beside it, took 56 minutes. It rebuilt the wide block's routed
+DEF (``50933e70eaa59a65``) and the square's (``e6fee4a28730d2f3``) as
+recorded, and ended::
+
+   SIGNOFF PASS ofu_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu_sq_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu_sq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed but mutant 113's FIFO proof (time-out) and the
+per-net RC correlation of both outlines, as listed. ``signoff run
+signoff/ofu_sq_72fps.toml --release`` there ended SIGNOFF PASS with 30 in
+11 minutes, and its gate simulation ran the five bit tests and zero_clear
+on the synthesized and final netlists. CI in a fresh clone with an empty
+HOME placed both outlines, proved both placed netlists equivalent, ran
+the early sign-off and floorplan check of each, and passed in 18.6
+minutes (1,119 s) beside the release run, within the 20 minutes allowed;
+its bench, coverage and mutant run at 72 fps took 15 of them.
+
 4 Not Checked or Missed
 =======================
 
