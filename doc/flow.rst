@@ -407,7 +407,7 @@ the analysis of the misses and the attempts to close them.
 
 Each stage reports a clk_pix setup WNS at ss_100C_1v60 before the block
 is routed, and each has a written margin, ``stage_margin`` in
-``flow/stage_margins.tcl``. The margin is the stage's WNS minus the
+the outline's ``margins.tcl`` (section 8). The margin is the stage's WNS minus the
 extracted WNS after routing, so the stage's WNS minus its margin predicts
 the routed figure. ``make stage-margins`` holds every stage to within
 0.3 ns of the routed WNS. Table 5.1 gives the reports that are read.
@@ -474,6 +474,37 @@ where their mean would leave draw 2's placement 0.32 ns off. Draw 4 routes
 tree, so the margins are a guide within about 0.5 ns on an unseen draw.
 Release 1.2's margins (-1.13, -0.19 and +0.21 ns) were fitted at 60 fps
 against the timing-repair stage's own report.
+
+Each outline now fits its own margins, on the two of its draws with the
+least overflow. Table 5.3 gives those of release 1.7 (runs ``r144``,
+``r150`` and ``r151``), and the margin files give the draws behind them.
+
+.. list-table:: Table 5.3 Stage margins of release 1.7 (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Wide, draws 1 and 3
+     - Margin
+     - Square, draws 1 and 2
+     - Margin
+   * - synthesis
+     - -0.611, -1.105
+     - -0.86
+     - -0.811, -1.009
+     - -0.91
+   * - placement
+     - +0.733, +0.814
+     - 0.77
+     - +0.168, +0.606
+     - 0.39
+   * - clock tree
+     - +0.338, -0.235
+     - 0.05
+     - +0.050, -0.343
+     - -0.15
+
+On each outline draw 4 reads more than 0.3 ns off at one or more stages
+and is held out.
 
 6 Antenna Repair
 ================
