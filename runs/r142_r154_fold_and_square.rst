@@ -1,6 +1,6 @@
-===========================================================
+============================================================
 Runs r142 to r154: Refinement Off in the RTL, Square Outline
-===========================================================
+============================================================
 
 Release 1.7 folds configuration bit 32 (refinement off) into the RTL,
 rebuilds the wide 3:2 block from it as the new spare-cell base, and lays
