@@ -20,7 +20,12 @@ OFU_OUTLINE ?= wide
 export OFU_OUTLINE
 OUTLINE_DIR := flow/outline/$(OFU_OUTLINE)
 include $(OUTLINE_DIR)/outline.mk
-BUILD        := build/$(OUTLINE_DESIGN)
+
+# Another placement draw of the outline builds in a folder of its own,
+# beside the committed draw's
+OFU_DRAW ?=
+export OFU_DRAW
+BUILD        := build/$(OUTLINE_DESIGN)$(if $(OFU_DRAW),_draw$(OFU_DRAW))
 BACK_RESULTS := $(BUILD)
 SIGNOFF      := signoff/$(OUTLINE_DESIGN)_72fps.toml
 SIGNOFF_60   := signoff/$(OUTLINE_DESIGN).toml
@@ -155,6 +160,34 @@ signoff:
 	    $(MAKE) sram-power layout-checks OFU_OUTLINE=$$outline || status=1; \
 	done; \
 	exit $$status
+
+# Draws 1 to 4 of the outline, each routed in its own folder, with the
+# flow's figures of each side by side and the stage margins judged on all
+# four. draw-signoff adds sign-off's timing, clock and power items at the
+# 72 fps grade (and 60 fps timing) for each draw.
+DRAWS := 1 2 3 4
+DRAW_ITEMS := parasitics,slack,corners,clocks,power,constrained
+
+.PHONY: draws draw-signoff draw-table
+draws:
+	$(foreach draw,$(DRAWS),$(MAKE) gds routed-timing OFU_DRAW=$(draw) || true;)
+	$(MAKE) draw-table
+
+draw-signoff:
+	status=0; \
+	for draw in $(DRAWS); do \
+	    build=build/$(OUTLINE_DESIGN)_draw$$draw; \
+	    signoff run $(SIGNOFF) -D build=$$build --only $(DRAW_ITEMS) -j 3 --out $$build/signoff-items \
+	        > $$build/signoff-items.log 2>&1 || status=1; \
+	    signoff run $(SIGNOFF_60) -D build=$$build --only parasitics,slack -j 3 --out $$build/signoff-items-60 \
+	        > $$build/signoff-items-60.log 2>&1 || status=1; \
+	    tail -n 1 $$build/signoff-items.log $$build/signoff-items-60.log; \
+	done; \
+	exit $$status
+
+draw-table:
+	python3 scripts/draw_table.py --outline $(OFU_OUTLINE) --margins $(OUTLINE_DIR)/margins.tcl \
+	    $(foreach draw,$(DRAWS),build/$(OUTLINE_DESIGN)_draw$(draw))
 
 # SRAM port clock duty and view power of both grades' sign-off, against
 # Table 6.2 of the design specification and release 1.4's 41.9 mW

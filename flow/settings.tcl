@@ -115,6 +115,9 @@ if {![file exists [file join $outline_dir settings.tcl]]} {
 }
 source [file join $outline_dir settings.tcl]
 
+# A draw other than the outline's committed one, for judging the flow
+set place_seed          [setting_from_env OFU_DRAW $place_seed]
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------

@@ -9,7 +9,7 @@ design  = "design.json"
 build = "build/ofu"                 # another build folder: -D build=FOLDER
 
 [files]
-synth = "$build/synth/ofu.v"
+synth = "build/ofu/synth/ofu.v"     # one synthesis serves every outline and draw
 def   = "$build/eco/ofu.def"
 gds   = "$build/eco/ofu.gds"
 
