@@ -192,6 +192,36 @@ $(CLOCKS_DIR)/%.done: scripts/clock_report.tcl $(BACK_COMMON) $(ECO_DIR)/eco.don
 $(CLOCKS_DIR)/clock_report.txt: $(foreach corner,$(BACK_CORNERS),$(CLOCKS_DIR)/$(corner).done)
 	cat $(foreach corner,$(BACK_CORNERS),$(CLOCKS_DIR)/clock_report_$(corner).txt) > $@
 
+# Traces of a build: the clock tree at the tree stage and routed, the reset
+# nets from pin to loads, the worst clk_pix ends with their cells' places,
+# and the overflowed gcells of global route with their nets' source units
+TRACE_DIR     := $(BACK_RESULTS)/trace
+
+.PHONY: tree-trace reset-trace path-trace congestion-trace traces tree-plan reset-plan
+tree-trace: $(ECO_DIR)/eco.done | back-check-tools
+	$(call back_run,$(TRACE_DIR),tree_cts,scripts/tree_trace.tcl,IN_DB=$(abspath $(CTS_DIR))/ofu.odb)
+	$(call back_run,$(TRACE_DIR),tree_routed,scripts/tree_trace.tcl,IN_DB=$(abspath $(ECO_DIR))/ofu.odb TRACE_PARASITICS=spef)
+
+reset-trace: $(ECO_DIR)/eco.done | back-check-tools
+	$(call back_run,$(TRACE_DIR),reset,scripts/reset_trace.tcl,)
+
+path-trace: $(ECO_DIR)/eco.done | back-check-tools
+	$(call back_run,$(TRACE_DIR),paths,scripts/trace_placement.tcl,OFU_MODE=func TRACE_DIR=$(abspath $(TRACE_DIR)))
+
+congestion-trace: $(ROUTE_DIR)/global.done | back-check-tools
+	$(call back_run,$(TRACE_DIR),congestion,scripts/trace_congestion.tcl,TRACE_DIR=$(abspath $(TRACE_DIR)))
+
+traces: tree-trace reset-trace path-trace congestion-trace
+
+# The design specification's derived trees and reset paths (sections 4.2
+# and 4.5), from the placed DEF and the floorplan
+tree-plan: $(BACK_RESULTS)/place/ofu.def
+	$(BACK_PYTHON) scripts/tree_plan.py --def $(BACK_RESULTS)/place/ofu.def --tech $(BACK_TECH)/tech.tcl
+
+reset-plan: | back-check-tools
+	$(call back_run,$(TRACE_DIR),reset_plan,scripts/reset_trace.tcl,RESET_DERIVE=1)
+	grep -A9 '^rst_' $(TRACE_DIR)/reset_plan.log
+
 # Tree levels, cells and delay shares, one session a corner
 DEPTH_DIR     := $(BACK_RESULTS)/clock_depth
 
