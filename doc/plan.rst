@@ -450,6 +450,64 @@ length only has to cover the reset synchronizer and the request flop. The
 interface specification sets it at 16 cycles of the domain's own clock,
 with margin for a slow source edge.
 
+In shift the reset travels from the pin through the bypass and the whole
+reset tree to the farthest register, and the crossing bound of section 4.1
+(10.3 ns at 72 fps, 11.1 ns at 60 fps) holds the whole path. Table 4.3
+gives the path of a planned distribution, derived from the floorplan and
+the ss_100C_1v60 Liberty by ``scripts/reset_trace.tcl`` with
+``RESET_DERIVE=1``: leaves of 24 reset pins on buf_8, four branches a
+buf_16, and a buf_8 repeater 100 um from each branch and every 300 um
+beyond, along a path from the pin to the core's centre and then a quarter
+of the core's half-perimeter, halved at each level.
+
+.. list-table:: Table 4.3 Planned reset paths at ss_100C_1v60
+   :header-rows: 1
+
+   * - Outline, reset
+     - Reset pins
+     - Path length
+     - Stages
+     - Delay
+     - Margin at 10.3 ns / 11.1 ns
+   * - wide, ``rst_pix_n``
+     - 4,394
+     - 3,234 um
+     - 20
+     - 5.899 ns
+     - +4.401 / +5.201 ns
+   * - wide, ``rst_fab_n``
+     - 104
+     - 2,158 um
+     - 14
+     - 4.320 ns
+     - +5.980 / +6.780 ns
+   * - square, ``rst_pix_n``
+     - 4,394
+     - 3,297 um
+     - 21
+     - 6.074 ns
+     - +4.226 / +5.026 ns
+   * - square, ``rst_fab_n``
+     - 104
+     - 1,947 um
+     - 14
+     - 4.206 ns
+     - +6.094 / +6.894 ns
+
+The layout does not build this tree by hand. On release 1.7 no stage timed
+the shift path, because the flow's constraints hold ``test_mode`` at 0, and
+placement's repair rebuilt the reset tree for area: the path ran 31 to 47
+cells and 3.3 to 5.1 mm of wire, and sign-off left +0.51 to +1.92 ns
+(run ``r155``). The layout's own constraints therefore free the bypass and
+time both reset pins against a budget 3.0 ns inside the bound (7.3 ns at
+72 fps), so that every stage's repair holds the tree. The budget leaves
+1.4 ns over the wide block's planned delay of Table 4.3 and 1.2 ns over the
+square's for the routed path's detours, which ran 1.0 to 1.6 times the
+planned length on release 1.7. The margin to
+reach on every draw is therefore +3.0 ns at 10.3 ns and +3.8 ns at
+11.1 ns. A faster tree also moves the synchronized release, so its
+recovery at ss and its removal at ff and tt are judged with it.
+
 4.3 Modes and scan
 ------------------
 
@@ -498,15 +556,14 @@ other paths follow.
   5.235 ns, and its sinks share only the 1.131 ns root trunk. With the 5%
   derates on the part that launch and capture do not share, a path between
   two leaves pays about 0.05 x 2 x (5.24 - 1.13) = 0.41 ns, 3.8% of the
-  period. The integration notes derive a tree of about 9 cells and 3.4 ns
-  for the sinks, and the target of this grade is 3.8 ns, which would pay
-  about 0.27 ns.
+  period. The tree of each outline is derived in section 4.5. The aim of
+  3.8 ns that this grade once set matched no measured tree and is
+  withdrawn.
 - Resets. In shift, ``test_mode`` bypasses the synchronizers, and the
   clk_pix reset reaches its farthest flop about 9.86 ns after the pin
   (``r89``), against the bound of 10.3 ns at 72 fps, a margin of 0.44 ns.
   In func the synchronized release is timed as recovery at the clk_pix
-  period. Its tree had 3.0 ns of slack at 12.86 ns, so about 0.86 ns is
-  left at 10.716 ns.
+  period. Section 4.2 derives the reset paths and the layout's budget.
 - Ports. The ingress share of 45% is 4.822 ns at 72 fps, against 5.8 ns at
   60 fps, which leaves 5.894 ns inside the block for the input path, its
   setup and the uncertainty. The ingress inputs had 2.008 ns of slack on
@@ -520,6 +577,64 @@ other paths follow.
 - SRAM read. Section 3.2 gives 5.358 ns from the falling edge, of which
   about 1.1 ns is used.
 - Row slot. Section 2.1 bounds the stages behind the window to four.
+
+4.5 Clock tree
+--------------
+
+Each outline's clk_pix tree is derived from its placed sinks and the
+library by ``scripts/tree_plan.py``, which reads the placed DEF (the port,
+the clock gates, every sink and the gate behind it), the clock buffers'
+Liberty at ss_100C_1v60 and tt_025C_1v80 and the clock layers' RC. The
+register clock pins may have 135 ps at tt, 90% of sign-off's 150 ps, which
+the library's ss to tt slew ratio of clkbuf_8 (1.58) makes 213 ps at ss.
+Within each gate's group a clkbuf_8 leaf takes the most registers (at most
+24) that keep its output under 80% of that slew over the group's median
+register pitch. Above the leaves the tree branches four ways, first within
+each group and then over the groups, and clkbuf_16 repeaters keep 90% of the
+slew over runs of 520 um. The insertion delay is that of the longest path,
+from the pin to the farthest gate and from the gate to its farthest
+register. A tree balanced to it has its register mean within the register
+spread below it, so the measured mean is held to it. Clock power is the cells' internal energy and the C V^2 of wires
+and pins at the clock rate, scaled by 0.40, the ratio of the tree buffers'
+sign-off power on the workload to that of every edge clocked on release
+1.7's wide block. Table 4.4 gives the result. It varies by under 1% over the
+placement draws of one outline, because the sinks' spread follows the
+floorplan.
+
+.. list-table:: Table 4.4 Derived clk_pix trees
+   :header-rows: 1
+
+   * - Outline
+     - Registers a leaf
+     - Leaves
+     - Tree buffers
+     - Farthest path
+     - Insertion at ss, longest path
+     - Clock power, workload, tt
+   * - wide
+     - 13.2
+     - 740
+     - 1,077
+     - 3,556 um
+     - 4.20 ns
+     - 11.9 mW
+   * - square
+     - 13.9
+     - 711
+     - 1,045
+     - 3,771 um
+     - 4.26 ns
+     - 11.6 mW
+
+The derivation is a floor. The tree builder balances every branch against
+the deepest gated subtree, that of a FIFO entry, whose gate drives 98
+registers spread over about 2,000 um of the south channel, 1.4 to 1.8 ns
+below the gate. The shallower branches, the SRAM port gates among them, are
+padded with single-fanout buffers, 136 to 179 a draw on release 1.7, and 80
+to 90% of the clock power is in the cells above the gates and behind the
+window, gather and refiner gates, which are clocked in most cycles (run
+``r157``). The tree stage bounds the register spread to 0.30 ns and the
+SRAM clock pins to 0.25 ns from the register mean at ss.
 
 5 Floorplan
 ===========
@@ -649,7 +764,13 @@ of its ``dout1`` pins before global placement, because the read data
 arrives after the falling edge and has half a cycle to reach them. For the
 V row these rows are the north strip. The placement density target is
 0.80, which keeps the refiner, selector and FIFO in the spine instead of
-spreading them through the channels (run ``r07``). The scan chains take
+spreading them through the channels (run ``r07``). In front of each macro
+face with port 0 pins, the rows 40 um deep over the pins' span and 10 um
+beyond it are held to 50% during global placement and freed before
+legalization. Filled to the target they left no room where the pins'
+wires turn, and global route overflowed 8 to 16 gcells at those faces on
+release 1.7's four draws (run ``r155``), at 2 or fewer with the faces held
+(run ``r156``). The scan chains take
 horizontal bands of equal count and snake through 40 um columns within each
 half band, so that a chain crosses the keep-out corridor a few times and
 not at every flop (run ``r36``).
@@ -942,6 +1063,13 @@ block's side macros are. Each SRAM's capture flops stand in the rows
 north of its ``dout1`` pins: the side-data row's in the 28.3 um north
 strip, and each tracker row's in the channel above it.
 
+The corridor carries every wire between the spine and the south channel
+past the DR low macro's ``addr0`` pins, and held 9 of the 12 overflowed
+gcells of draw 3 on release 1.7 (run ``r155``). Its rows are held to 60%
+during global placement in place of the wide block's pin faces, because
+cells pushed off the faces packed the corridor and the ingress pocket, and
+draw 1 rose from 3 to 32 gcells (run ``r156``).
+
 The ingress pins have only the pocket west of the side-data row: 218.1 um
 from the 30 um corner gap to the S macro's halo. Its 134 pins stand at a
 mean pitch of 1.63 um (at least two met2 tracks of 0.46 um), 474 met2
@@ -954,8 +1082,8 @@ and the egress pins from 280 um to the low column's east face
 The ``clk_pix`` pin sits at (148.35, 1,958.16) in the pocket. The SRAM
 clock pins lie 574 to 3,089 um from it (mean 1,780 um), against 616 to
 3,043 um (mean 1,736 um) on the wide block, so the tree should reach the
-wide block's depth, 12 to 14 cells a path, and its mean insertion at ss
-(4.79 ns on ``r128``) within about 0.1 ns. ``clk_fab`` enters on the south edge
+wide block's depth, 12 to 14 cells a path. Its tree is derived in
+section 4.5. ``clk_fab`` enters on the south edge
 under the FIFO and serves its 142 registers from a short tree.
 
 The spare plan keeps the reach of section 5.3, which follows from the
