@@ -1066,9 +1066,12 @@ strip, and each tracker row's in the channel above it.
 The corridor carries every wire between the spine and the south channel
 past the DR low macro's ``addr0`` pins, and held 9 of the 12 overflowed
 gcells of draw 3 on release 1.7 (run ``r155``). Its rows are held to 60%
-during global placement in place of the wide block's pin faces, because
-cells pushed off the faces packed the corridor and the ingress pocket, and
-draw 1 rose from 3 to 32 gcells (run ``r156``).
+during global placement, and the port 0 pin faces to 60% as well. The
+faces alone at 50% pushed cells into the corridor and the ingress pocket,
+and draw 1 rose from 3 to 32 gcells (run ``r156``). The corridor alone
+left 13, 2, 14 and 14 gcells on draws 1 to 4 once the reset budget of
+section 4.2 changed the placement, and both together 3, 3, 5 and 17 (runs
+``r159`` and ``r160``).
 
 The ingress pins have only the pocket west of the side-data row: 218.1 um
 from the 30 um corner gap to the S macro's halo. Its 134 pins stand at a
