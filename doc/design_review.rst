@@ -866,3 +866,212 @@ work. Table 6.2 gives each with what answers it.
      - The plan gives the pocket (218.1 um), pin pitch (1.63 um mean) and
        met2 tracks (474), and the S macro's capture rows lie east of it.
      - pin placement and global route on the square's four draws
+
+7 Review of the Flow on Every Draw
+==================================
+
+Release 1.8 keeps the RTL and the netlist of release 1.7 and changes the
+flow so that each outline's figures hold on every placement draw. The
+trace of release 1.7's eight draws (run ``r155``), the trials (``r156`` to
+``r158``) and the planned fixes as integrated were read before the flow
+changes were committed, against the requirements, the plan's sections 4
+and 5 and the first results of the integrated flow on all eight draws
+(run ``r159``). The reading included static timing sessions on each draw's
+routed DEF with the flow's parasitics, which are not sign-off figures.
+Table 7.1 lists the faults found, the fix for each and the test or run
+that covers it.
+
+.. list-table:: Table 7.1 Review findings of release 1.8
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - The tree stage held its cells by master, so its setup repair could
+       not touch 705 cells on wide draw 1 that are not tree cells: 549
+       repair buffers, 135 design-repair buffers, 21 port buffers, and 79
+       cells of the reset trees that the reset budget relies on.
+     - serious
+     - Only the buffers reached from the clock pins through buffers and
+       clock gates are held.
+     - the tree stage's spread and the routed slack on all eight draws
+       (``r161``)
+   * - 2
+     - The square's global route with the corridor held to 60% left 13,
+       2, 14 and 14 gcells once the reset budget and the held tree changed
+       its placement, against 5.
+     - serious
+     - The pin faces are held on the square too, at 60% (3, 3, 5 and 17
+       gcells on ``r160``). No setting met 5 on every draw; the miss is
+       listed.
+     - global route on the square's four draws (``r161``)
+   * - 3
+     - Nothing in the plan moves the tree's size, insertion or power:
+       1,368 to 1,618 buffers against 1,077, 4.69 to 5.35 ns against
+       about 4.2 ns, 14.6 to 16.4 mW against 14.05 mW.
+     - serious
+     - None found. The cause is the FIFO entry subtree that sets the
+       target for every branch (plan, section 4.5), and the trials of
+       ``r157`` are listed with the miss.
+     - sign-off's power and clock items on all eight draws
+   * - 4
+     - The derived leaf aims at about 108 ps at tt on estimated wires,
+       and the tree stage's slew grew 41% by routing on wide draw 1, so a
+       derived leaf would route to about 152 ps.
+     - serious
+     - The derivation's buffer count is a floor and is stated so; the
+       routed slew is judged on every draw by sign-off's clock item.
+     - sign-off's clock slew on all eight draws
+   * - 5
+     - The derived insertion is that of the longest path, but it was
+       labelled and compared as a mean, and the plan's leaf cap (32)
+       differed from the script's (24).
+     - minor
+     - The plan calls it the longest path and states that the mean lies
+       within the spread below it; the cap is 24 in both.
+     - plan, section 4.5
+   * - 6
+     - The spread and the SRAM offsets are bounded at the tree stage only;
+       routed they reach 0.33 to 0.61 ns and 0.248 ns, and hold at tt
+       into an SRAM address pin was +0.00007 ns on wide draw 3.
+     - minor
+     - None; the bounds are the tree stage's, and hold is judged by
+       sign-off on every draw.
+     - sign-off's hold on all eight draws
+   * - 7
+     - Clock gate CLK pins get no slew aim and reach 197 to 218 ps at tt,
+       which sign-off's register slew does not judge.
+     - minor
+     - None; listed as a weakness.
+     - none
+   * - 8
+     - The ingress port paths set the routed figure on several draws: the
+       budget counts from the mean arrival, while the ingress registers by
+       the clk_pix pin are clocked 0.7 to 0.8 ns earlier (wide draw 4,
+       ``s_axis_tvalid`` to ``u_ingress.accept_row[9]``, +0.577 ns).
+     - serious
+     - None in this release; it is a cause of the draw spread that is
+       listed with the stage margins.
+     - routed clk_pix and its worst path on all eight draws
+   * - 9
+     - One set of stage margins still did not fit: the wide synthesis
+       residual spanned 0.646 ns and the square placement 0.597 ns.
+     - serious
+     - The margins are refitted to the final draws; what does not fit is
+       listed.
+     - ``make draw-table`` on both outlines (``r161``)
+   * - 10
+     - The reset budget of 7.3 ns leaves 1.2 ns, not 1.4 ns, over the
+       square's planned path, and the layout's constraints read the grade
+       only from the environment.
+     - minor
+     - The plan states both allowances; the grade is read as in
+       ``ofu.sdc``.
+     - sign-off's shift path on all eight draws
+   * - 11
+     - No stage report shows the reset budget.
+     - minor
+     - None; the shift path is judged by sign-off on every draw.
+     - sign-off's recovery item in shift
+   * - 12
+     - With ``test_mode`` free, its port buffer took the diode that was
+       meant for the bypass muxes across the die.
+     - minor
+     - Each bypass mux's select pin gets the diode.
+     - sign-off's antenna item on the committed draws
+   * - 13
+     - The spare registers are always clocked, and 12 leaves on wide
+       draw 1 drive only spares.
+     - minor
+     - None; their share is 0.29% of the block's power (release 1.7).
+     - ``make spare-power``
+   * - 14
+     - Sign-off of square draw 3 failed for want of disk space and was
+       unchecked.
+     - serious
+     - The draw's items were run again.
+     - sign-off items of all eight draws (``r161``)
+   * - 15
+     - Sign-off hold at ff missed by 1.2 ps on wide draw 2, at a scan hop
+       into ``u_egress.fifo_data[82]``, where the flow read +0.032 ns.
+     - serious
+     - The ECO repairs hold to 0.09 ns in place of 0.06 ns.
+     - sign-off's hold on all eight draws (``r161``)
+   * - 16
+     - Draws built side by side raced on the technology set-up's stamp.
+     - minor
+     - The technology set-up is built before the draws.
+     - ``make draws``
+   * - 17
+     - The documents cited runs without a record, and comments cited
+       unnumbered runs.
+     - minor
+     - The run record of ``r155`` to ``r165`` holds them, and the comments
+       cite run numbers.
+     - this record
+
+Table 7.2 gives the findings raised before the work, with what answers
+each.
+
+.. list-table:: Table 7.2 Findings raised before the work
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - A slew aim of 135 ps at ss asks for a heavier tree, while sign-off
+       judges register slew at tt, where the ECO already sizes leaves to
+       135 ps; 145.5 ps on ``r144`` came from a pin that the ECO cannot
+       size.
+     - serious
+     - The trace names the pin's driver (a leaf already at clkbuf_16) and
+       the ECO's resized leaves; the slew at tt is judged at the tree
+       stage and routed.
+     - sign-off's clock item and the tree stage's slew on every draw
+   * - The reset bound named no mode, and moving or rebuffering the reset
+       also moves the synchronized release's recovery and removal.
+     - serious
+     - The plan derives each outline's path and sets the layout's budget
+       (section 4.2); the target is +3.0 ns at 10.3 ns in shift, with
+       recovery and removal judged on every draw.
+     - sign-off's shift, recovery and removal items on every draw
+   * - A routed spread within 0.3 ns could be met by lowering the better
+       draws, and the stage margin check allows 0.3 ns either side.
+     - serious
+     - One set of margins per outline is judged on all four draws with a
+       residual range of at most 0.5 ns, and every draw's routed slack is
+       held to the committed draw's release 1.7 figure less 0.1 ns.
+     - ``make draw-table`` on both outlines
+   * - A cap on clock power alone can be met by moving power into hold
+       buffers, and ``r128``'s figure has no basis on the square.
+     - serious
+     - Clock power at or under 14.05 mW wide and the derived figure on
+       the square, with the total power and hold buffers beside it.
+     - sign-off's power item on every draw
+   * - The plan's insertion aims (4.79 ns square, 3.8 ns the grade) match
+       no measured tree, and lifting the tree stage's bounds would let
+       every draw route.
+     - serious
+     - The plan derives each outline's tree (section 4.5); no bound of
+       the flow is lifted, and draw 2 was traced with it lifted for
+       diagnosis only.
+     - the tree stage's clock report on every draw
+   * - An RTL change would re-roll every draw.
+     - minor
+     - The RTL stays frozen.
+     - synthesis equal to release 1.7's netlist byte for byte
+   * - One gcell on the committed draw is met by picking a draw.
+     - minor
+     - Every draw at or below 5 gcells, the committed one at or below 1.
+     - global route on every draw
+   * - Wording of release 1.7's figures, and hold on draws that are not
+       signed off read from the flow.
+     - minor
+     - Corrected; hold on every draw from sign-off's timing item.
+     - sign-off's timing item on every draw
