@@ -170,6 +170,7 @@ DRAW_ITEMS := parasitics,slack,corners,clocks,power,constrained
 
 .PHONY: draws draw-signoff draw-table
 draws:
+	$(MAKE) tech synth
 	$(foreach draw,$(DRAWS),$(MAKE) gds routed-timing OFU_DRAW=$(draw) || true;)
 	$(MAKE) draw-table
 

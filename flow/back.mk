@@ -13,7 +13,7 @@ BACK_CORNERS  := ss_100C_1v60 ff_n40C_1v95
 # The SRAM views are named, not found by wildcard: in a clean build the
 # wildcard is empty when make starts, and the stamps then change at the
 # next call, which redid every stage from the clock tree on.
-BACK_COMMON   := flow/settings_back.tcl $(BACK_SDC) $(BACK_TECH)/tech.tcl $(BACK_TECH)/rc.tcl \
+BACK_COMMON   := flow/settings_back.tcl $(BACK_SDC) constraints/$(BACK_DESIGN)_layout.sdc $(BACK_TECH)/tech.tcl $(BACK_TECH)/rc.tcl \
                  $(BACK_TECH)/rc_min.tcl $(BACK_TECH)/rc_nom.tcl \
                  $(BACK_TECH)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
                  $(BACK_TECH)/sky130_sram_1kbyte_1rw1r_32x256_8.lib

@@ -201,6 +201,38 @@ proc mend_late_macro_pins {} {
 mend_late_macro_pins
 detailed_placement
 
+# Buffers of both clocks' networks, from each clock pin down through the
+# buffers and clock gates to the sinks. Cells of the clock buffer masters
+# elsewhere (repair's buffers, port buffers, the reset tree) are left out.
+proc clock_network_buffers {} {
+    global block tech
+    set queue [lmap port {clk_pix clk_fab} {[$block findBTerm $port] getNet}]
+    set seen [dict create]
+    set names {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master in $tech(clock_buffer)} {
+                lappend names [$inst getName]
+            } elseif {$master ni $tech(clock_gate)} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $names
+}
+
 # ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
@@ -208,8 +240,18 @@ detailed_placement
 # scan_en gets its buffer tree here from the load and slew limits. Timing
 # repair resizes cells down and can break a limit again, so the limits are
 # repaired once more at the end.
+#
+# The clock networks' buffers are held while setup is repaired. Left free,
+# the repair delayed the capture registers of u_vtrack_v.u_sram_hi on wide
+# draw 2 of release 1.7 to 0.27 ns after the register mean, a spread of
+# 0.353 ns against 0.168 ns after the tree. Held, the eight draws kept
+# 0.176 to 0.205 ns (run r157). Holding them through the other repairs as
+# well took the square's draw 2 from 1 to 24 gcells over at global route.
 repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
+set tree_cells [get_cells [clock_network_buffers]]
+set_dont_touch $tree_cells
 repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_touch $tree_cells
 repair_hold $cts_hold_margin
 repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
 run_hook cts_repair
@@ -228,6 +270,13 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 report_stage_timing $stage_dir/cts_timing.rpt
+
+# The stage margin reads functional paths alone. With scan_en free, its
+# paths into the scan pins at the functional period set the stage's figure
+# on draws 1 and 4 of release 1.7 (run r155).
+set_case_analysis 0 [get_ports scan_en]
+report_stage_timing $stage_dir/cts_timing_func.rpt
+unset_case_analysis [get_ports scan_en]
 set faults [report_stage_clocks $stage_dir/cts_clocks.rpt]
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators

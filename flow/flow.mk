@@ -8,7 +8,7 @@ PLACE_DIR     := $(BUILD)/place
 OUTLINE_SETTINGS  := $(OUTLINE_DIR)/settings.tcl
 FLOORPLAN_SCRIPTS := flow/settings.tcl $(OUTLINE_SETTINGS) flow/spares.tcl flow/floorplan.tcl $(OUTLINE_DIR)/floorplan.tcl \
                      flow/scan_insert.tcl flow/pdn.tcl flow/pins.tcl
-PLACE_SCRIPTS     := flow/settings.tcl $(OUTLINE_SETTINGS) flow/spares.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+PLACE_SCRIPTS     := flow/settings.tcl $(OUTLINE_SETTINGS) flow/spares.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl constraints/ofu_layout.sdc
 CHECK_SCRIPTS     := flow/settings.tcl $(OUTLINE_SETTINGS) scripts/check_floorplan.tcl
 
 # Open-source OpenROAD reads the DEF for the check, apart from the tools

@@ -15,6 +15,7 @@ read_db [file join $results_dir floorplan ofu.odb]
 foreach sdc $sdc_files {
     read_sdc $sdc
 }
+read_sdc $layout_sdc
 
 set block [ord::get_db_block]
 
@@ -212,12 +213,79 @@ set taps [spare_place $block $tap_points $spare_tap_mix %st%03d]
 puts "Spare cells fixed: [llength $spares] in [llength $spare_points] clusters, [llength $taps] in [llength $tap_points] taps"
 
 # ----------------------------------------------------------------------------
+# SRAM port 0 pin faces
+# ----------------------------------------------------------------------------
+
+# Rows in front of each face with port 0 pins are held to a partial density
+# over the span of those pins. Filled to the placement target, they left no
+# met1 where the pins' wires turn, and the wide block's global route
+# overflowed 8 to 16 gcells at the S macro's south face, the V low macro's
+# din0 and the west faces' addr0 (run r155). At 50% they left 2,
+# 2, 0 and 1 on release 1.7's flow (run r156).
+set dbu [$block getDbUnitsPerMicron]
+set face_blockages {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock] || $pin_face_density == 0} continue
+    set box [$macro getBBox]
+    set spans [dict create]
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+        if {![regexp {^[a-z]+0(\[|$)} [[$iterm getMTerm] getName]]} continue
+        set pin [$iterm getBBox]
+        if {[$pin yMin] == [$box yMin]} {
+            dict lappend spans south [$pin xMin] [$pin xMax]
+        } elseif {[$pin xMin] == [$box xMin]} {
+            dict lappend spans west [$pin yMin] [$pin yMax]
+        }
+    }
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    dict for {face ends} $spans {
+        set low  [expr {[tcl::mathfunc::min {*}$ends] / double($dbu)}]
+        set high [expr {[tcl::mathfunc::max {*}$ends] / double($dbu)}]
+        if {$face eq "south"} {
+            set region [list [expr {$low - $pin_face_margin}] [expr {max($y1 - $pin_face_depth, 0.0)}] \
+                [expr {$high + $pin_face_margin}] $y1]
+        } else {
+            set region [list [expr {max($x1 - $pin_face_depth, 0.0)}] [expr {$low - $pin_face_margin}] \
+                $x1 [expr {$high + $pin_face_margin}]]
+        }
+        lappend face_blockages [create_blockage -region $region -max_density $pin_face_density]
+    }
+}
+puts "SRAM pin faces held to $pin_face_density%: [llength $face_blockages]"
+
+# The square's corridor east of the keep-out carries every wire between the
+# spine and the south channel past the DR low macro's addr0 pins, and held
+# 9 of draw 3's 12 overflowed gcells (run r155). Its rows are held to a
+# partial density as well, because with the faces alone at 50% cells pushed
+# off the faces packed the corridor and the ingress pocket, and draw 1 rose
+# from 3 to 32 gcells (run r156).
+if {$corridor_density > 0} {
+    set west_face 1e9
+    foreach macro [$block getInsts] {
+        if {[[$macro getMaster] isBlock] && [[$macro getBBox] yMin] < [lindex $keepout_box 3] * $dbu} {
+            set west_face [expr {min($west_face, [[$macro getBBox] xMin] / double($dbu))}]
+        }
+    }
+    lappend face_blockages [create_blockage -region [list [expr {[lindex $keepout_box 2] + $macro_halo}] 0 \
+        $west_face [expr {[lindex $keepout_box 3] + $macro_halo}]] -max_density $corridor_density]
+    puts "Keep-out corridor held to $corridor_density%"
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 set start_time [clock seconds]
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 puts "Global placement: [expr {[clock seconds] - $start_time}] s"
+
+# Legalization takes a partial blockage as a hard one, and the taps and
+# capture flops under these are fixed, so they go once the cells are spread
+foreach blockage $face_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # The gates may be resized by repair, so legalization may move them again
 foreach gate $port_gates {
@@ -240,18 +308,18 @@ puts "Spare inputs tied: [spare_tie $block]"
 global_connect
 
 # Port buffers
-# Every switching port gets a buffer of its own. test_mode is under case
-# analysis in the flow's constraints, which buffer_ports leaves out. It
-# crosses the die from the east edge, so each of its gates gets a diode.
+# Every switching port gets a buffer of its own. test_mode crosses the die
+# from the east edge, so each reset bypass that it selects gets a diode.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 set diode_master [[ord::get_db] findMaster [lindex $diode_cell 0]]
-foreach iterm [[$block findNet test_mode] getITerms] {
+foreach bypass {u_reset_sync_pix.u_bypass u_reset_sync_fab.u_bypass} {
+    set iterm [[$block findInst $bypass] findITerm S]
     set gate [$iterm getInst]
     set diode [odb::dbInst_create $block $diode_master test_mode_diode_[$gate getId]]
     lassign [$gate getLocation] x y
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
-    [$diode findITerm [lindex $diode_cell 1]] connect [$block findNet test_mode]
+    [$diode findITerm [lindex $diode_cell 1]] connect [$iterm getNet]
 }
 global_connect
 

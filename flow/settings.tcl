@@ -19,6 +19,7 @@ proc setting_from_env {name default} {
 set design_name   ofu
 set netlist_file  [setting_from_env OFU_NETLIST $project_root/build/ofu/synth/ofu.v]
 set sdc_files     [setting_from_env OFU_SDC     $project_root/constraints/ofu.sdc]
+set layout_sdc    [setting_from_env OFU_LAYOUT_SDC $project_root/constraints/ofu_layout.sdc]
 set results_dir   [setting_from_env OFU_RESULTS $project_root/build/ofu]
 set tech_dir      [setting_from_env OFU_TECH    $project_root/build/tech]
 
@@ -151,6 +152,11 @@ set scan_column_width   40.0
 
 set place_density       0.80
 set place_setup_margin  0.10
+
+# Partial density in front of the SRAMs' port 0 pin faces (place.tcl); the
+# outline sets the density of the faces and of the keep-out corridor
+set pin_face_depth      40.0
+set pin_face_margin     10.0
 
 # Nets longer than this are buffered. Unbuffered met4 runs of about 1.3 mm
 # into a small gate broke the side-area antenna rule at sign-off (run r23,

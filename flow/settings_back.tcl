@@ -19,6 +19,7 @@ set root_dir [file dirname $flow_dir]
 set design      ofu
 set tech_dir    [file normalize [setting OFU_TECH $root_dir/build/tech]]
 set sdc_files   [setting OFU_SDC $root_dir/constraints/$design.sdc]
+set layout_sdc  [setting OFU_LAYOUT_SDC $root_dir/constraints/${design}_layout.sdc]
 set results_dir [setting OFU_RESULTS $root_dir/build/$design]
 set stage_dir   [setting STAGE_DIR [pwd]]
 
@@ -91,7 +92,11 @@ set spare_tap_reach 88.0
 # A leaf drives 10 to 12 registers of one clock gate. The registers of a
 # FIFO entry lie about 16 um apart along the south channel, so a cluster of
 # that many spans about 200 um. At 60 um the leaves held 4.9 registers, and
-# the tree took 15 to 18 levels and 5.8 ns (run r41).
+# the tree took 15 to 18 levels and 5.8 ns (run r41). Clusters of 32 within
+# 300 um took 867 to 1,173 buffers over six draws against 1,162 to 1,546,
+# but their leaves read up to 240 ps at ss at the tree stage, and on wide
+# draw 1 the routed spread grew to 0.757 ns and clk_pix fell to -1.10 ns in
+# the ECO (run r157).
 set cts_max_skew           0.150
 set cts_max_insertion      5.5
 set cts_max_spread         0.30
@@ -170,8 +175,10 @@ set drt_antenna_margin 90
 # (repair_case_port_nets). Once ahead of the ECO alone, at
 # 10%, left a new clkbuf_2 on test_mode that routed to 0.5204 ns at
 # sign-off on draw 1 (run r74). The margin covers the spread between the
-# flow's extraction and sign-off's.
-set flow_case_ports        test_mode
+# flow's extraction and sign-off's. Since release 1.8 the layout's
+# constraints free test_mode, whose net is then repaired with every other,
+# and no port is held.
+set flow_case_ports        {}
 set case_port_slew_margin  20
 
 # Slew is repaired to 20% inside the limit. At 10% a pin read 0.5441 ns at
@@ -181,7 +188,10 @@ set case_port_slew_margin  20
 set eco_setup_margin   0.05
 set eco_slew_margin    20
 
-set eco_hold_margin    0.06
+# Sign-off read a scan hop into u_egress.fifo_data 33 ps under the flow's
+# routed figure at ff_n40C_1v95 on wide draw 2 of run r159, where the ECO
+# had worked to 0.06 ns, and missed by 1.2 ps.
+set eco_hold_margin    0.09
 set eco_routed_rounds  3
 
 # Sign-off's clock slew limit on register clock pins is 150 ps, and the ECO
@@ -220,6 +230,7 @@ proc open_stage {database {tree_built 1}} {
     foreach sdc $::sdc_files {
         read_sdc $sdc
     }
+    read_sdc $::layout_sdc
     foreach corner $::corners {
         load_layer_rc $::corner_rc($corner) $corner
     }
@@ -304,6 +315,9 @@ proc case_port_nets {} {
 # it buffer 300 cells on draw 1, which then ended clk_pix at -1.242 ns (run
 # r71).
 proc repair_case_port_nets {} {
+    if {![llength $::flow_case_ports]} {
+        return
+    }
     set free [dict create]
     foreach name [case_port_nets] {
         dict set free $name 1
@@ -327,6 +341,10 @@ proc repair_case_port_nets {} {
 # slew that their repair works to: the design's limit (the SDC's
 # max_transition) less the margin
 proc case_port_slews {} {
+    set target [expr {[sta::max_slew_check_limit] * (1.0 - $::case_port_slew_margin / 100.0)}]
+    if {![llength $::flow_case_ports]} {
+        return [list 0.0 $target]
+    }
     set ports [get_ports $::flow_case_ports]
     unset_case_analysis $ports
     set worst 0.0
@@ -345,6 +363,7 @@ proc clock_tree_built {} {
     foreach sdc $::sdc_files {
         read_sdc $sdc
     }
+    read_sdc $::layout_sdc
 }
 
 # Clock input pins of every block instance (the SRAMs).

@@ -69,7 +69,7 @@ def flow_figures(build):
     readings = {
         "synthesis": stage_margins.figure(synthesis, stage_margins.synthesis_wns),
         "placement": stage_margins.figure(os.path.join(build, "place", "place.log"), stage_margins.placement_wns),
-        "cts": stage_margins.figure(os.path.join(build, "cts", "cts_timing.rpt"), None),
+        "cts": stage_margins.figure(os.path.join(build, "cts", "cts_timing_func.rpt"), None),
     }
     for stage, value in readings.items():
         figures[f"residual_{stage}"] = value - figures["routed_pix"]

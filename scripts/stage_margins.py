@@ -87,14 +87,14 @@ def main():
     parser.add_argument("--settings", default="flow/outline/wide/margins.tcl")
     parser.add_argument("--synthesis", help="default RESULTS/synth/paths.txt")
     parser.add_argument("--placement", help="default RESULTS/place/place.log")
-    parser.add_argument("--cts", help="default RESULTS/cts/cts_timing.rpt")
+    parser.add_argument("--cts", help="default RESULTS/cts/cts_timing_func.rpt")
     parser.add_argument("--routed", help="default RESULTS/finish/finish_timing.rpt")
     args = parser.parse_args()
 
     reports = {
         "synthesis": (args.synthesis or os.path.join(args.results, "synth", "paths.txt"), synthesis_wns),
         "placement": (args.placement or os.path.join(args.results, "place", "place.log"), placement_wns),
-        "cts":       (args.cts or os.path.join(args.results, "cts", "cts_timing.rpt"), None),
+        "cts":       (args.cts or os.path.join(args.results, "cts", "cts_timing_func.rpt"), None),
     }
     routed_path = args.routed or os.path.join(args.results, "finish", "finish_timing.rpt")
 

@@ -56,6 +56,15 @@ set south_pin_columns   1
 # Placement
 # ----------------------------------------------------------------------------
 
+# Partial densities in percent before global placement, 0 for none. With
+# release 1.7's flow the corridor alone at 60% took draws 1 to 4 from 3, 1,
+# 12 and 4 gcells to 4, 5, 8 and 0 (run r156). With the reset budget and
+# the held tree of release 1.8 the corridor alone left 13, 2, 14 and 14,
+# neither hold 15 and 25 on draws 1 and 2, and the pin faces at 60% as well
+# 3, 3, 5 and 17 (runs r159 and r160).
+set pin_face_density    60
+set corridor_density    60
+
 # Global route left 3, 1, 12 and 4 gcells over the reduced capacity on
-# draws 1 to 4 (runs r147 and r148), so draw 2 is the committed one.
+# draws 1 to 4 of release 1.7 (runs r147 and r148).
 set place_seed          2

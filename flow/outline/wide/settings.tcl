@@ -60,8 +60,16 @@ set south_pin_columns   2
 # Placement
 # ----------------------------------------------------------------------------
 
+# Partial densities in percent before global placement, 0 for none. The
+# pin faces at 50% took release 1.7's draws 1 to 4 from 8, 11, 12 and 16
+# gcells to 2, 2, 0 and 1 (run r156, draw 2 with the spread bound lifted).
+set pin_face_density    50
+set corridor_density    0
+
 # With refinement off in the RTL (release 1.7), global route left 8 and
 # 12 gcells over the reduced capacity on draws 1 and 3 and 16 on draw 4,
-# and draw 2 stopped at the clock tree's register spread (run r143), so
-# draw 1 is the committed one; release 1.6 committed draw 2.
+# and draw 2 stopped at the clock tree's register spread (run r143). The
+# flow of release 1.8 left 1, 1, 4 and 1 and routed clk_pix at +1.090,
+# +0.695, +0.563 and +1.035 ns (run r161), so draw 1 stays the committed
+# one.
 set place_seed          1
