@@ -66,5 +66,9 @@ set pin_face_density    60
 set corridor_density    60
 
 # Global route left 3, 1, 12 and 4 gcells over the reduced capacity on
-# draws 1 to 4 of release 1.7 (runs r147 and r148).
-set place_seed          2
+# draws 1 to 4 of release 1.7 (runs r147 and r148), and 4, 10, 9 and 5
+# with the flow of release 1.8 (run r161). Draw 2, committed in release
+# 1.7, then fails sign-off's clock slew (155.8 ps at tt behind a clkbuf_16
+# leaf), and draws 1 and 4 route clk_pix at +0.682 and +0.852 ns, so draw
+# 3 (+1.254 ns) is the committed one.
+set place_seed          3

@@ -36,6 +36,15 @@
 # -0.235 ns (tree) from the route. Draw 4 reads 0.52, 0.67 and 0.93 ns off
 # and is held out, and draw 2 stops at the tree's register spread. The
 # spread of the routed figure over draws was not traced to its paths.
-set stage_margin(synthesis) -0.86
-set stage_margin(placement)  0.77
-set stage_margin(cts)        0.05
+#
+# Release 1.8 changes the flow on every draw (run r161: routed +1.090,
+# +0.695, +0.563 and +1.035 ns on draws 1 to 4). The stages read -1.025,
+# -0.629, -0.497 and -0.969 ns (synthesis), -0.026, +0.882, +0.572 and
+# +0.190 ns (placement) and +0.097, +0.158, +0.202 and +0.094 ns (tree)
+# from the route. With scan_en held at 0 in its report the tree stage
+# ranges over 0.11 ns. Synthesis fits all four at -0.76. Placement ranges
+# over 0.91 ns, so no margin fits all four; 0.27 fits draws 1, 3 and 4 and
+# leaves draw 2 0.61 ns off.
+set stage_margin(synthesis) -0.76
+set stage_margin(placement)  0.27
+set stage_margin(cts)        0.15
