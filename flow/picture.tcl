@@ -18,11 +18,17 @@ read_def [file join $stage_dir [setting_from_env OFU_PICTURE_DEF ofu.def]]
 # drawn; OFU_PICTURE_NETS=1 draws the signal and clock wires too, and
 # OFU_PICTURE_DENSITY=1 the placement density map.
 set nets [expr {[setting_from_env OFU_PICTURE_NETS 0] ? "true" : "false"}]
+set clock_nets $nets
+# OFU_PICTURE_CLOCK=1 draws the clock wires alone
+if {[setting_from_env OFU_PICTURE_CLOCK 0]} {
+    set nets false
+    set clock_nets true
+}
 set options [list \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option [list Nets/Signal $nets] \
-    -display_option [list Nets/Clock $nets]]
+    -display_option [list Nets/Clock $clock_nets]]
 if {[setting_from_env OFU_PICTURE_DENSITY 0]} {
     lappend options -display_option [list "Heat Maps/Placement Density" true]
 }
