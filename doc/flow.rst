@@ -22,13 +22,17 @@ Setup is repaired and judged at ss_100C_1v60. Hold is repaired at
 ff_n40C_1v95 and tt_025C_1v80, because the SRAMs have typical views only
 and a late SRAM clock pin costs hold most at the typical corner. Hold is
 repaired only at the ends under a stage's margin: none at the clock tree,
-0.08 ns at global route and 0.06 ns in the ECO. The flow's constraints
-time port hold against minimum delays 0.10 ns below sign-off's, because
-the flow picks each budget's reference register over all of its corners
-and sign-off at each corner alone. ``test_mode`` is held at 0 by case
-analysis, so the timer carries no slew on its nets. Those nets are
-repaired with the case value lifted and every other net held, at global
-route and again on extracted wires at the end of the ECO.
+0.08 ns at global route and 0.09 ns in the ECO, whose margin covers the
+33 ps by which sign-off read a scan hop below the flow at ff_n40C_1v95
+(run ``r159``). The flow's constraints time port hold against minimum
+delays 0.10 ns below sign-off's, because the flow picks each budget's
+reference register over all of its corners and sign-off at each corner
+alone. The layout stages also read ``constraints/ofu_layout.sdc``, which
+frees the reset bypass that ``ofu.sdc`` holds off in the flow and bounds
+both reset pins 3.0 ns inside the crossing bound (design specification,
+section 4.2). Every stage's repair then times the shift path from the pin
+through the bypass and the reset tree, which no stage did before release
+1.8, and ``test_mode`` is repaired as any other net.
 
 The clock tree stage holds every SRAM clock pin within 0.25 ns of the
 register mean at ss_100C_1v60. The builder reaches the farthest pins
@@ -60,14 +64,57 @@ it added, resized, moved or removed. On the final run ``r89`` it changed
 there the ECO changes 731 cells and loses clk_pix timing (run ``r90``), as
 the run record "Hold Buffers, ECO and the Clock Tree" gives.
 
-Placement legalizes the placed and buffered netlist, repairs setup on the
-fitted layer RC of section 4 with ``scan_en`` held at 0, and legalizes the
-cells that the repair changed, so that the clock tree starts from a
-repaired placement. The clock tree stage puts the clk_pix sinks behind one
-buffer per region of the spine and the channels before the builder runs,
-and the sink clusters span up to 200 um, so that a leaf drives 10 to 12
-registers of one clock gate. Global routing
-must leave at most 20 gcells over the reduced capacity, each with free
+Placement holds the rows in front of the SRAMs' port 0 pin faces to a
+partial density during global placement (50% on the wide block, 60% on the
+square, whose keep-out corridor is held to 60% as well) and frees them
+before legalization. It then legalizes the placed and buffered netlist,
+repairs setup on the fitted layer RC of section 4 with ``scan_en`` held at
+0, and legalizes the cells that the repair changed, so that the clock tree
+starts from a repaired placement.
+
+The clock tree stage puts the clk_pix sinks behind one buffer per region
+of the spine and the channels before the builder runs, and the sink
+clusters span up to 200 um, so that a leaf drives 10 to 12 registers of
+one clock gate. Table 1.1 gives the stage's settings with their reasons.
+
+.. list-table:: Table 1.1 Clock tree stage settings
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - region buffers
+     - one per band of the spine and per channel
+     - without them the tree took 16 to 19 levels (run ``r157``)
+   * - sink clusters
+     - 24 registers within 200 um
+     - 60 um took 15 to 18 levels (run ``r41``); 32 within 300 um left
+       leaves at 200 to 240 ps at ss and a routed spread of 0.76 ns, and
+       120 um more leaves (run ``r157``)
+   * - skew bound
+     - 0.150 ns
+     - the builder spends skew on timing unless bounded; 0.30 ns or none
+       was erratic over draws (run ``r157``)
+   * - slew aims
+     - the library's
+     - 135 ps at the sinks, applied at ss, took 18 to 24 levels, and its ss
+       equivalent of 213 ps 12 to 18 levels and 5.6 ns (run ``r157``); the
+       register pins are judged at tt by the ECO and sign-off instead
+   * - clock networks' buffers during the stage's setup repair
+     - held
+     - the repair delayed a SRAM's capture registers by resizing the tree
+       above them, a spread of 0.382 ns on a release 1.7 draw (run
+       ``r157``); only the buffers reached from the clock pins are held,
+       since cells of the same masters also serve repair and the reset tree
+   * - stage margin reading
+     - with ``scan_en`` at 0
+     - with ``scan_en`` free its paths into the scan pins at the functional
+       period set the stage's figure (run ``r155``)
+   * - bounds
+     - spread 0.30 ns, SRAM pin offsets 0.25 ns, insertion 5.5 ns at ss
+     - the stage fails beyond them
+
+Global routing must leave at most 20 gcells over the reduced capacity, each with free
 tracks, and the detailed route and the ECO must end with no router marker.
 On the final run ``r89`` global routing left 9 such gcells (13 on ``r62``
 at the upper row channel's west mouth). The gate is wanted at zero, and
@@ -506,6 +553,33 @@ least overflow. Table 5.3 gives those of release 1.7 (runs ``r144``,
 On each outline draw 4 reads more than 0.3 ns off at one or more stages
 and is held out.
 
+Release 1.8 fits each outline's margins to all four draws (run ``r161``),
+as Table 5.4 gives, and ``make draw-table`` judges them on every draw.
+
+.. list-table:: Table 5.4 Stage margins of release 1.8 (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Wide, draws 1 to 4
+     - Margin
+     - Square, draws 1 to 4
+     - Margin
+   * - synthesis
+     - -1.025 to -0.497
+     - -0.76
+     - -1.192 to -0.616
+     - -0.90
+   * - placement
+     - -0.026 to +0.882
+     - 0.27 (draw 2 off)
+     - +0.149 to +1.019
+     - 0.24 (draws 3, 4 off)
+   * - clock tree
+     - +0.094 to +0.202
+     - 0.15
+     - -0.207 to -0.013
+     - -0.11
+
 6 Antenna Repair
 ================
 
@@ -623,6 +697,16 @@ changed block.
   clusters hold takes spares farther away, with longer wires.
 - Hold cannot be repaired with buffers, only with the choice of spares and
   routes.
+- The method touches no clock tree cell and no reset buffer. A spare
+  register is already a leaf sink of clk_pix, and its reset pin is tied,
+  so a change that uses one does not load the tree. A change that gives a
+  spare register a reset, or adds loads to a reset net, lengthens the reset
+  tree that the layout's constraints time in shift (design specification,
+  section 4.2), and its shift path must be read again. The change's own
+  timing session reads ``ofu.sdc`` in the sign-off modes, which the new
+  tree and the freed bypass of release 1.8 leave as they were. Release
+  1.6's worked example stays at its commit (eb72415) and was not repeated
+  on the new base.
 
 8 Outlines
 ==========

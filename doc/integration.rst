@@ -517,7 +517,7 @@ Every level of the clk_fab tree branches. The 18 SRAM port gates of
 ``r108`` are leaves that each drive one macro clock pin, so they add gates
 but no level to the registers' paths. The clk_pix tree of ``r108`` is
 4.708 ns deep at ss_100C_1v60, 0.525 ns less than that of ``r102``,
-against the 3.8 ns that the 72 fps grade asks for (design specification,
+against the 3.8 ns that the 72 fps grade asked for until release 1.8 (design specification,
 section 4.4). The depth follows the placement draw: with the flow of
 release 1.4, draw 1 took 4.772 ns and draw 3 5.233 ns (run ``r103``). The
 sinks share only the root trunk, so with the 5% derates a path between two
@@ -625,7 +625,9 @@ parasitics, so routing widened the spread to 0.52 to 0.66 ns, and on
 draw 1 a path between the sections of two gates missed setup by 0.872 ns.
 Sign-off did not run on ``r87``. The builder's upper levels, and for a
 scripted trunk the clock slew and congestion of its sections, are what
-keep the tree above the 3.8 ns target.
+keep the tree above the 3.8 ns target. Release 1.8 withdraws that target
+and derives each outline's tree from its sinks (design specification,
+section 4.5).
 
 The flow keeps the builder's tree, and its depth stays an open item. The
 tree stage's bound on the mean insertion delay is 5.5 ns

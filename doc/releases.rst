@@ -7,7 +7,78 @@ listed here newest first. The notes of each release give its commit, the
 runs that its figures come from and the sign-off verdicts of its release
 run, followed by its changes and open items.
 
-1 Release 1.7
+1 Release 1.8
+=============
+
+Version 1.8 keeps the RTL and the netlist of release 1.7 (24,660 cells,
+byte for byte) and changes the flow, so that each outline's figures hold
+on every placement draw: the reset, the tree stage's bounds, hold and
+setup on every draw of both outlines, global route and the routed floor
+on the wide block. The wide block commits draw 1 and the square draw 3
+(runs ``r161`` and ``r162``); their figures are those of Table 1 of the
+README, and the run record "Runs r155 to r165: A Tree, Reset and
+Placement on Every Draw" gives every draw. The release commit is the one
+that adds these notes, tagged ``v1.8``.
+
+On the working tree of that commit ``signoff run`` ended::
+
+   SIGNOFF PASS ofu_72fps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ofu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ofu_sq_72fps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ofu_sq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+(run ``r162``, which recorded the figures). The clean-checkout run
+``r163``, the release run ``r164`` and CI ``r165`` are given below once
+they have run.
+
+Changes since 1.7:
+
+- The trace of release 1.7's eight draws (run ``r155``) found the causes:
+  no stage timed the reset's shift path, so placement rebuilt the reset
+  tree for area; the tree stage's setup repair resized tree cells above a
+  SRAM's capture registers (wide draw 2's spread); the tree stage's
+  reading was ``scan_en`` at the functional period; every overflowed gcell
+  lay at a port 0 pin face filled to the density target; the FIFO entry
+  subtrees set the tree's target latency and its padding.
+- ``constraints/ofu_layout.sdc``: the layout stages free the reset bypass
+  and time both reset pins 3.0 ns inside the bound (design specification,
+  section 4.2). The shift path rose from +0.51 to +1.92 ns to +3.48 to
+  +4.78 ns on every draw.
+- The tree stage holds the clock networks' buffers during its setup
+  repair and reads its stage margin with ``scan_en`` at 0.
+- Placement holds the rows before the port 0 pin faces (50% wide, 60%
+  square) and the square's corridor (60%) during global placement.
+- The ECO repairs hold to 0.09 ns; the bypass select pins get the
+  ``test_mode`` diodes.
+- The design specification derives each outline's tree (section 4.5) and
+  reset path (section 4.2); the 3.8 ns and 4.79 ns aims are withdrawn.
+- ``OFU_DRAW``, ``make draws``, ``draw-signoff`` and ``draw-table`` build
+  and judge draws 1 to 4; ``make traces``, ``tree-plan`` and
+  ``reset-plan`` give the traces and derivations.
+- The square commits draw 3, since draw 2 fails sign-off's clock slew on
+  the new flow; stage margins are refitted to all four draws.
+
+Open items of 1.8, each in ``signoff/pending``:
+
+- clock power 15.93 mW (wide) and 15.68 mW (square) on the committed
+  draws, 14.3 to 17.0 mW over draws, against 14.05 and 11.6 mW; the tree's
+  size and insertion against the derived tree; the builder's slew aims;
+- the square's global route, 9 gcells on the committed draw (4, 10, 9 and
+  5 over draws), against 5 and 1;
+- square draw 2's clock slew of 155.8 ps; the routed floor on wide draw 3
+  and square draws 1 and 4;
+- total power over release 1.7's on wide draw 3 and on square draws 1, 3
+  and 4 (131.4 mW committed against 130.3); hold buffers 419 and 404 on
+  the committed draws against 159 and 164;
+- the placement stage margin fits three and two draws, and the synthesis
+  residual ranges over 0.53 and 0.58 ns;
+- per-net layer RC and mutant 113's proof, as in 1.7.
+
+Release 1.7 is rebuilt from its tag: ``git checkout v1.7`` (4fa2a1a) in a
+clean folder with today's lock beside it (unchanged since 1.7) and ``make
+signoff``. Releases 1.6 and earlier are rebuilt as section 2 says.
+
+2 Release 1.7
 =============
 
 Version 1.7 folds refinement off (configuration bit 32), which release 1.6
@@ -119,7 +190,7 @@ made of that commit's own ``tb/ofu_tb.sv`` and ``signoff/*.limits.toml``,
 which are the locked files of that release, with today's ``tb/pending``
 (unchanged), and run ``make signoff``.
 
-2 Release 1.6
+3 Release 1.6
 =============
 
 Version 1.6 adds spare cells to the block, so that a fix after tape-out
@@ -214,7 +285,7 @@ absent in a fresh clone: check out 34dc8cc (1.5), 9a46cb7 (1.4), 090cd7d
 (1.3), c67f261 (1.2), e47d528 (1.1) or 649f291 (1.0) in a clean folder
 with that release's lock beside it and run ``make signoff``.
 
-3 Release 1.5
+4 Release 1.5
 =============
 
 Version 1.5 gates each SRAM port's clock with its use, which takes the
@@ -296,7 +367,7 @@ and was not checked in silicon; sign-off ran on draw 1 only.
 Release 1.4 is rebuilt from its tag: ``git checkout v1.4`` and ``make
 signoff`` with the lock beside the checkout.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
 Version 1.4 is the 72 fps grade. Its figures are those of Table 1 of the
@@ -365,7 +436,7 @@ out in a clean folder with the lock of that release beside it and run
 ``make signoff``, which rebuilds release 1.2's block and its zero-rule ECO
 as run ``r97`` did.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Version 1.3 is tagged ``v1.3`` on commit 090cd7d. Its figures are those of
@@ -425,7 +496,7 @@ Release 1.2 stays buildable from commit c67f261 (tag ``v1.2``): check it
 out and run ``make signoff``. The frozen block of release 1.3 is the same
 layout, since ``make`` rebuilds it from unchanged flow files.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Version 1.2 is tagged ``v1.2`` on commit c67f261. Its figures are those of
@@ -492,7 +563,7 @@ Release 1.1 stays buildable from commit e47d528 (tag ``v1.1``): check it
 out in a clean folder with the lock beside it and run ``make signoff``, as
 run ``r63`` did.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Version 1.1 is tagged ``v1.1`` on commit e47d528. Its figures are those of
@@ -550,7 +621,7 @@ Seed Spread"):
 - draw 1 of the committed flow misses clk_pix timing after the ECO
   (-4.682 ns), and the placement stage margin holds on three of five runs.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Version 1.0 is tagged ``v1.0`` on commit 649f291. Its figures came from

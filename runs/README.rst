@@ -1293,6 +1293,105 @@ capacity at global route. Area is the cell area at the floorplan.
      - -
      - -
      - -
+   * - ``r155``
+     - release 1.7 rebuilt on draws 1 to 4 of each outline (wide draw 2 with the spread bound lifted), sign-off timing, clock and power items on each
+     - routed, sign-off items
+     - wide +0.677 to +1.440, square +0.580 to +1.133 (flow)
+     - +0.951 to +1.199, +0.011 to +1.639 (flow)
+     - -0.004 (wide draw 2) to +0.028
+     - 8, 11, 12, 16; 3, 1, 12, 4
+     - 0
+     - 388,702, 388,785
+   * - ``r156``
+     - placement holds before the port 0 pin faces and in the square's corridor, on release 1.7's draws
+     - global route, four draws routed
+     - -
+     - -
+     - -
+     - wide 2, 2, 0, 1; square 4, 5, 8, 0 (kept form)
+     - -
+     - 388,702, 388,785
+   * - ``r157``
+     - tree-stage trials (slew aims, skew, clusters, region buffers, leaf cells, tree held in setup repair)
+     - tree stage, four routed
+     - +0.689 to +1.349 (flow, held tree)
+     - -
+     - +0.042 to +0.066 (flow)
+     - 3 to 12
+     - -
+     - 388,702, 388,785
+   * - ``r158``
+     - reset trials: planned trees, trunk, shift path timed in placement, then in every layout stage
+     - routed, sign-off slack
+     - wide draw 1 +1.423 (flow)
+     - +1.090
+     - +0.036
+     - 18 (wide draw 1), 33 (square draw 1)
+     - -
+     - 388,702, 388,785
+   * - ``r159``
+     - integrated flow, first form, draws 1 to 4
+     - routed, sign-off items
+     - wide +0.633 to +1.279, square +0.946 to +1.195 (flow)
+     - -
+     - -0.001 (wide draw 2)
+     - 4, 0, 4, 2; 13, 2, 14, 14
+     - 0
+     - 388,702, 388,785
+   * - ``r160``
+     - square placement trials with the integrated flow
+     - global route
+     - -
+     - -
+     - -
+     - 3, 3, 5, 17 (kept form)
+     - -
+     - 388,702, 388,785
+   * - ``r161``
+     - flow of release 1.8 on draws 1 to 4 of each outline
+     - routed, sign-off items at both grades
+     - wide +0.563 to +1.090, square +0.682 to +1.257 (flow)
+     - +1.032 to +1.444, +1.129 to +1.403 (flow)
+     - +0.048 to +0.069
+     - 1, 1, 4, 1; 4, 10, 9, 5
+     - 0
+     - 388,702, 388,785
+   * - ``r162``
+     - recording sign-off of wide draw 1 and square draw 3, both grades
+     - SIGNOFF PASS 29, 29 (wide), 29, 29 (square)
+     - wide +1.183 / 0, square +1.323 / 0
+     - +1.612, +1.208
+     - +0.062, +0.069
+     - 1, 9
+     - 0
+     - 388,702, 388,785
+   * - ``r163``
+     - clean checkout of the release commit with the lock beside it, ``make signoff``
+     - in the Release Notes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 388,702, 388,785
+   * - ``r164``
+     - ``signoff run signoff/ofu_72fps.toml --release`` in that checkout
+     - in the Release Notes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 388,702, 388,785
+   * - ``r165``
+     - CI, ``.ci/run`` with an empty HOME in a fresh clone of the release commit
+     - in the Release Notes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -1392,4 +1491,11 @@ with the lock beside it: both routed DEFs equalled those of ``r144`` and
 the overflow counts the gcells of the global-route gate, area is the cell
 area at the floorplan with the spares, and the flow's figures are marked.
 Their record is ``r142_r154_fold_and_square.rst``.
+
+Runs ``r155`` to ``r162`` traced release 1.7 on draws 1 to 4 of each
+outline, tried placement holds, tree-stage settings and reset
+distributions, and took the flow of release 1.8 through every draw;
+``r162`` recorded the committed draws' figures (wide draw 1, square draw
+3). In these rows the overflow lists the gcells of each draw at global
+route. Their record is ``r155_r165_every_draw.rst``.
 
