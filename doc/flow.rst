@@ -573,7 +573,7 @@ as Table 5.4 gives, and ``make draw-table`` judges them on every draw.
      - -0.026 to +0.882
      - 0.27 (draw 2 off)
      - +0.149 to +1.019
-     - 0.24 (draws 3, 4 off)
+     - 0.86 (draws 1, 2 off)
    * - clock tree
      - +0.094 to +0.202
      - 0.15

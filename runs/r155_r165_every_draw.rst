@@ -467,7 +467,7 @@ Stage margins were refitted to the four draws of each outline. The tree
 stage, read with ``scan_en`` at 0, now ranges over 0.11 ns (wide) and 0.19
 ns (square), and synthesis fits all four draws of each. Placement ranges
 over 0.91 and 0.87 ns, so its margin fits draws 1, 3 and 4 of the wide
-block and draws 1 and 2 of the square. Synthesis reads the same on every
+block and draws 3 and 4 of the square, the committed draws among them. Synthesis reads the same on every
 draw, so its residual range is that of the routed figure, 0.53 and 0.58
 ns, over the 0.5 ns aimed at. The draws' worst paths differ: on wide draw
 3 the gather's ``tok_cand`` to the refiner's ``cross_b_high_1``, on wide

@@ -24,8 +24,8 @@
 # -1.192, -1.188 and -0.786 ns (synthesis), +0.333, +0.149, +1.019 and
 # +1.001 ns (placement) and -0.207, -0.013, -0.149 and -0.151 ns (tree)
 # from the route. Synthesis fits all four at -0.90 and the tree at -0.11.
-# Placement ranges over 0.87 ns; 0.24 fits draws 1 and 2 and leaves draws
-# 3 and 4 0.78 and 0.76 ns off.
+# Placement ranges over 0.87 ns; 0.86 fits draws 3 and 4, the committed
+# draw among them, and leaves draws 1 and 2 0.53 and 0.71 ns off.
 set stage_margin(synthesis) -0.90
-set stage_margin(placement)  0.24
+set stage_margin(placement)  0.86
 set stage_margin(cts)       -0.11
