@@ -1366,32 +1366,41 @@ capacity at global route. Area is the cell area at the floorplan.
      - 0
      - 388,702, 388,785
    * - ``r163``
-     - clean checkout of the release commit with the lock beside it, ``make signoff``
-     - in the Release Notes
-     - -
-     - -
-     - -
-     - -
-     - -
+     - clean checkout of 52975fd with the lock beside it, ``make signoff``
+     - four configurations SIGNOFF PASS (30 each); square placement margin missed on the committed draw
+     - wide +1.183 / 0, square +1.323 / 0
+     - +1.612, +1.208
+     - +0.062, +0.069
+     - 1, 9
+     - 0
      - 388,702, 388,785
    * - ``r164``
-     - ``signoff run signoff/ofu_72fps.toml --release`` in that checkout
-     - in the Release Notes
+     - ``signoff run signoff/ofu_72fps.toml --release`` in the checkout of ``r163``
+     - SIGNOFF PASS (30), 12.6 minutes
      - -
      - -
      - -
      - -
      - -
-     - 388,702, 388,785
+     - -
    * - ``r165``
-     - CI, ``.ci/run`` with an empty HOME in a fresh clone of the release commit
-     - in the Release Notes
+     - CI, ``.ci/run`` with an empty HOME in a fresh clone of 52975fd, both outlines
+     - passed in 18.9 minutes
      - -
      - -
      - -
      - -
      - -
      - -
+   * - ``r166``
+     - clean checkout of the release commit e80383f, ``make signoff``
+     - four configurations SIGNOFF PASS (30 each); own checks pass but for mutant 113 and per-net RC
+     - wide +1.183 / 0, square +1.323 / 0
+     - +1.612, +1.208
+     - +0.062, +0.069
+     - 1, 9
+     - 0
+     - 388,702, 388,785
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -1497,5 +1506,9 @@ outline, tried placement holds, tree-stage settings and reset
 distributions, and took the flow of release 1.8 through every draw;
 ``r162`` recorded the committed draws' figures (wide draw 1, square draw
 3). In these rows the overflow lists the gcells of each draw at global
-route. Their record is ``r155_r165_every_draw.rst``.
+route. Run ``r163`` rebuilt commit 52975fd from a clean checkout and found
+the square's placement margin off on its committed draw; ``r166`` rebuilt
+the release commit e80383f (tag ``v1.8``) with the same DEFs and four
+SIGNOFF PASS verdicts, ``r164`` passed ``--release`` and ``r165`` CI.
+Their record is ``r155_r166_every_draw.rst``.
 
