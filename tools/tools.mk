@@ -14,6 +14,9 @@ PNR      = laypnr -no_init -no_splash -exit -threads $(THREADS)
 # Pictures, which the router cannot draw: $(VIEWER) script.tcl
 VIEWER   = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
 
+# Routed parasitics, which the router extracts unlike sign-off (flow/extract.tcl)
+EXTRACTOR = openroad -no_init -no_splash -exit -threads $(THREADS)
+
 # Simulation: $(SIMULATOR) sim -f FILES.f --top TOP
 SIMULATOR = poppy
 
