@@ -1075,3 +1075,176 @@ each.
      - minor
      - Corrected; hold on every draw from sign-off's timing item.
      - sign-off's timing item on every draw
+
+8 Review of Hold Repaired to Sign-off
+=====================================
+
+Release 1.9 keeps the RTL and the netlist of release 1.8 and sets every
+hold margin of the flow from a traced difference. The trace of release
+1.8's eight draws (run ``r167``), the leaf trials (``r168``), the planned
+margins and the uncommitted flow changes were read before the flow
+changes were committed, against the first builds of the changed flow on
+wide draw 1 and square draw 2 (run ``r169``). The reading included timing
+sessions on those builds' routed blocks and three trial ECO runs on square
+draw 2's finished block with one setting changed each. Table 8.1 lists
+the faults found, the fix for each and the test or run that covers it.
+
+.. list-table:: Table 8.1 Review findings of release 1.9
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - The ECO's hold floor passed when it could read no path: on a block
+       without constraints the worst hold read 1e9 and no end was under
+       the floor.
+     - serious
+     - Both procedures stop with an error when a corner has no timed hold
+       path.
+     - ``make hold-floor``, whose last case cuts every hold path and must
+       stop
+   * - 2
+     - Sign-off's clocks item was not yet in the first builds' folders
+       when they were read, and square draw 2's tree differs from
+       ``r161``'s on the same placement (100 of 1,181 buffers elsewhere),
+       so its pass says nothing of the failing leaf's cause.
+     - serious
+     - The item had not finished; it passed on both (133.9 ps on square
+       draw 2). The leaf's cause, a register placed 472 um from its leaf,
+       is cured in the tree stage by moving isolated sinks, not by the
+       draw.
+     - sign-off's clocks item on all eight draws of ``r170``
+   * - 3
+     - The extraction accepted SPEF files left from an earlier round when
+       the extractor exited without writing.
+     - minor
+     - Each corner's SPEF is deleted before the extractor runs.
+     - ``make hold-floor``, with an extractor that writes nothing
+   * - 4
+     - The hold record reads stale parasitics after steps that change
+       wires without extracting (up to 48 ps low, and once 19 ps high).
+     - minor
+     - Only the rows after an extraction (``start``, ``*_extracted``,
+       ``final``) are fresh; the record of ``r167`` extracted every step's
+       database again.
+     - the run record's Table 1.1
+   * - 5
+     - A loss of 13.1 ps between the first repair and the first fresh
+       extraction on square draw 2, above the 12 ps that the margin names.
+     - minor
+     - The margin covers routing of the repair's own buffers; the final
+       hold rounds repair the rest, and the floor stops the stage.
+     - the final rounds of each ECO log (``r170``)
+   * - 6
+     - The 0.005 ns floor leaves 0.6 ps over the largest port input
+       difference of ``r167`` (4.4 ps); on wide draw 1 the port inputs read
+       3.1 ps lower at sign-off at tt and higher at ff.
+     - minor
+     - Kept, with sign-off's hold on all eight draws as the check.
+     - sign-off's timing item on all eight draws (``r170``)
+   * - 7
+     - Output ports read 30 to 133 ps below sign-off in the flow, because
+       the router's timer takes the reference register's late arrival for
+       their hold; a repair there would add buffers that sign-off does not
+       need.
+     - minor
+     - None needed while no output port is near the floor; the trace now
+       gives outputs a class of their own.
+     - ``scripts/hold_correlation.py`` per draw
+   * - 8
+     - The trace's classes put the FIFO's Gray-code synchronizers under
+       functional and had no class for spare registers.
+     - minor
+     - Matched as the buffer census matches them, and a spare class added.
+     - the tables of ``r167`` made again
+   * - 9
+     - The final hold rounds ran three times when a round changed nothing.
+     - minor
+     - The rounds end when a round changes no cell.
+     - the ECO log of a trial with a raised floor
+   * - 10
+     - The flow document did not give the hold headroom that a metal-only
+       change has on the new base: ends at 0.02 ns, where release 1.8 left
+       0.09 ns.
+     - minor
+     - Section 7.4 gives it.
+     - the flow document
+   * - 11
+     - Sign-off setup at ss fell on square draw 2 from +1.389 to +1.083 ns
+       on a path that no hold buffer touches.
+     - minor
+     - The tree changed with the budgets read on wires; the routed floor
+       of +0.975 ns is judged on every draw.
+     - ``make draw-table`` on both outlines (``r170``)
+
+Table 8.2 gives the findings raised before the work, with what answers
+each.
+
+.. list-table:: Table 8.2 Findings raised before the work
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - A compact FIFO block fits only the spine or the keep-out corridor,
+       which overflowed on run ``r32``.
+     - serious
+     - No FIFO block and no packed egress pins.
+     - runs ``r32`` and ``r33`` of the floorplan record
+   * - The tree's derived floor already sits at the far corner, so a
+       re-derivation modelling the padding would only follow the builder.
+     - serious
+     - No target is re-derived; clock power and tree size stay listed.
+     - the pending rows of clock power and tree size
+   * - The square's failing leaf drives a clk_pix read-pointer
+       synchronizer, not FIFO entries, and every 72 fps crossing is bounded
+       at 10.3 ns.
+     - serious
+     - The leaf was traced to an isolated sink and fixed in the tree stage.
+     - sign-off's clocks item on every draw (``r170``)
+   * - Port buffers (206 and 209 on wide draws 2 and 3) come from the port
+       offset on top of each stage's margin, which a trace of ends that
+       sign-off reads lower would never see.
+     - serious
+     - Every end under 0.12 ns was traced; the offset is removed and the
+       budgets are read on wires.
+     - hold buffers by class per draw (``r170``)
+   * - A 0.30 ns register bound on the port registers would pass with
+       nothing cured, since the 0.7 to 0.8 ns is derate and credit.
+     - serious
+     - The ingress paths were split into arrival, derate, credit and data
+       delay; no ingress register is clocked more than 0.16 ns from the
+       mean, and the release 1.8 record is corrected.
+     - the run record of ``r167``
+   * - The ECO lost 28 ps after its repair on ``r159``, so a margin set
+       from the final reading alone would leave ends near -0.02 ns.
+     - serious
+     - Every step was read on its own extraction; the ECO ends with hold
+       rounds on fresh extractions and fails under its floor.
+     - ``make hold-floor``; sign-off's hold on all eight draws
+   * - The flow picks port reference registers on a tree without wires.
+     - serious
+     - The budgets are read again once each stage's parasitics are loaded.
+     - port hold by class from sign-off's timing item on every draw
+   * - A cap of the committed draws' total power fails four of release
+       1.8's draws already.
+     - serious
+     - Total power per draw against that draw's release 1.8 figure, and
+       total less clock power against 115.6 and 115.7 mW.
+     - sign-off's power item on every draw
+   * - Judging every change against the other outline's release 1.8
+       figures rejects every change.
+     - serious
+     - Each change is judged on both outlines' four draws, and figures
+       without a limit against the same draws without it (``r169``).
+     - the per-draw tables of ``r169`` and ``r170``
+   * - Square draw 2 with three listed attempts would end as release 1.8.
+     - serious
+     - Sign-off's hold and clock slew on all eight draws are the purpose.
+     - sign-off's timing and clocks items on all eight draws
