@@ -250,6 +250,7 @@ layout-checks: $(PLACED_NETLIST) $(BUILD)/eco/eco.done
 	tests/run_scan_shift.sh $(BUILD)/eco/ofu.v $(CHECKS_DIR)/scan_shift $(BUILD)/place/chains.txt || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) spare-reach || status=1; \
+	$(MAKE) hold-floor || status=1; \
 	$(MAKE) rc-correlation || status=1; \
 	$(MAKE) stage-margins || status=1; \
 	$(MAKE) check-views || status=1; \

@@ -167,17 +167,12 @@ set_input_delay  {*}$fab_ref -max $fab_budget $test_inputs -add_delay
 set_input_delay  {*}$fab_ref -min 0.0         $test_inputs -add_delay
 
 # The reference pin of each budget is the register nearest the mean
-# arrival. Sign-off picks it at each corner alone, and the flow over all of
-# its corners at once, so the two can pick pins some tens of picoseconds
-# apart: on draw 3 of run r78, s_axis_tdata[52] met hold in the flow and
-# missed it by 0.0156 ns at sign-off (ff_n40C_1v95). The flow therefore
-# repairs port hold against minimum delays 0.10 ns below sign-off's.
-if {$ofu_mode eq "flow"} {
-    set_input_delay  {*}$pix_ref -min -0.10 [concat $ingress_inputs $pix_scan_in]
-    set_input_delay  {*}$fab_ref -min -0.10 [concat $egress_inputs $fab_scan_in]
-    set_output_delay {*}$pix_ref -min -0.10 [concat $ingress_outputs $pix_scan_out]
-    set_output_delay {*}$fab_ref -min -0.10 [concat $egress_outputs $fab_scan_out]
-}
+# arrival. Sign-off picks it at each corner alone on its parasitics, and
+# the flow over all of its corners at once, reading these lines again once
+# a stage's parasitics are loaded. Port hold in the flow then came within
+# 4.4 ps of sign-off's on release 1.8's draws (run r167), which the layout's
+# final hold floor covers, so the flow times port hold against the same
+# minimum delays as sign-off.
 
 # In the flow the two functional clocks differ, so the budget of scan_en to
 # one clock would also be timed against the other clock's registers. Only

@@ -13,7 +13,7 @@ BACK_CORNERS  := ss_100C_1v60 ff_n40C_1v95
 # The SRAM views are named, not found by wildcard: in a clean build the
 # wildcard is empty when make starts, and the stamps then change at the
 # next call, which redid every stage from the clock tree on.
-BACK_COMMON   := flow/settings_back.tcl $(BACK_SDC) constraints/$(BACK_DESIGN)_layout.sdc $(BACK_TECH)/tech.tcl $(BACK_TECH)/rc.tcl \
+BACK_COMMON   := flow/settings_back.tcl flow/extract.tcl $(BACK_SDC) constraints/$(BACK_DESIGN)_layout.sdc $(BACK_TECH)/tech.tcl $(BACK_TECH)/rc.tcl \
                  $(BACK_TECH)/rc_min.tcl $(BACK_TECH)/rc_nom.tcl \
                  $(BACK_TECH)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
                  $(BACK_TECH)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
@@ -24,7 +24,7 @@ FINISH_DIR    := $(BACK_RESULTS)/finish
 ECO_DIR       := $(BACK_RESULTS)/eco
 VIEWS_DIR     := $(BACK_RESULTS)/views
 
-.PHONY: cts route-global route finish gds eco views rc-correlation rc-classes stage-margins \
+.PHONY: cts route-global route finish gds eco views rc-correlation rc-classes stage-margins hold-floor \
         back-check-tools FORCE
 
 cts:          $(CTS_DIR)/cts.done
@@ -60,7 +60,7 @@ define back_run
 	@rm -f $(1)/$(2).done
 	@echo "back: $(3) in $(1)"
 	@env STAGE_DIR=$(abspath $(1)) OFU_RESULTS=$(abspath $(BACK_RESULTS)) \
-	    OFU_TECH=$(abspath $(BACK_TECH)) OFU_SDC=$(abspath $(BACK_SDC)) $(4) \
+	    OFU_TECH=$(abspath $(BACK_TECH)) OFU_SDC=$(abspath $(BACK_SDC)) OFU_EXTRACTOR="$(EXTRACTOR)" $(4) \
 	    /usr/bin/time -o $(1)/$(2).time -f "%e s %M kB" \
 	    $(PNR) $(3) > $(1)/$(2).log 2>&1 \
 	    || { tail -30 $(1)/$(2).log; exit 1; }
@@ -305,6 +305,10 @@ $(ROUTED_DIR)/sram_paths.done: scripts/sram_paths.tcl $(BACK_COMMON) $(ECO_DIR)/
 .PHONY: spare-reach
 spare-reach: $(ECO_DIR)/eco.done
 	tests/run_spare_reach.sh $(ECO_DIR)/$(BACK_DESIGN).def $(BACK_RESULTS)/checks/spare_reach $(BACK_TECH)/cells.lef
+
+hold-floor: $(ECO_DIR)/eco.done | back-check-tools
+	PNR="$(PNR)" OFU_TECH=$(abspath $(BACK_TECH)) OFU_SDC=$(abspath $(BACK_SDC)) OFU_EXTRACTOR="$(EXTRACTOR)" \
+	    tests/run_hold_floor.sh $(abspath $(BACK_RESULTS)) $(abspath $(BACK_RESULTS))/checks/hold_floor
 
 stage-margins: $(ROUTED_DIR)/routed.done
 	$(BACK_PYTHON) scripts/stage_margins.py --results $(BACK_RESULTS) \

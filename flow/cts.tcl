@@ -113,14 +113,110 @@ clock_tree_synthesis \
 detailed_placement
 report_cts -out_file $stage_dir/cts_tree.rpt
 
+# Isolated sinks
+#
+# The builder can hand a register to a cluster far from it. On square draw
+# 2 of run r161 it put u_egress_fifo.u_sync_read_gray.stage1[5] on a leaf
+# 472 um south of it, while four bits of the same bank sat on a leaf 33 um
+# away. The long branch took 31 antenna diodes at detailed routing and its
+# four registers read 155.8 ps at tt_025C_1v80 at sign-off, behind a
+# clkbuf_16 that the ECO cannot size. A register further than the cluster
+# diameter from its leaf moves to the nearest leaf below the same clock
+# gate or port, if that leaf is under half as far. In run r168 this moved
+# 6, 2, 3 and 0 registers on square draws 2, 1, 4 and 3, and square draw
+# 2 read 130.4 ps at sign-off.
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return ""
+}
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    list $x $y
+}
+
+# First net above a leaf that a clock gate or a port drives
+proc leaf_domain {net} {
+    global tech
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return [$net getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ni $tech(clock_buffer) && ![string match clk_pix_*_buffer [$inst getName]]} {
+            return [$net getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+proc is_clocked_register {iterm} {
+    global tech
+    set master [[$iterm getInst] getMaster]
+    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock]
+        && [$master getName] ni $tech(clock_gate)}
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tech(clock_buffer)} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[is_clocked_register $iterm]} {
+            lappend leaves [list $net [iterm_xy [$inst findITerm X]] [leaf_domain $net]]
+            break
+        }
+    }
+}
+set sink_reach [expr {$cts_isolated_sink_reach * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach leaf $leaves {
+    lassign $leaf net origin domain
+    foreach iterm [$net getITerms] {
+        if {![is_clocked_register $iterm]} continue
+        lassign [iterm_xy $iterm] x y
+        set reach [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]
+        if {$reach <= $sink_reach} continue
+        set best ""
+        set best_reach $reach
+        foreach other $leaves {
+            lassign $other other_net other_origin other_domain
+            if {$other_domain ne $domain || $other_net eq $net} continue
+            set other_reach [expr {abs($x - [lindex $other_origin 0]) + abs($y - [lindex $other_origin 1])}]
+            if {$other_reach < $best_reach} {
+                set best $other_net
+                set best_reach $other_reach
+            }
+        }
+        if {$best eq "" || $best_reach > $reach / 2.0} continue
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+        puts [format "isolated sink %s moved from %s (%.1f um) to %s (%.1f um)" \
+            [[$iterm getInst] getName] [$net getName] [expr {$reach / double([$block getDbUnitsPerMicron])}] \
+            [$best getName] [expr {$best_reach / double([$block getDbUnitsPerMicron])}]]
+    }
+}
+puts "isolated sinks moved: $moved"
+
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 
 # Port budgets count from the mean arrival of each clock, which only exists
 # once the tree does.
-clock_tree_built
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_budgets {estimate_parasitics -placement}
 
 report_stage_timing $stage_dir/cts_timing_tree.rpt
 report_stage_clocks $stage_dir/cts_clocks_tree.rpt
@@ -144,14 +240,6 @@ set largest_clock_gate   [lindex $tech(clock_gate) end]
 proc register_mean {clock corner} {
     set latencies [dict values [dict get [::clock_arrival::sinks $clock] $corner]]
     expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
-}
-proc net_driver {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return $term
-        }
-    }
-    return ""
 }
 proc mend_late_macro_pins {} {
     global setup_corner cts_max_macro_offset tech largest_clock_buffer largest_clock_gate
@@ -252,7 +340,6 @@ set tree_cells [get_cells [clock_network_buffers]]
 set_dont_touch $tree_cells
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_touch $tree_cells
-repair_hold $cts_hold_margin
 repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
 run_hook cts_repair
 
@@ -264,6 +351,7 @@ mend_late_macro_pins
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+record_hold_step tree hold_tree
 
 # ----------------------------------------------------------------------------
 # Reports and outputs

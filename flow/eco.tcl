@@ -9,10 +9,9 @@ file mkdir $stage_dir
 set_thread_count $drt_threads
 
 open_stage $source_dir/$design.odb
-foreach corner $corners {
-    read_spef -corner $corner $source_dir/${design}_$corner.spef
-}
+read_budgets [list read_corner_spefs $source_dir]
 report_stage_timing $stage_dir/eco_timing_before.rpt
+record_hold_step start
 
 set block [ord::get_db_block]
 
@@ -123,6 +122,7 @@ foreach term [$block getBTerms] {
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
+record_hold_step repair
 
 # Hold buffers on long scan paths leave some pins over the slew limit (run
 # r26: 15 pins, up to 1.02 ns at a FIFO entry's scan input). A second slew
@@ -132,6 +132,7 @@ run_hook eco_repair
 
 lassign [place_and_route_changes $before] changed_cells routed_nets
 puts "eco: $changed_cells cells new, resized or moved, $routed_nets nets routed again"
+record_hold_step changes_routed
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -157,6 +158,7 @@ proc repair_and_route_antennas {} {
         -verbose              1
 }
 repair_and_route_antennas
+record_hold_step antennas
 
 # ----------------------------------------------------------------------------
 # Routed repair
@@ -168,6 +170,7 @@ repair_and_route_antennas
 # ss_100C_1v60, up to 0.93 ns). Diodes added after this repair took a pin
 # to 0.5051 ns at sign-off on draw 3 of run r80.
 run_hook eco_routed
+record_hold_step routed_repair
 
 # ----------------------------------------------------------------------------
 # Last passes on the extracted wires
@@ -184,6 +187,7 @@ run_hook eco_routed
 # made: further passes on draw 1, which crowds its upper row channel, cost
 # it up to 7.1 ns of clk_pix slack (runs r81 and r82).
 extract_corners $stage_dir
+record_hold_step routed_repair_extracted
 lassign [case_port_slews] case_worst case_target
 set limit [sta::max_slew_check_limit]
 set worst [expr {$limit - [sta::max_slew_check_slack]}]
@@ -199,6 +203,7 @@ if {$worst > $target || $case_worst > $case_target} {
     repair_hold $eco_hold_margin
     lassign [place_and_route_changes $snapshot] pass_cells pass_nets
     puts "eco: last pass, $pass_cells cells, $pass_nets nets routed again"
+    record_hold_step last_pass
     if {[check_antennas] > 0} {
         repair_and_route_antennas
     }
@@ -214,6 +219,7 @@ if {$worst > $target || $case_worst > $case_target} {
 # 166 ps at tt_025C_1v80. Each leaf whose registers read over the target
 # there has its buffer sized to the largest clock buffer.
 extract_corners $stage_dir
+record_hold_step last_pass_extracted
 set_max_transition $eco_clock_slew_target -clock_path [all_clocks]
 with_output_to_variable slews [list report_check_types -max_slew -corner $eco_clock_slew_corner \
     -violators -digits 4]
@@ -240,6 +246,7 @@ if {[dict size $leaves]} {
     }
     lassign [place_and_route_changes $snapshot] pass_cells pass_nets
     puts "eco: clock leaves, $pass_cells cells, $pass_nets nets routed again"
+    record_hold_step leaves
 }
 
 # Tree nets at the slow corner
@@ -257,6 +264,7 @@ if {[dict size $leaves]} {
 # or a slew aim of 0.35 ns for the tree builder, cured the nets but took
 # global route from 18 to 47 and 48 gcells (runs r118 and r122).
 extract_corners $stage_dir
+record_hold_step leaves_extracted
 set tree_target [expr {$limit * $eco_tree_slew_share}]
 set_max_transition $tree_target -clock_path [all_clocks]
 with_output_to_variable slews [list report_check_types -max_slew -corner $setup_corner \
@@ -302,6 +310,33 @@ if {[dict size $parents] || [dict size $far]} {
     repair_hold $eco_hold_margin
     lassign [place_and_route_changes $snapshot] pass_cells pass_nets
     puts "eco: tree nets, $pass_cells cells, $pass_nets nets routed again"
+    record_hold_step tree_nets
+}
+
+# ----------------------------------------------------------------------------
+# Hold on the final extraction
+# ----------------------------------------------------------------------------
+
+# The clock leaf and tree net steps above move clock arrivals after the
+# first hold repair, and took up to 26 ps of hold from a scan hop on
+# release 1.8's draws (run r167). Hold is repaired once more on the block's
+# own extraction, which equals sign-off's, and the stage fails below on any
+# end under eco_hold_floor.
+for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+    extract_corners $stage_dir
+    set worst [worst_hold_slack]
+    puts [format "eco: worst hold %.4f ns before final hold round %d" $worst $round]
+    if {$worst >= $eco_hold_floor + 0.5 * ($eco_hold_margin - $eco_hold_floor)} break
+    set snapshot [cell_snapshot]
+    global_route -start_incremental
+    repair_hold $eco_hold_margin
+    lassign [place_and_route_changes $snapshot] pass_cells pass_nets
+    puts "eco: final hold round $round, $pass_cells cells, $pass_nets nets routed again"
+    if {!$pass_cells} break
+    if {[check_antennas] > 0} {
+        repair_and_route_antennas
+    }
+    record_hold_step final_hold_$round
 }
 
 fill_rows
@@ -322,8 +357,18 @@ set markers [count_markers $stage_dir/drc.rpt]
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 
 extract_corners $stage_dir
+record_hold_step final
 report_stage_timing $stage_dir/eco_timing.rpt
 report_stage_clocks $stage_dir/eco_clocks.rpt
+set final_hold [worst_hold_slack]
+set floor_misses [hold_floor_misses $eco_hold_floor]
+puts [format "eco: worst hold %.4f ns at the end, %d ends under the floor of %.4f ns" \
+    $final_hold [llength $floor_misses] $eco_hold_floor]
+set channel [open $stage_dir/hold_floor.rpt w]
+foreach miss $floor_misses {
+    puts $channel [join $miss]
+}
+close $channel
 
 # Whole stage against the routed block it started from: the first round
 # above, the rounds of the routed repair and the antenna repair, fill left
@@ -367,9 +412,14 @@ puts $channel [format "changed_cells      %d\nrouted_nets        %d\nrouter_mark
 puts $channel [format "stage_new          %d\nstage_resized      %d\nstage_moved        %d\nstage_removed      %d\nstage_diodes       %d\nstage_changed      %d" \
     $stage_new $stage_resized $stage_moved $stage_removed $stage_diodes \
     [expr {$stage_new + $stage_resized + $stage_moved + $stage_removed}]]
+puts $channel [format "worst_hold         %.4f" $final_hold]
 close $channel
 
 if {$markers > 0 || $antennas > 0} {
     puts "eco: $markers router markers, $antennas antenna violations"
+    exit 1
+}
+if {[llength $floor_misses]} {
+    puts "eco: hold under the floor, see hold_floor.rpt"
     exit 1
 }

@@ -38,6 +38,7 @@ set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 # ----------------------------------------------------------------------------
 
 extract_corners $stage_dir
+record_hold_step finish hold_finish
 report_stage_timing $stage_dir/finish_timing.rpt
 report_stage_clocks $stage_dir/finish_clocks.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -30,7 +30,7 @@ if {"global" in $steps} {
         -allow_congestion \
         -verbose
 
-    estimate_parasitics -global_routing
+    read_budgets {estimate_parasitics -global_routing}
     report_stage_timing $stage_dir/grt_timing_routed.rpt
 
     # Repair on global-route parasitics. Slew and load limits stay with the
@@ -50,6 +50,7 @@ if {"global" in $steps} {
     check_placement -verbose
 
     estimate_parasitics -global_routing
+    record_hold_step global hold_global
     report_stage_timing $stage_dir/grt_timing.rpt
     report_stage_clocks $stage_dir/grt_clocks.rpt
     report_design_area
@@ -126,6 +127,7 @@ if {"detail" in $steps} {
     set markers [count_markers $stage_dir/drc_check.rpt]
 
     extract_corners $stage_dir
+    record_hold_step detail hold_detail
     report_stage_timing $stage_dir/route_timing.rpt
     report_stage_clocks $stage_dir/route_clocks.rpt
 

@@ -105,16 +105,18 @@ set cts_sink_cluster_size  24
 set cts_sink_diameter      200
 set cts_ndr                root_only
 
+# A register further than the cluster diameter from its leaf is moved to a
+# nearer leaf of its gate or port after the tree is built
+set cts_isolated_sink_reach $cts_sink_diameter
+
 # Hold is repaired only where it misses the margin (tools' hold_repair
-# hook): on placement parasitics at no margin, on global-route parasitics
-# to 0.08 ns and on the extracted route to 0.06 ns. From global route to
-# the routed block the worst hold slack at ff_n40C_1v95 fell by 33 to 74 ps
-# over three draws (run r68), so the ECO mends a few ends. Sign-off read hold
-# 7 ps below the ECO's own figure on run r62, but up to 37 ps below it at
-# ff_n40C_1v95 and 31 ps at tt_025C_1v80 on draws 3 and 1 of run r79, where
-# the ECO worked to 0.03 ns.
+# hook), at global route and in the ECO. The tree stage repaired the ends
+# under zero on placement parasitics until release 1.9, and put 108 and 177
+# buffers on the ingress port paths of wide draws 2 and 3 of run r169,
+# mostly two delay cells an end, which sign-off then read at +0.14 to
+# +0.34 ns at ff_n40C_1v95. Placement parasitics misjudge these paths, so
+# the stage now leaves hold to global route and the ECO.
 set cts_setup_margin       0.10
-set cts_hold_margin        0.00
 set cts_slew_margin        20
 set cts_cap_margin         20
 
@@ -140,8 +142,14 @@ set grt_overflow_iterations 60
 # marker.
 set grt_overflow_limit      20
 
+# From global route to the routed block, the hold of the ends under
+# 0.12 ns at ff_n40C_1v95 changed by -33 to -53 ps at the 5th percentile on
+# seven of release 1.8's draws and by -82 ps on square draw 4, the mean
+# within 15 ps of zero (sign-off's extractor, run r167). The margin covers
+# the 5th percentile of most draws, so that few of the ends repaired here
+# need the ECO, which repairs the rest on the extracted block.
 set grt_setup_margin       0.05
-set grt_hold_margin        0.08
+set grt_hold_margin        0.05
 set grt_repair_limit_ns    0.30
 
 # The router's antenna check reads about 3.7 times lower than sign-off's on
@@ -188,10 +196,16 @@ set case_port_slew_margin  20
 set eco_setup_margin   0.05
 set eco_slew_margin    20
 
-# Sign-off read a scan hop into u_egress.fifo_data 33 ps under the flow's
-# routed figure at ff_n40C_1v95 on wide draw 2 of run r159, where the ECO
-# had worked to 0.06 ns, and missed by 1.2 ps.
-set eco_hold_margin    0.09
+# The ECO repairs hold on the extracted block and fails on any end under
+# the floor at its end. With sign-off's parasitics and the budgets read
+# again, the flow's three-corner reading came within 4.4 ps of sign-off's
+# on port inputs and 1.3 ps elsewhere (release 1.8's draws, run r167), which
+# the floor covers. Routing the repair's own buffers took up to 12 ps more
+# (square draw 4), which the margin adds, and the final hold rounds repair
+# whatever a later step takes.
+set eco_hold_floor     0.005
+set eco_hold_margin    0.02
+set eco_hold_rounds    3
 set eco_routed_rounds  3
 
 # Sign-off's clock slew limit on register clock pins is 150 ps, and the ECO
@@ -358,14 +372,6 @@ proc case_port_slews {} {
     list $worst $target
 }
 
-proc clock_tree_built {} {
-    set ::clock_tree_built 1
-    foreach sdc $::sdc_files {
-        read_sdc $sdc
-    }
-    read_sdc $::layout_sdc
-}
-
 # Clock input pins of every block instance (the SRAMs).
 proc macro_clock_iterms {} {
     set iterms {}
@@ -382,15 +388,130 @@ proc macro_clock_iterms {} {
 }
 
 # Extracts each corner with its own rules, writes its SPEF and times the
-# corner with it.
+# corner with it. The open extractor (OFU_EXTRACTOR, flow/extract.tcl) runs
+# on a DEF of the block, as sign-off's does. The router's own extraction
+# read a net's capacitance 21% above sign-off's on average and within 5% on
+# 11% of the nets (wide draw 1 of run r161), which moved hold at
+# ff_n40C_1v95 by -70 to +47 ps against sign-off's reading (run r167); the
+# open extractor's SPEF equals sign-off's net for net.
 proc extract_corners {directory} {
-    foreach corner $::corners {
-        extract_parasitics -ext_model_file $::corner_rcx($corner)
-        write_spef $directory/${::design}_$corner.spef
+    set extractor [setting OFU_EXTRACTOR ""]
+    if {$extractor eq ""} {
+        error "extract_corners: OFU_EXTRACTOR names no extractor"
     }
+    set def $directory/${::design}_extract.def
+    write_def $def
+    set pairs {}
+    foreach corner $::corners {
+        file delete $directory/${::design}_$corner.spef
+        lappend pairs $directory/${::design}_$corner.spef $::corner_rcx($corner)
+    }
+    set lefs [concat [tech_files tech_lef] [tech_files cell_lef] [tech_files macro_lefs]]
+    set log $directory/${::design}_extract.log
+    if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_CORNERS=$pairs \
+            {*}$extractor [file join $::flow_dir extract.tcl] > $log 2>@1} message]} {
+        error "extract_corners: the extractor failed ($message), see $log"
+    }
+    file delete $def
+    foreach corner $::corners {
+        if {![file exists $directory/${::design}_$corner.spef] || ![file size $directory/${::design}_$corner.spef]} {
+            error "extract_corners: no SPEF of $corner in $directory"
+        }
+    }
+    read_budgets [list read_corner_spefs $directory]
+}
+
+proc read_corner_spefs {directory} {
     foreach corner $::corners {
         read_spef -corner $corner $directory/${::design}_$corner.spef
     }
+}
+
+# Port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Once a stage has loaded
+# its parasitics, it reads the constraints again and then loads the
+# parasitics once more, since a load set after them is timed wrongly until
+# they are. Picked before any wires, the reference register stood up to
+# 0.21 ns after the routed mean, and sign-off read port hold up to 84 ps
+# under the flow's reading (wide draw 2 of run r161, traced in run r167).
+proc read_budgets {load_parasitics} {
+    load_parasitics_now $load_parasitics
+    foreach sdc $::sdc_files {
+        read_sdc $sdc
+    }
+    read_sdc $::layout_sdc
+    load_parasitics_now $load_parasitics
+}
+
+proc load_parasitics_now {command} {
+    uplevel #0 $command
+}
+
+# Hold of every end under the record's threshold at the hold and typical
+# corners, as the session reads it, appended to the stage's record
+# (RECORD.tsv). With ECO_STEP_DATABASES set, the database is written beside
+# it, so that the step can be extracted and timed again outside the stage.
+set hold_record_threshold 0.15
+proc record_hold_step {label {record hold_steps}} {
+    set path $::stage_dir/$record.tsv
+    if {![info exists ::hold_step_count($record)]} {
+        set ::hold_step_count($record) 0
+        set channel [open $path w]
+        puts $channel "step\tlabel\tcorner\tslack\tend\tstart"
+    } else {
+        set channel [open $path a]
+    }
+    set step [incr ::hold_step_count($record)]
+    set count 0
+    foreach corner [list $::hold_corner $::typical_corner] {
+        foreach path_end [find_timing_paths -path_delay min -scene $corner \
+                -slack_max $::hold_record_threshold -group_path_count 1000000 -endpoint_path_count 1] {
+            puts $channel [join [list $step $label $corner \
+                [format %.4f [get_property $path_end slack]] \
+                [get_full_name [get_property $path_end endpoint]] \
+                [get_full_name [get_property $path_end startpoint]]] \t]
+            incr count
+        }
+    }
+    close $channel
+    puts "hold record: $record step $step $label, $count ends under $::hold_record_threshold ns"
+    if {[setting ECO_STEP_DATABASES ""] ne ""} {
+        file mkdir $::stage_dir/steps
+        write_db [format %s/steps/%02d_%s.odb $::stage_dir $step $label]
+    }
+}
+
+# Ends under the floor at the hold and typical corners, removal included,
+# as "corner slack end"
+proc hold_floor_misses {floor} {
+    worst_hold_slack
+    set misses {}
+    foreach corner [list $::hold_corner $::typical_corner] {
+        foreach path_end [find_timing_paths -path_delay min -scene $corner -slack_max [expr {$floor - 1e-6}] \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            lappend misses [list $corner [format %.4f [get_property $path_end slack]] \
+                [get_full_name [get_property $path_end endpoint]]]
+        }
+    }
+    return $misses
+}
+
+# Worst hold slack over the hold and typical corners, removal included. A
+# corner without a single timed hold path stops the stage, since its floor
+# would otherwise pass unread.
+proc worst_hold_slack {} {
+    set worst ""
+    foreach corner [list $::hold_corner $::typical_corner] {
+        set paths [find_timing_paths -path_delay min -scene $corner -group_path_count 1]
+        if {![llength $paths]} {
+            error "worst_hold_slack: no hold path is timed at $corner"
+        }
+        foreach path_end $paths {
+            set slack [get_property $path_end slack]
+            set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+        }
+    }
+    return $worst
 }
 
 # Decap where a gap takes one, filler elsewhere. One call with both lists,

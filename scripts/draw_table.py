@@ -36,6 +36,12 @@ def number(pattern, text, path):
     return float(match.group(1))
 
 
+# Rows of the hold buffer table in hold_classes.txt (total column)
+HOLD_CLASSES = (("scan", "scan hop"), ("fifo", "FIFO entry"), ("sync", "synchronizer"),
+                ("port", "port path"), ("sram", "SRAM pin"), ("functional", "functional"),
+                ("all", "all"))
+
+
 # ----------------------------------------------------------------------------
 # Flow reports
 # ----------------------------------------------------------------------------
@@ -64,6 +70,11 @@ def flow_figures(build):
     text = read(path)
     figures["routed_pix"] = number(rf"^timing clk_pix\s+{SLOW}\s+setup_wns (-?[0-9.]+)", text, path)
     figures["routed_fab"] = number(rf"^timing clk_fab\s+{SLOW}\s+setup_wns (-?[0-9.]+)", text, path)
+
+    path = os.path.join(build, "hold", "hold_classes.txt")
+    text = read(path)
+    for key, label in HOLD_CLASSES:
+        figures[f"hold_buffers_{key}"] = number(rf"^{label}\s+\d+\s+\d+\s+\d+\s+(\d+)\s*$", text, path)
 
     synthesis = os.path.join(os.path.dirname(build.rstrip("/")), "ofu", "synth", "paths.txt")
     readings = {
@@ -109,6 +120,7 @@ def signoff_figures(folder):
         if key not in power:
             raise Missing(f"no power figure {key} in {path}")
         figures[name] = power[key]["value"]
+    figures["power_other"] = figures["power_total"] - figures["power_clock"]
     return figures
 
 
@@ -139,7 +151,8 @@ ROWS = (
     ("slew_tt", "register clock slew, tt (ps)", "{:.1f}"),
     ("power_clock", "clock power, tt (mW)", "{:.2f}"),
     ("power_total", "total power, tt (mW)", "{:.1f}"),
-)
+    ("power_other", "total less clock power, tt (mW)", "{:.2f}"),
+) + tuple((f"hold_buffers_{key}", f"hold buffers, {label}", "{:.0f}") for key, label in HOLD_CLASSES)
 
 
 def main():
