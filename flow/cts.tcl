@@ -113,6 +113,44 @@ clock_tree_synthesis \
 detailed_placement
 report_cts -out_file $stage_dir/cts_tree.rpt
 
+# Tree cells held in place
+#
+# The tree's cells that keep their master and place are locked while the
+# stage repairs and legalizes the cells that it sizes or adds. Free, the
+# repair moved a buffer of a single-fanout chain 5.5 um on square draw 4 of
+# run r170, and the chain's extra wire took the register spread from 0.286
+# to 0.302 ns, over the stage's bound.
+set tree_places [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tech(clock_buffer)} continue
+    if {![string match clkbuf_* [$inst getName]] && ![string match clk_*_buffer [$inst getName]]
+        && ![string match clone_* [$inst getName]]} continue
+    dict set tree_places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc lock_tree {} {
+    global block tree_places
+    set locked {}
+    dict for {name record} $tree_places {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[list [[$inst getMaster] getName] [$inst getLocation]] ne $record} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    return $locked
+}
+proc unlock_tree {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+proc legalize_holding_tree {} {
+    set locked [lock_tree]
+    detailed_placement
+    unlock_tree $locked
+    puts "tree cells locked during legalization: [llength $locked]"
+}
+
 # Isolated sinks
 #
 # The builder can hand a register to a cluster far from it. On square draw
@@ -287,7 +325,7 @@ proc mend_late_macro_pins {} {
     }
 }
 mend_late_macro_pins
-detailed_placement
+legalize_holding_tree
 
 # Buffers of both clocks' networks, from each clock pin down through the
 # buffers and clock gates to the sinks. Cells of the clock buffer masters
@@ -335,6 +373,7 @@ proc clock_network_buffers {} {
 # 0.353 ns against 0.168 ns after the tree. Held, the eight draws kept
 # 0.176 to 0.205 ns (run r157). Holding them through the other repairs as
 # well took the square's draw 2 from 1 to 24 gcells over at global route.
+set locked [lock_tree]
 repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
 set tree_cells [get_cells [clock_network_buffers]]
 set_dont_touch $tree_cells
@@ -342,13 +381,14 @@ repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_touch $tree_cells
 repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
 run_hook cts_repair
+unlock_tree $locked
 
 # Repair sizes the SRAM port gates and their leaf buffers for the enables
 # and slew, which can leave a pin late again, so the pins are mended once
 # more.
 mend_late_macro_pins
 
-detailed_placement
+legalize_holding_tree
 check_placement -verbose
 estimate_parasitics -placement
 record_hold_step tree hold_tree
