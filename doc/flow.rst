@@ -21,13 +21,66 @@ checked again on a new one.
 Setup is repaired and judged at ss_100C_1v60. Hold is repaired at
 ff_n40C_1v95 and tt_025C_1v80, because the SRAMs have typical views only
 and a late SRAM clock pin costs hold most at the typical corner. Hold is
-repaired only at the ends under a stage's margin: none at the clock tree,
-0.08 ns at global route and 0.09 ns in the ECO, whose margin covers the
-33 ps by which sign-off read a scan hop below the flow at ff_n40C_1v95
-(run ``r159``). The flow's constraints time port hold against minimum
-delays 0.10 ns below sign-off's, because the flow picks each budget's
-reference register over all of its corners and sign-off at each corner
-alone. The layout stages also read ``constraints/ofu_layout.sdc``, which
+repaired only at the ends under a stage's margin, and each margin covers
+a traced difference between that stage's reading and the next one's. The
+routed stages take their parasitics from the open extractor on a DEF of
+the block (section 4), the same extraction as sign-off's, and each stage
+reads the constraints again once its parasitics are loaded, so that the
+port budgets count from a reference register picked on wires. Table 1.2
+gives the margins with their basis, from the trace of release 1.8's eight
+draws (run ``r167``).
+
+.. list-table:: Table 1.2 Hold margins
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ns)
+     - Covers
+   * - clock tree
+     - no repair
+     - placement parasitics misjudge the ingress port paths: repaired at
+       no margin there, wide draws 2 and 3 took 108 and 177 port buffers,
+       mostly two delay cells an end, which sign-off read at +0.14 to
+       +0.34 ns (run ``r169``)
+   * - global route
+     - 0.05
+     - the change of hold from global route to the routed block: its 5th
+       percentile over the ends under 0.12 ns was -33 to -53 ps on seven
+       draws and -82 ps on square draw 4, the mean within 25 ps of zero;
+       the ends that lose more are left to the ECO
+   * - ECO repair
+     - 0.02
+     - the floor plus the loss from routing the repair's own buffers, at
+       most 12.0 ps (square draw 4)
+   * - ECO floor
+     - 0.005
+     - the difference between the flow's three-corner reading and
+       sign-off's on sign-off's parasitics: at most 4.4 ps on a port input
+       (reference register picked over three corners against one) and
+       1.3 ps on every other class; the stage fails on any end under it
+   * - port minimum delays
+     - 0 (sign-off's)
+     - the offset of 0.10 ns below sign-off's, kept until release 1.8,
+       covered a reference register picked before any wires, which read
+       port hold up to 84 ps above sign-off (wide draw 2); with the pick
+       on wires the difference is the floor's 4.4 ps
+
+The trace found three causes behind release 1.8's guard bands. The
+router's own extraction read each net's capacitance 21% above sign-off's
+on average, and clock nets 12 to 20% below it, which moved hold at
+ff_n40C_1v95 by -70 to +47 ps against sign-off. Inside the ECO, routing
+its changes took at most 12 ps, and sizing clock leaves after the hold
+repair took up to 26 ps, so the ECO ends with up to three hold rounds on
+fresh extractions. The 28 ps that run ``r159`` put inside the ECO was
+read in the session after the routed repair rounds, which extract the
+slow corner alone and leave the other corners' parasitics stale until
+the next extraction. Constraints, session and timer made no difference
+on any class but the ports. On output ports the router's timer reads the
+reference register's late clock arrival for hold, where sign-off reads
+the early one, so the flow reads them 0.1 to 0.2 ns below sign-off's.
+The run record "Hold Repaired to Sign-off" gives the tables.
+
+The layout stages also read ``constraints/ofu_layout.sdc``, which
 frees the reset bypass that ``ofu.sdc`` holds off in the flow and bounds
 both reset pins 3.0 ns inside the crossing bound (design specification,
 section 4.2). Every stage's repair then times the shift path from the pin
@@ -110,6 +163,17 @@ one clock gate. Table 1.1 gives the stage's settings with their reasons.
      - with ``scan_en`` at 0
      - with ``scan_en`` free its paths into the scan pins at the functional
        period set the stage's figure (run ``r155``)
+   * - tree cells during the stage's repairs and legalization
+     - locked, unless sized or added by them
+     - the repair moved a buffer of a single-fanout chain 5.5 um on square
+       draw 4, and the register spread rose from 0.286 to 0.302 ns, over
+       the bound (run ``r170``)
+   * - isolated sinks
+     - a register over 200 um from its leaf moves to the nearest leaf of
+       its gate or port under half as far
+     - the builder put a read-pointer synchronizer bit 472 um from its leaf,
+       whose long branch took 31 diodes and read 155.8 ps at tt at sign-off
+       on square draw 2 of release 1.8 (runs ``r161``, ``r168``)
    * - bounds
      - spread 0.30 ns, SRAM pin offsets 0.25 ns, insertion 5.5 ns at ss
      - the stage fails beyond them
@@ -342,7 +406,13 @@ global routing on with the routed layers. Synthesis uses the slow file for
 its wire estimate. Placement and the clock tree estimate signal wires as
 the mean of met2 and met3, and clock wires as the mean of met3 and met4
 (``set_wire_rc``). After routing, timing uses extraction with the kit's
-OpenRCX rules alone.
+OpenRCX rules alone. Since release 1.9 the open extractor runs it on a DEF
+of the block (``flow/extract.tcl``), with the technology LEF's via
+resistances, and its SPEF equals sign-off's net for net (run ``r167``).
+The router's own extraction read a net's capacitance 21% above it on
+average and within 5% on 11% of the nets, so it serves only inside the
+router's routed repair rounds. The per-net correlation below compares the
+layer RC with that extraction.
 
 Each layer's C is read from the OpenRCX rule table of its metal over the
 layer below, in the corner's rules file: the wire's fringe capacitance plus
@@ -696,7 +766,11 @@ changed block.
   tap's load, and a change that needs more of one kind than the nearest
   clusters hold takes spares farther away, with longer wires.
 - Hold cannot be repaired with buffers, only with the choice of spares and
-  routes.
+  routes. Since release 1.9 the ECO leaves the base's ends at 0.02 ns of
+  hold and more at ff_n40C_1v95 (0.09 ns in release 1.8), and routing
+  changed nets took up to 13 ps of hold in the ECO (run ``r167``), so a
+  change's own timing session must read hold at ff and tt on every path
+  through a rerouted net, and a miss is mended by another spare or route.
 - The method touches no clock tree cell and no reset buffer. A spare
   register is already a leaf sink of clk_pix, and its reset pin is tied,
   so a change that uses one does not load the tree. A change that gives a

@@ -41,8 +41,8 @@ route (run ``r106``), so draw 1 became the committed draw. Hold is repaired
 only at the ends that miss a stage's margin, at ff_n40C_1v95 and
 tt_025C_1v80. Antennas are repaired to 10% of each limit on the detailed
 routes, ahead of the timing-repair stage, which ends with one pass on
-extracted wires. The flow also repairs port hold against least delays
-0.10 ns below those of sign-off (section 5).
+extracted wires. Until release 1.8 the flow also repaired port hold
+against least delays 0.10 ns below those of sign-off (section 5).
 
 The timing-repair stage also sizes each clock leaf buffer whose registers
 read a clock slew over 135 ps at tt_025C_1v80 to ``clkbuf_16``. The first
@@ -899,11 +899,13 @@ output delay is 0 in both modes. ``scan_en`` and ``test_mode`` are held
 constant in each mode (0 in ``func``, 1 in ``shift``), so no path from them
 is timed. The reset pins have no input delay (section 4).
 
-The flow repairs port hold against least delays of -0.10 ns, which only its
-own constraints carry, and the views' constraints keep 0. Sign-off picks
-each budget's reference register at each corner alone and the flow over all
-of its corners at once, so the two can pick registers some tens of
-picoseconds apart.
+Since release 1.9 the flow repairs port hold against the same least
+delays as sign-off. Sign-off picks each budget's reference register at
+each corner alone and the flow over all of its corners at once, once each
+stage's parasitics are loaded, and the two readings of port hold differed
+by at most 4.4 ps on release 1.8's draws (run ``r167``), which the ECO's
+hold floor covers. Until release 1.8 the flow's own constraints carried
+least delays of -0.10 ns.
 
 Table 5.2 gives the worst slack that the 72 fps budgets leave in run
 ``r108``, timed with the timing-repair stage's SPEF, setup at ss_100C_1v60

@@ -101,6 +101,23 @@ def summary(values):
     return "%7.1f %7.1f %7.1f %5d" % (min(values), statistics.mean(values), max(values), len(values))
 
 
+def compare_final(steps, signoff):
+    final = steps[list(steps)[-1]]
+    by_class = collections.defaultdict(list)
+    for key, (slack, start) in final.items():
+        if key in signoff:
+            by_class[(end_class(key[1], start), key[0])].append((signoff[key][0] - slack, slack, signoff[key][0]))
+    print("Final record against sign-off, ps (sign-off minus flow), ends under the record's threshold")
+    print(f"  {'class':12s} corner  ends     min     max   flow worst ns  sign-off worst ns")
+    for (cls, corner), values in sorted(by_class.items(), key=lambda item: (CLASSES.index(item[0][0]), item[0][1])):
+        deltas = [value[0] * 1000.0 for value in values]
+        print(f"  {cls:12s} {corner[:2]:6s} {len(values):5d} {min(deltas):7.1f} {max(deltas):7.1f}"
+              f"   {min(value[1] for value in values):+.4f}        {min(value[2] for value in values):+.4f}")
+    for corner in CORNERS.values():
+        worst = min(value[0] for key, value in signoff.items() if key[0] == corner)
+        print(f"  sign-off worst hold at {corner}: {worst:+.4f} ns")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--trace", required=True, help="draw's trace folder (eco/, sess/)")
@@ -108,10 +125,15 @@ def main():
     parser.add_argument("--watch", type=float, default=0.12, help="ends under this at any ECO step (ns)")
     parser.add_argument("--margin", type=float, default=0.09, help="the ECO's repair target (ns)")
     parser.add_argument("--detail", help="write the ends that differ by more than 5 ps here")
+    parser.add_argument("--final-only", action="store_true",
+                        help="a build without sessions: the ECO's final record against sign-off, by class")
     args = parser.parse_args()
 
     steps = read_steps(os.path.join(args.trace, "eco", "hold_steps.tsv"))
     signoff = read_signoff(args.signoff, "func")
+    if args.final_only:
+        compare_final(steps, signoff)
+        return
     sessions = {}
     for name in os.listdir(os.path.join(args.trace, "sess")):
         if name.endswith(".tsv"):
