@@ -214,8 +214,13 @@ set eco_clock_slew_target 0.135
 set eco_clock_slew_corner tt_025C_1v80
 
 # Clock buffer inputs over this share of the slew limit at the slow corner
-# get a larger or a further driver
-set eco_tree_slew_share   0.90
+# get a larger or a further driver. The share was 90% until release 1.8,
+# for the 0.03 to 0.07 ns between the router's extraction and sign-off's
+# on such nets (run r120). The flow's extraction is sign-off's since
+# release 1.9, and at 90% the step put a buffer level above the ingress
+# registers of square draw 1 (run r171), which sign-off's port register
+# check read 0.69 ns after the mean, against 0.5 ns.
+set eco_tree_slew_share   1.00
 
 # ----------------------------------------------------------------------------
 # Views
