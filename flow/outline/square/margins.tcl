@@ -26,6 +26,15 @@
 # from the route. Synthesis fits all four at -0.90 and the tree at -0.11.
 # Placement ranges over 0.87 ns; 0.86 fits draws 3 and 4, the committed
 # draw among them, and leaves draws 1 and 2 0.53 and 0.71 ns off.
-set stage_margin(synthesis) -0.90
-set stage_margin(placement)  0.86
-set stage_margin(cts)       -0.11
+#
+# Release 1.9 reads routed parasitics from sign-off's extractor (run r172:
+# routed +0.687, +1.364, +1.338 and +1.456 ns on draws 1 to 4). The stages
+# read -0.621, -1.298, -1.273 and -1.390 ns (synthesis), +0.328, +0.042,
+# +0.935 and +0.397 ns (placement) and +0.434, -0.328, -0.660 and -0.493 ns
+# (tree). Draw 1's low routed figure sets it apart at every stage, and no
+# margin fits all four. Synthesis at -1.20 and the tree at -0.45 fit draws
+# 2 to 4, and placement at 0.64 fits draws 3 and 4, the committed draw 3
+# among them.
+set stage_margin(synthesis) -1.20
+set stage_margin(placement)  0.64
+set stage_margin(cts)       -0.45

@@ -70,5 +70,7 @@ set corridor_density    60
 # with the flow of release 1.8 (run r161). Draw 2, committed in release
 # 1.7, then fails sign-off's clock slew (155.8 ps at tt behind a clkbuf_16
 # leaf), and draws 1 and 4 route clk_pix at +0.682 and +0.852 ns, so draw
-# 3 (+1.254 ns) is the committed one.
+# 3 (+1.254 ns) is the committed one. Release 1.9's flow left 0, 4, 0 and
+# 10 gcells (run r172), and draw 3 stays committed: no overflow, routed
+# clk_pix +1.338 ns, 123 hold buffers.
 set place_seed          3

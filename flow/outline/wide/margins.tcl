@@ -45,6 +45,14 @@
 # ranges over 0.11 ns. Synthesis fits all four at -0.76. Placement ranges
 # over 0.91 ns, so no margin fits all four; 0.27 fits draws 1, 3 and 4 and
 # leaves draw 2 0.61 ns off.
-set stage_margin(synthesis) -0.76
-set stage_margin(placement)  0.27
-set stage_margin(cts)        0.15
+#
+# Release 1.9 reads routed parasitics from sign-off's extractor, which
+# moves the routed figure (run r172: +0.998, +1.132, +0.764 and +1.100 ns
+# on draws 1 to 4). The stages read -0.932, -1.066, -0.698 and -1.034 ns
+# (synthesis), +0.066, +0.445, +0.371 and +0.125 ns (placement) and
+# +0.130, -0.291, +0.004 and -0.375 ns (tree). Each margin is the middle
+# of the four, and every draw fits within 0.3 ns; the tree ranges over
+# 0.505 ns.
+set stage_margin(synthesis) -0.88
+set stage_margin(placement)  0.26
+set stage_margin(cts)       -0.12

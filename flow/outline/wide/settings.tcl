@@ -70,6 +70,8 @@ set corridor_density    0
 # 12 gcells over the reduced capacity on draws 1 and 3 and 16 on draw 4,
 # and draw 2 stopped at the clock tree's register spread (run r143). The
 # flow of release 1.8 left 1, 1, 4 and 1 and routed clk_pix at +1.090,
-# +0.695, +0.563 and +1.035 ns (run r161), so draw 1 stays the committed
-# one.
-set place_seed          1
+# +0.695, +0.563 and +1.035 ns (run r161), so draw 1 stayed the committed
+# one. Release 1.9's flow left 4, 1, 1 and 0 gcells with 23, 159, 277 and
+# 85 hold buffers (run r172), so draw 4 is committed: no overflow, routed
+# clk_pix +1.100 ns, register clock slew 122.7 ps.
+set place_seed          4
