@@ -400,6 +400,11 @@ proc macro_clock_iterms {} {
 # ff_n40C_1v95 by -70 to +47 ps against sign-off's reading (run r167); the
 # open extractor's SPEF equals sign-off's net for net.
 proc extract_corners {directory} {
+    write_corner_spefs $directory
+    read_budgets [list read_corner_spefs $directory]
+}
+
+proc write_corner_spefs {directory} {
     set extractor [setting OFU_EXTRACTOR ""]
     if {$extractor eq ""} {
         error "extract_corners: OFU_EXTRACTOR names no extractor"
@@ -423,7 +428,6 @@ proc extract_corners {directory} {
             error "extract_corners: no SPEF of $corner in $directory"
         }
     }
-    read_budgets [list read_corner_spefs $directory]
 }
 
 proc read_corner_spefs {directory} {

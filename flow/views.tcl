@@ -110,8 +110,8 @@ if {$view_corner eq ""} {
 # view.
 if {$view_corner eq $typical_corner} {
     read_db $in_db
-    extract_parasitics -ext_model_file $corner_rcx($view_corner)
-    write_spef $stage_dir/${design}_$view_corner.spef
+    set corners [list $view_corner]
+    write_corner_spefs $stage_dir
     exit 0
 }
 
@@ -140,10 +140,7 @@ close $output
 set sdc_files [list $view_sdc]
 
 open_stage $in_db
-
-extract_parasitics -ext_model_file $corner_rcx($view_corner)
-write_spef $stage_dir/${design}_$view_corner.spef
-read_spef $stage_dir/${design}_$view_corner.spef
+extract_corners $stage_dir
 
 write_timing_model -corner $view_corner -library_name ${design}_$view_corner \
     $stage_dir/${design}_$view_corner.lib
