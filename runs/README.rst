@@ -1401,6 +1401,69 @@ capacity at global route. Area is the cell area at the floorplan.
      - 1, 9
      - 0
      - 388,702, 388,785
+   * - ``r167``
+     - trace of release 1.8's eight draws: the ECO rerun with a hold record and a database per step, timing sessions with one thing changed, the global route rerun
+     - routed (release 1.8's)
+     - -
+     - -
+     - flow against sign-off -70 to +47 ps at ff (extraction)
+     - -
+     - -
+     - -
+   * - ``r168``
+     - isolated clock sinks moved to a nearer leaf, trials on square draws 1 to 4 and wide draw 1; the ECO's leaf split rebuilt
+     - sign-off items
+     - square draw 2 +1.186
+     - -
+     - +0.027 (square draw 2)
+     - -
+     - 0
+     - -
+   * - ``r169``
+     - open extractor, budgets read on wires, no port offset, global route 0.05 ns, ECO 0.02 ns with final rounds and floor; eight draws
+     - sign-off items
+     - +0.745 to +1.360
+     - -
+     - +0.020 to +0.023
+     - 2, 1, 7, 0 and 0, 3, 6, 20
+     - 0
+     - -
+   * - ``r170``
+     - no hold repair at the tree stage; eight draws
+     - sign-off items; square draw 4 stops at the tree stage
+     - +0.894 to +1.418
+     - -
+     - +0.023 to +0.030
+     - 2, 0, 3 and 0, 7, 7
+     - 0
+     - -
+   * - ``r171``
+     - the tree's cells locked during the tree stage's repairs; eight draws
+     - sign-off items; square draw 1 fails the port register check
+     - +0.687 to +1.456
+     - -
+     - +0.013 to +0.028
+     - 4, 1, 1 and 0, 4, 10
+     - 0
+     - -
+   * - ``r172``
+     - the ECO's tree-net step at sign-off's slew limit; square draw 1 and the ECO of wide draw 4 and square draw 3 again
+     - sign-off items, every draw passing
+     - wide +0.764 to +1.132, square +0.687 to +1.456
+     - +0.315 to +1.502
+     - +0.013 to +0.028
+     - 4, 1, 1, 0 and 0, 4, 0, 10
+     - 0
+     - 388,702, 388,785
+   * - ``r173``
+     - committed draws (wide 4, square 3) rebuilt and recorded
+     - four configurations SIGNOFF PASS (29 each)
+     - wide +1.101 / 0, square +1.340 / 0
+     - +1.178, +1.126
+     - +0.025, +0.025
+     - 0, 0
+     - 0
+     - 388,702, 388,785
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -1511,4 +1574,12 @@ the square's placement margin off on its committed draw; ``r166`` rebuilt
 the release commit e80383f (tag ``v1.8``) with the same DEFs and four
 SIGNOFF PASS verdicts, ``r164`` passed ``--release`` and ``r165`` CI.
 Their record is ``r155_r166_every_draw.rst``.
+
+Runs ``r167`` to ``r173`` traced the hold of release 1.8's draws through
+the ECO against sign-off, changed the flow's extraction, port budgets and
+hold margins, and took each change through all eight draws with
+sign-off's timing, clock and power items; ``r173`` recorded the committed
+draws' figures (wide draw 4, square draw 3). In these rows the overflow
+lists the gcells of each draw at global route. Their record, with the
+release runs ``r174`` to ``r176``, is ``r167_r176_hold_to_signoff.rst``.
 
