@@ -7,7 +7,109 @@ listed here newest first. The notes of each release give its commit, the
 runs that its figures come from and the sign-off verdicts of its release
 run, followed by its changes and open items.
 
-1 Release 1.8
+1 Release 1.9
+=============
+
+Version 1.9 keeps the RTL and the netlist of release 1.8 (24,660 cells,
+byte for byte) and sets every hold margin of the flow from a traced
+difference with sign-off, so that every draw of both outlines passes
+sign-off's hold and clock slew. The wide block commits draw 4 and the
+square draw 3 (runs ``r172`` and ``r173``); their figures are those of
+Table 1 of the README, and the run record "Runs r167 to r176: Hold
+Repaired to Sign-off" gives every draw.
+
+On the working tree of the release commit ``signoff run`` ended::
+
+   SIGNOFF PASS ofu_72fps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ofu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ofu_sq_72fps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ofu_sq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+(run ``r173``, which recorded the figures).
+
+Run ``r174`` ran ``make signoff`` on a clean checkout of the release
+commit 76fd133 (tag ``v1.9``) with the lock beside it, in 74 minutes
+beside the other release runs. It rebuilt routed DEFs equal to those of
+the committed draws (``9274431f78f234c0`` wide, ``b879fe9911bc4636``
+square) and ended::
+
+   SIGNOFF PASS ofu_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu_sq_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu_sq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The SRAM power check passed at both grades of both outlines, and the own
+checks passed (skid proof, four-state, parked port, latency 83 and 79
+cycles, and on each outline scan shift, floorplan, spare reach with its
+fail on a DEF without cluster 00, the ECO's hold floor with its bad
+inputs, stage margins, clock report and port slack, and the square's
+views) but for the listed ones: mutant 113's FIFO tasks ran out of time,
+per-net RC 79.0% and 79.1%, and the wide block's slow timing view, whose
+arc for ``scan_out[0]`` is 6.6 ps off against 5 ps, so ``make`` exited
+non-zero, as it should while they stand. ``signoff run
+signoff/ofu_72fps.toml --release`` in a second clean checkout of the
+release commit, on that run's layout, ended in 25.8 minutes (run
+``r175``)::
+
+   SIGNOFF PASS ofu_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its gate simulation passed 24 of 24 items. The same command on
+``signoff/ofu_sq_72fps.toml`` ended in 25.3 minutes::
+
+   SIGNOFF PASS ofu_sq_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``.ci/run``
+with an empty HOME, in a fresh clone of the release commit, both
+outlines) passed in 21.3 minutes beside ``r174`` (run ``r176``); release
+1.8's ran 18.9 minutes alone. The release verdict covers the sign-off
+command's checks; the blocks are not signed off while the project's own
+checks and the figures listed below miss.
+
+Changes since 1.8:
+
+- The trace of release 1.8's eight draws (run ``r167``) found the router's
+  own extraction behind the flow-to-sign-off difference of hold (-70 to
+  +47 ps at ff_n40C_1v95), clock leaf sizing after the ECO's hold repair
+  (up to 26 ps), a stale reading after the routed repair rounds (the 28 ps
+  of ``r159``), and port budgets counted from a reference register picked
+  before any wires, which the -0.10 ns port offset had covered.
+- Detailed route, finishing, the ECO and the views take their parasitics
+  from the open extractor on a DEF of the block, equal to sign-off's.
+- Each stage reads the constraints again once its parasitics are loaded;
+  the flow's port offset is removed (synthesis unchanged byte for byte).
+- Hold margins set from the trace (Flow Set-up, Table 1.2): no repair at
+  the tree stage, 0.05 ns at global route, 0.02 ns in the ECO, which ends
+  with up to three hold rounds on fresh extractions and fails on any end
+  under 0.005 ns; ``make hold-floor`` checks the floor and its bad inputs.
+- The tree stage moves isolated register sinks to a nearer leaf (the
+  cause of square draw 2's 155.8 ps) and locks the tree's cells while it
+  repairs; the ECO's tree-net step works to sign-off's slew limit.
+- The wide block commits draw 4, the square draw 3 (run ``r172``).
+
+Open items of 1.9, each in ``signoff/pending``:
+
+- clock power 16.15 mW (wide) and 15.63 mW (square) on the committed
+  draws, 14.2 to 17.0 mW over draws, against 14.05 and 11.6 mW; the tree's
+  size and insertion against the derived tree; the builder's slew aims;
+- hold buffers over 200 on wide draw 3 (277) and square draw 4 (208),
+  mostly on the ingress port paths;
+- the square's global route on draw 4 (10 gcells; the committed draw has
+  none); the routed floor on square draw 1 (+0.687 ns);
+- total power over release 1.8's on wide draws 2 and 4 (by 0.2 and 0.1 mW)
+  and total less clock power over 115.6 and 115.7 mW on three wide draws
+  and the committed square draw (by up to 0.18 mW);
+- the stage margins' range over draws (the wide tree by 5 ps, the square
+  at every stage);
+- the ECO's hold floor of 0.005 ns against a port input difference of
+  6.4 ps on wide draw 3; one arc of the wide block's slow timing view
+  (6.6 ps against 5 ps);
+- per-net layer RC (79.0% and 79.1%) and mutant 113's proof, as in 1.8.
+
+Release 1.8 is rebuilt from its tag: ``git checkout v1.8`` (e80383f) in a
+clean folder with today's lock beside it (unchanged since 1.7) and ``make
+signoff``. Releases 1.7 and earlier are rebuilt as section 2 says.
+
+2 Release 1.8
 =============
 
 Version 1.8 keeps the RTL and the netlist of release 1.7 (24,660 cells,
@@ -112,9 +214,9 @@ Open items of 1.8, each in ``signoff/pending``:
 
 Release 1.7 is rebuilt from its tag: ``git checkout v1.7`` (4fa2a1a) in a
 clean folder with today's lock beside it (unchanged since 1.7) and ``make
-signoff``. Releases 1.6 and earlier are rebuilt as section 2 says.
+signoff``. Releases 1.6 and earlier are rebuilt as section 3 says.
 
-2 Release 1.7
+3 Release 1.7
 =============
 
 Version 1.7 folds refinement off (configuration bit 32), which release 1.6
@@ -226,7 +328,7 @@ made of that commit's own ``tb/ofu_tb.sv`` and ``signoff/*.limits.toml``,
 which are the locked files of that release, with today's ``tb/pending``
 (unchanged), and run ``make signoff``.
 
-3 Release 1.6
+4 Release 1.6
 =============
 
 Version 1.6 adds spare cells to the block, so that a fix after tape-out
@@ -321,7 +423,7 @@ absent in a fresh clone: check out 34dc8cc (1.5), 9a46cb7 (1.4), 090cd7d
 (1.3), c67f261 (1.2), e47d528 (1.1) or 649f291 (1.0) in a clean folder
 with that release's lock beside it and run ``make signoff``.
 
-4 Release 1.5
+5 Release 1.5
 =============
 
 Version 1.5 gates each SRAM port's clock with its use, which takes the
@@ -403,7 +505,7 @@ and was not checked in silicon; sign-off ran on draw 1 only.
 Release 1.4 is rebuilt from its tag: ``git checkout v1.4`` and ``make
 signoff`` with the lock beside the checkout.
 
-5 Release 1.4
+6 Release 1.4
 =============
 
 Version 1.4 is the 72 fps grade. Its figures are those of Table 1 of the
@@ -472,7 +574,7 @@ out in a clean folder with the lock of that release beside it and run
 ``make signoff``, which rebuilds release 1.2's block and its zero-rule ECO
 as run ``r97`` did.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
 Version 1.3 is tagged ``v1.3`` on commit 090cd7d. Its figures are those of
@@ -532,7 +634,7 @@ Release 1.2 stays buildable from commit c67f261 (tag ``v1.2``): check it
 out and run ``make signoff``. The frozen block of release 1.3 is the same
 layout, since ``make`` rebuilds it from unchanged flow files.
 
-7 Release 1.2
+8 Release 1.2
 =============
 
 Version 1.2 is tagged ``v1.2`` on commit c67f261. Its figures are those of
@@ -599,7 +701,7 @@ Release 1.1 stays buildable from commit e47d528 (tag ``v1.1``): check it
 out in a clean folder with the lock beside it and run ``make signoff``, as
 run ``r63`` did.
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Version 1.1 is tagged ``v1.1`` on commit e47d528. Its figures are those of
@@ -657,8 +759,8 @@ Seed Spread"):
 - draw 1 of the committed flow misses clk_pix timing after the ECO
   (-4.682 ns), and the placement stage margin holds on three of five runs.
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Version 1.0 is tagged ``v1.0`` on commit 649f291. Its figures came from
 runs ``r41`` to ``r43``: setup +1.013 ns, hold +0.108 ns, die 2,416.84 x

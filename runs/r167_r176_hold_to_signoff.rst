@@ -363,7 +363,21 @@ draws, since the tree builder and its settings are unchanged.
 6 Release Runs (r174 to r176)
 =============================
 
-.. RELEASE RUNS
+Run ``r174`` ran ``make signoff`` on a clean checkout of the release
+commit 76fd133 with the lock beside it (74.3 minutes, beside ``r175`` and
+``r176``). Its routed DEFs equal ``r173``'s (``9274431f78f234c0``,
+``b879fe9911bc4636``), the four configurations ended SIGNOFF PASS with 30
+checks each (record included), the SRAM power check passed at both grades
+of both outlines, and the own checks passed but for the listed ones
+(mutant 113's FIFO tasks at their 120 s limit, per-net RC 79.0% and 79.1%
+with totals +4.6% and +3.4%, and the wide block's slow view, 6.6 ps on
+``scan_out[0]``), so ``make`` exited with status 2. ``signoff run
+signoff/ofu_72fps.toml --release`` in a second clean checkout of the same
+commit, on ``r174``'s layout, ended SIGNOFF PASS with 30 checks in 25.8
+minutes, gate simulation 24 of 24, and ``signoff/ofu_sq_72fps.toml`` in
+25.3 minutes, also SIGNOFF PASS with 30 (run ``r175``). CI
+(``.ci/run``, empty HOME, fresh clone, both outlines) passed in 1,278 s
+beside ``r174`` (run ``r176``).
 
 7 Not Checked
 =============
