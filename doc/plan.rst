@@ -425,25 +425,50 @@ input. The constraints choose the bound with the grade.
 Each domain has one reset synchronizer that asserts asynchronously and
 releases on its own clock. In ``test_mode`` the synchronizer is bypassed.
 
-The FIFO pointers and storage have no reset. A pointer that a reset cleared
-at once could be seen by the other domain before the reset itself, so that
+The FIFO storage has no reset, and neither pointer is reset by its own
+domain's reset. A pointer that a reset cleared at once could be seen by the other domain before the reset itself, so that
 clk_fab would present a stale entry as a new word. Instead each domain holds
 a request flop, set by its reset, that crosses to the other domain through
 a synchronizer, and the other domain answers with an acknowledge.
 
-- On ``rst_pix_n`` the write pointer holds. When clk_fab sees the request it
-  stops loading its output register, sets its read pointer to the
-  synchronized write pointer, which empties the FIFO, and acknowledges. A
-  word already presented stays until it is accepted.
+- On ``rst_pix_n`` alone the write pointer holds. From the time clk_fab
+  sees the request until the request falls, it loads no word into its
+  output register and copies the synchronized write pointer into its read
+  pointer every cycle, which empties the FIFO, and it acknowledges. A word
+  already presented stays until it is accepted.
 - On ``rst_fab_n`` the read pointer holds, and the crossing read pointer
   counts a word as gone only when it has been accepted, so the presented word
   is still queued. When clk_pix sees the request it stops writing, adds the
-  queued words to the lost count and acknowledges. clk_fab then sets its
-  read pointer to the synchronized write pointer.
+  queued words to the lost count and acknowledges. clk_fab then copies the
+  synchronized write pointer into its read pointer until it drops its
+  request, three cycles after the acknowledge arrives, so that the copy
+  reaches clk_pix before clk_pix writes again.
+- With both resets low, the write pointer is cleared to 0 once the clk_pix
+  request has stood for four cycles and the clk_fab request is seen. Both
+  pointers start undefined, and this clear is what defines them at power-on.
+  The read pointer follows the clear through clk_fab's copy and comes back
+  through its own synchronizer, about ten cycles later, and a ``rst_fab_n``
+  that falls late in a ``rst_pix_n`` pulse puts the clear up to the last
+  cycle of the clk_pix reset. After every clk_pix reset, clk_pix therefore
+  counts queued words only once it has seen the synchronized read pointer
+  equal to its write pointer: the wait of four cycles before the count
+  starts then, and not when the clk_fab request is seen.
 - Each side drops its request once its reset is released and the
   acknowledge has been seen, and returns to operation when the acknowledge
   has been withdrawn. With both resets low, both handshakes complete after
   the release.
+
+Only the clear and the two copies move a pointer by more than one Gray step,
+and each does so inside a handshake, while the other domain takes no count
+against it. clk_fab loads its output register from the synchronized write
+pointer only after both handshakes have ended. clk_pix computes free entries
+only after its own handshake has ended and outside the drop phase of a
+clk_fab reset, and by then the pointer has followed: the clear begins at
+most four clk_pix cycles after the later of the two requests is set, and
+clk_fab copies until its own reset has ended and the clk_pix request has
+fallen, at least 16 cycles of that later reset. The count of lost words
+waits for the read pointer as above, because it may come as early as five
+cycles after the release of ``rst_pix_n``.
 
 The handshake fixes the behaviour of each reset alone, so the minimum reset
 length only has to cover the reset synchronizer and the request flop. The

@@ -27,9 +27,10 @@ module ofu_async_fifo (
 
     localparam int DEPTH = 32;
 
-    // Cycles between seeing the clk_fab request and counting the queued
-    // words. They cover the read pointer copy that may cross one clk_fab
-    // cycle behind the request, plus its binary register.
+    // Cycles between seeing the clk_fab request, or after a clk_pix reset
+    // seeing the read pointer follow, and counting the queued words. They
+    // cover the read pointer copy that may cross one clk_fab cycle behind
+    // the request, plus its binary register.
     localparam int ACCOUNT_WAIT = 4;
 
     // clk_fab cycles of acknowledge before the clk_fab request is dropped.
@@ -110,10 +111,14 @@ module ofu_async_fifo (
     logic [2:0] drop_wait;
     logic       dropping;
     logic       account;
+    logic       read_followed;
 
     assign dropping = fab_request_seen | drop_hold;
     assign account  = drop_hold & ~pix_ack & (drop_wait == 3'(ACCOUNT_WAIT - 1));
 
+    // The wait runs only once the read pointer has followed the write
+    // pointer after a clk_pix reset (below), so that no count is taken
+    // against a read pointer from before the write pointer's clear.
     always_ff @(posedge clk_pix or negedge rst_pix_sync_n) begin
         if (!rst_pix_sync_n) begin
             drop_hold <= 1'b0;
@@ -123,8 +128,10 @@ module ofu_async_fifo (
             drop_hold <= fab_request_seen;
             drop_wait <= '0;
         end else if (!pix_ack) begin
-            drop_wait <= drop_wait + 3'd1;
-            pix_ack   <= account;
+            if (read_followed) begin
+                drop_wait <= drop_wait + 3'd1;
+            end
+            pix_ack <= account;
         end else if (!fab_request_seen) begin
             drop_hold <= 1'b0;
             pix_ack   <= 1'b0;
@@ -159,6 +166,21 @@ module ofu_async_fifo (
             write_pointer <= '0;
         end else if (write_accept) begin
             write_pointer <= write_pointer + 6'd1;
+        end
+    end
+
+    // The clear is a jump that reaches the read pointer through the clk_fab
+    // copy and comes back through the read pointer's synchronizer, about ten
+    // cycles, and a late clk_fab reset makes it up to the last cycle of the
+    // clk_pix reset. After a clk_pix reset the read pointer counts as
+    // followed once it has been seen equal to the write pointer: no word is
+    // written before, since s_axis_tready stays low until the clk_pix
+    // handshake ends, and clk_fab copies the write pointer until then.
+    always_ff @(posedge clk_pix or negedge rst_pix_sync_n) begin
+        if (!rst_pix_sync_n) begin
+            read_followed <= 1'b0;
+        end else if (read_pointer_sync == write_pointer) begin
+            read_followed <= 1'b1;
         end
     end
 

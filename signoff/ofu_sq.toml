@@ -113,7 +113,7 @@ reason = "test_mode bypasses both reset synchronizers in scan shift, and the tes
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_egress_fifo.write_gray", "u_egress_fifo.read_gray"]
-reason = "FIFO pointers in Gray code, each into a two-flop synchronizer"
+reason = "FIFO pointers in Gray code, each into a two-flop synchronizer; only the clear and the copies of the reset handshake move a pointer by more than one Gray step, and the other domain takes no count against it until it has followed (design specification, section 4.2)"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -925,6 +925,30 @@ module ofu_tb;
         join
     endtask
 
+    // rst_fab_n falls inside a rst_pix_n pulse, lead clk_pix cycles before
+    // rst_pix_n is released. rst_pix_n has already emptied the FIFO, so no
+    // word is lost to rst_fab_n.
+    task automatic late_fab_reset_pulse(logic [127:0] first_beat, int lead);
+        both_resets++;
+        reset_phase();
+        assert_pix_reset();
+        #(real'(RESET_CYCLES) * pix_period + 0.05);
+        assert_fab_reset();
+        fork
+            begin
+                #(real'(RESET_CYCLES) * FAB_PERIOD + 0.05);
+                fab_release_point();
+                release_fab_reset();
+            end
+            begin
+                #(real'(lead) * pix_period + 0.05);
+                pix_release_point();
+                recovery_limit = 2 * RECOVERY_LIMIT;
+                release_pix_reset(first_beat, 1'b1);
+            end
+        join
+    endtask
+
     // ========================================================================
     // Beats
     // ========================================================================
@@ -1389,6 +1413,18 @@ module ofu_tb;
             both_reset_pulse(first);
             frame_after_reset();
             settle();
+
+            // rst_fab_n inside rst_pix_n, shortly before its release
+            for (int lead = round; lead <= 4; lead += 2) begin
+                new_episode_frame();
+                send_frame(episode_reach, random_range(0, 7), 1'b0);
+                wait_beats(random_range(20, 5 * episode_width));
+                new_episode_frame();
+                first = episode_config(1'b0);
+                late_fab_reset_pulse(first, lead);
+                frame_after_reset();
+                settle();
+            end
 
             // (a) FIFO empty after traffic, rst_pix_n alone, nothing may follow
             new_episode_frame();
