@@ -787,30 +787,30 @@ so they are estimates (section 10).
 
 Each reset asserts asynchronously and is released through the block's own
 synchronizer on its domain's clock, so the parent needs no synchronizer.
-Table 4.1 gives the least length of each reset and the time after its
-release until the port can transfer again, from the interface
-specification, section 6.
+Table 4.1 gives the least length of each reset and its recovery bound
+after the release, from the interface specification, section 6.
 
 .. list-table:: Table 4.1 Resets
    :header-rows: 1
 
    * - Port
      - Least length, both clocks running
-     - Port ready again
+     - Recovery after release
    * - ``rst_pix_n``
      - 16 ``clk_pix`` cycles (171.5 ns at 72 fps, 205.8 ns at 60 fps, in
        ``func``)
      - ``s_axis_tready`` high at most 24 ``clk_pix`` cycles after release
    * - ``rst_fab_n``
      - 16 ``clk_fab`` cycles (177.8 ns in ``func``)
-     - ``m_axis`` can present a word at most 24 ``clk_fab`` cycles after
-       release
+     - no word that the unit writes 24 ``clk_fab`` cycles or more after
+       release is dropped
 
 The recovery times hold when the other reset is high. With both resets low
-together, recovery starts when both are released. The path from each reset
-pin to its flops is bounded at 10.3 ns at 72 fps and at 11.1 ns at 60 fps,
-the same bound as the crossings, and hold is not timed on it. In ``shift``
-the synchronizers are bypassed, and both reset pins must be held high.
+together, recovery starts when both are released, and both times count from
+the later release. The path from each reset pin to its flops is bounded at
+10.3 ns at 72 fps and at 11.1 ns at 60 fps, the same bound as the
+crossings, and hold is not timed on it. In ``shift`` the synchronizers are
+bypassed, and both reset pins must be held high.
 
 5 Port Timing
 =============

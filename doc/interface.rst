@@ -310,7 +310,7 @@ pass in force, so the trackers hold no state across it.
 
 Every configuration beat is answered by one status word, with
 ``m_axis_tuser`` = 1 and ``m_axis_tlast`` = 1. It reports the period since
-the previous status word or reset, which is normally one pass, and the
+the previous status word or ``rst_pix_n``, which is normally one pass, and the
 counters restart from zero after it. Table 3.6 gives its fields.
 
 .. list-table:: Table 3.6 Status word
@@ -321,7 +321,8 @@ counters restart from zero after it. Table 3.6 gives its fields.
      - Description
    * - 19:0
      - pixels
-     - pixel words written in the period, padding included
+     - pixel words made in the period, padding and words dropped by a
+       ``clk_fab`` reset included
    * - 39:20
      - holes
      - invalid pixels among them
@@ -345,7 +346,8 @@ counters restart from zero after it. Table 3.6 gives its fields.
      - a row ended early and was padded
    * - 89
      - long row
-     - a row had more than width pixels, and the rest were dropped
+     - the pixel at column ``width - 1`` of a row came without
+       ``s_axis_tlast`` (Table 7.1)
    * - 90
      - incomplete
      - the period was configured and ended with fewer than height rows
@@ -396,7 +398,8 @@ pixel is accepted only when it can enter the window.
 
 Under the same conditions, at most 90 ``clk_pix`` cycles pass from the
 acceptance of a pixel beat to the egress FIFO write of its word, at either
-grade. At 72 fps the bound includes the cycles in which the unit holds a
+grade. With the FIFO empty, a written word is presented on ``m_axis`` at
+most one ``clk_pix`` and five ``clk_fab`` cycles after its write. At 72 fps the bound includes the cycles in which the unit holds a
 row because ``clk_fab`` reads one word in 11.11 ns and ``clk_pix`` offers
 one in 10.716 ns. Every cycle in which the source offers no beat, or
 ``m_axis_tready`` is low, adds to this.
@@ -604,7 +607,8 @@ keeps accepting beats. Every word that it would write from the time it sees
 the reset until the ``clk_fab`` side has recovered is dropped and counted,
 together with the words that were queued at that time, the presented word
 included. The count is reported in the next status word (field lost),
-whose own write may also be dropped and then counted in the following one.
+whose own write may also be dropped and then counted in the following one,
+and the counters restart after it as after any status word.
 Words written after the recovery are presented in order.
 
 6.3 Recovery
@@ -613,10 +617,11 @@ Words written after the recovery are presented in order.
 Each domain holds a request to the other from the assertion of its reset
 until the other has acknowledged it, and returns to operation only when the
 acknowledge has been withdrawn. ``s_axis_tready`` rises at most 24
-``clk_pix`` cycles after ``rst_pix_n`` rises, and ``m_axis`` can present a
-word at most 24 ``clk_fab`` cycles after ``rst_fab_n`` rises, provided the
-other reset is high and both clocks run. With both resets low together,
-recovery starts when both are released.
+``clk_pix`` cycles after ``rst_pix_n`` rises, and no word that the unit
+writes 24 ``clk_fab`` cycles or more after ``rst_fab_n`` rises is dropped,
+provided the other reset is high and both clocks run. With both resets low
+together, recovery starts when both are released, and both bounds count
+from the later release.
 
 A beat offered in the first cycle after a reset ends waits until
 ``s_axis_tready`` rises. ``m_axis_tready`` may be high in that cycle, and no
