@@ -6,10 +6,11 @@ Occlusion-Fill Unit: Metal-Only ECO of Refinement Off
 
    This document describes the change as release 1.6 made it, in metal on
    the spare-cell base. Release 1.7 folded the change into the RTL, model,
-   testbench and interface specification; the files named below as
-   ``eco/refine_off``, its make targets and its sign-off configurations
-   stand in the release 1.6 commit eb72415 (tag ``v1.6``) and no longer in
-   the project.
+   testbench and interface specification. The files named below as
+   ``eco/refine_off``, its sign-off configurations, ``scripts/base_masks.py``
+   and ``tests/run_base_masks.sh`` stand in ``eco/refine_off``, outside the
+   build and CI, and run with their make targets at the release 1.6 commit
+   eb72415 (tag ``v1.6``), where ``eco/README.rst`` gives each file's path.
 
 1 Change
 ========

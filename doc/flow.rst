@@ -688,13 +688,14 @@ as it stands. The design specification, section 5.3, derives the spare
 plan, and the ECO's own specification gives the first change made with it.
 
 The worked example is release 1.6: configuration bit 32, refinement off,
-made in metal on the spare-cell base. Its scripts stand in the release
+made in metal on the spare-cell base. Its scripts run at the release
 commit eb72415 (tag ``v1.6``): ``eco/refine_off`` (patches, design files,
 ``change.tcl``, ``refine_off.mk``), the change's sign-off configurations,
 ``scripts/base_masks.py`` and ``tests/run_base_masks.sh``. Release 1.7
-folded the change into the RTL, and those files left the project, so the
-make targets named below are release 1.6's. A next change takes them from
-that commit as its starting point.
+folded the change into the RTL, so the make targets named below are
+release 1.6's. The files stand in ``eco/refine_off`` as they were at that
+commit, outside the build and CI (``eco/README.rst``), and a next change
+takes them as its starting point.
 
 7.1 Spare plan
 --------------

@@ -1504,8 +1504,9 @@ mode): a block laid out again from the RTL of release 1.6 would lose the
 bit, which lived only in the patches beside it. The four patches
 (interface specification, RTL, model, test) apply to ``doc/``, ``rtl/``,
 ``model/`` and ``tb/`` hunk for hunk as written, 41 hunks, none changed,
-and ``eco/refine_off`` leaves the project; the release 1.6 commit holds its
-scripts (section 7 of the flow document). The folded RTL equals the
+and ``eco/refine_off`` leaves the build; its scripts stay in the tree,
+outside the build and CI, and run at the release 1.6 commit (section 7 of
+the flow document). The folded RTL equals the
 patched RTL of release 1.6 file for file, and synthesis gives the same
 netlist, byte for byte, with 24,660 cells, against 24,749 for the RTL of
 releases 1.5 and 1.6. The 89 cells are not saved by the change, which costs
