@@ -1332,9 +1332,10 @@ lists its runs.
    * - ``resets``
      - 1 to 4
      - each reset alone and both together in mid-traffic at the minimum
-       length, swept over the clk_fab phase, an access in the first cycle
-       after each reset, a full FIFO, a presented word held across either
-       reset
+       length, swept over the clk_fab phase, ``rst_fab_n`` falling 0 to 4
+       clk_pix cycles before the release of ``rst_pix_n`` after traffic
+       (no word lost), an access in the first cycle after each reset, a
+       full FIFO, a presented word held across either reset
    * - ``testmode``
      - 1
      - ``test_mode`` high and ``scan_en`` low, every reset released at a
