@@ -72,6 +72,9 @@ set corridor_density    0
 # flow of release 1.8 left 1, 1, 4 and 1 and routed clk_pix at +1.090,
 # +0.695, +0.563 and +1.035 ns (run r161), so draw 1 stayed the committed
 # one. Release 1.9's flow left 4, 1, 1 and 0 gcells with 23, 159, 277 and
-# 85 hold buffers (run r172), so draw 4 is committed: no overflow, routed
-# clk_pix +1.100 ns, register clock slew 122.7 ps.
-set place_seed          4
+# 85 hold buffers (run r172), and draw 4 was committed. On the netlist of
+# release 1.10 the same flow leaves 3, 32, 46 and 1 gcells, so draws 2 and
+# 3 stop at the global-route gate, and draw 4's tree takes 5.599 ns against
+# the tree stage's bound of 5.5 ns (run r178). Draw 1 is committed: tree
+# 5.206 ns, routed clk_pix +1.300 ns, the only draw that passes every gate.
+set place_seed          1
