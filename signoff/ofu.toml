@@ -136,32 +136,32 @@ reason = "FIFO words, read into the clk_fab output register only where the synch
 [power]
 workload = "test=workload,seed=1"
 sources.VPWR = [
-    ["met5", 2428.12, 245.48], ["met5", 2428.12, 190.28], ["met5", 2428.12, 135.08], ["met5", 2428.12, 79.88],
-    ["met5", 2428.12, 24.68], ["met5", 1.60, 1459.88], ["met5", 2428.12, 1459.88], ["met5", 1.60, 1404.68],
-    ["met5", 2428.12, 1404.68], ["met5", 1.60, 1349.48], ["met5", 2428.12, 1349.48], ["met5", 1.60, 1294.28],
-    ["met5", 2428.12, 1294.28], ["met5", 1.60, 1239.08], ["met5", 2428.12, 1239.08], ["met5", 1.60, 1183.88],
-    ["met5", 2428.12, 1183.88], ["met5", 1.60, 1128.68], ["met5", 2428.12, 1128.68], ["met5", 1.60, 1073.48],
-    ["met5", 2428.12, 1073.48], ["met5", 1.60, 1018.28], ["met5", 2428.12, 1018.28], ["met5", 1.60, 963.08],
-    ["met5", 2428.12, 963.08], ["met5", 1.60, 907.88], ["met5", 2428.12, 907.88], ["met5", 1.60, 852.68],
-    ["met5", 2428.12, 852.68], ["met5", 1.60, 797.48], ["met5", 2428.12, 797.48], ["met5", 1.60, 742.28],
-    ["met5", 2428.12, 742.28], ["met5", 1.60, 687.08], ["met5", 2428.12, 687.08], ["met5", 1.60, 631.88],
-    ["met5", 2428.12, 631.88], ["met5", 1.60, 576.68], ["met5", 2428.12, 576.68], ["met5", 1.60, 521.48],
-    ["met5", 2428.12, 521.48], ["met5", 1.60, 466.28], ["met5", 2428.12, 466.28], ["met5", 1.60, 411.08],
-    ["met5", 2428.12, 411.08], ["met5", 1.60, 355.88], ["met5", 2428.12, 355.88], ["met5", 1.60, 300.68],
-    ["met5", 2428.12, 300.68],
+    ["met5", 2430.42, 245.48], ["met5", 2430.42, 190.28], ["met5", 2430.42, 135.08], ["met5", 2430.42, 79.88],
+    ["met5", 2430.42, 24.68], ["met5", 1.60, 1459.88], ["met5", 2430.42, 1459.88], ["met5", 1.60, 1404.68],
+    ["met5", 2430.42, 1404.68], ["met5", 1.60, 1349.48], ["met5", 2430.42, 1349.48], ["met5", 1.60, 1294.28],
+    ["met5", 2430.42, 1294.28], ["met5", 1.60, 1239.08], ["met5", 2430.42, 1239.08], ["met5", 1.60, 1183.88],
+    ["met5", 2430.42, 1183.88], ["met5", 1.60, 1128.68], ["met5", 2430.42, 1128.68], ["met5", 1.60, 1073.48],
+    ["met5", 2430.42, 1073.48], ["met5", 1.60, 1018.28], ["met5", 2430.42, 1018.28], ["met5", 1.60, 963.08],
+    ["met5", 2430.42, 963.08], ["met5", 1.60, 907.88], ["met5", 2430.42, 907.88], ["met5", 1.60, 852.68],
+    ["met5", 2430.42, 852.68], ["met5", 1.60, 797.48], ["met5", 2430.42, 797.48], ["met5", 1.60, 742.28],
+    ["met5", 2430.42, 742.28], ["met5", 1.60, 687.08], ["met5", 2430.42, 687.08], ["met5", 1.60, 631.88],
+    ["met5", 2430.42, 631.88], ["met5", 1.60, 576.68], ["met5", 2430.42, 576.68], ["met5", 1.60, 521.48],
+    ["met5", 2430.42, 521.48], ["met5", 1.60, 466.28], ["met5", 2430.42, 466.28], ["met5", 1.60, 411.08],
+    ["met5", 2430.42, 411.08], ["met5", 1.60, 355.88], ["met5", 2430.42, 355.88], ["met5", 1.60, 300.68],
+    ["met5", 2430.42, 300.68],
 ]
 sources.VGND = [
-    ["met5", 2428.12, 217.88], ["met5", 2428.12, 162.68], ["met5", 2428.12, 107.48], ["met5", 2428.12, 52.28],
-    ["met5", 1.60, 1487.48], ["met5", 2428.12, 1487.48], ["met5", 1.60, 1432.28], ["met5", 2428.12, 1432.28],
-    ["met5", 1.60, 1377.08], ["met5", 2428.12, 1377.08], ["met5", 1.60, 1321.88], ["met5", 2428.12, 1321.88],
-    ["met5", 1.60, 1266.68], ["met5", 2428.12, 1266.68], ["met5", 1.60, 1211.48], ["met5", 2428.12, 1211.48],
-    ["met5", 1.60, 1156.28], ["met5", 2428.12, 1156.28], ["met5", 1.60, 1101.08], ["met5", 2428.12, 1101.08],
-    ["met5", 1.60, 1045.88], ["met5", 2428.12, 1045.88], ["met5", 1.60, 990.68], ["met5", 2428.12, 990.68],
-    ["met5", 1.60, 935.48], ["met5", 2428.12, 935.48], ["met5", 1.60, 880.28], ["met5", 2428.12, 880.28],
-    ["met5", 1.60, 825.08], ["met5", 2428.12, 825.08], ["met5", 1.60, 769.88], ["met5", 2428.12, 769.88],
-    ["met5", 1.60, 714.68], ["met5", 2428.12, 714.68], ["met5", 1.60, 659.48], ["met5", 2428.12, 659.48],
-    ["met5", 1.60, 604.28], ["met5", 2428.12, 604.28], ["met5", 1.60, 549.08], ["met5", 2428.12, 549.08],
-    ["met5", 1.60, 493.88], ["met5", 2428.12, 493.88], ["met5", 1.60, 438.68], ["met5", 2428.12, 438.68],
-    ["met5", 1.60, 383.48], ["met5", 2428.12, 383.48], ["met5", 1.60, 328.28], ["met5", 2428.12, 328.28],
-    ["met5", 1.60, 273.08], ["met5", 2428.12, 273.08],
+    ["met5", 2430.42, 217.88], ["met5", 2430.42, 162.68], ["met5", 2430.42, 107.48], ["met5", 2430.42, 52.28],
+    ["met5", 1.60, 1487.48], ["met5", 2430.42, 1487.48], ["met5", 1.60, 1432.28], ["met5", 2430.42, 1432.28],
+    ["met5", 1.60, 1377.08], ["met5", 2430.42, 1377.08], ["met5", 1.60, 1321.88], ["met5", 2430.42, 1321.88],
+    ["met5", 1.60, 1266.68], ["met5", 2430.42, 1266.68], ["met5", 1.60, 1211.48], ["met5", 2430.42, 1211.48],
+    ["met5", 1.60, 1156.28], ["met5", 2430.42, 1156.28], ["met5", 1.60, 1101.08], ["met5", 2430.42, 1101.08],
+    ["met5", 1.60, 1045.88], ["met5", 2430.42, 1045.88], ["met5", 1.60, 990.68], ["met5", 2430.42, 990.68],
+    ["met5", 1.60, 935.48], ["met5", 2430.42, 935.48], ["met5", 1.60, 880.28], ["met5", 2430.42, 880.28],
+    ["met5", 1.60, 825.08], ["met5", 2430.42, 825.08], ["met5", 1.60, 769.88], ["met5", 2430.42, 769.88],
+    ["met5", 1.60, 714.68], ["met5", 2430.42, 714.68], ["met5", 1.60, 659.48], ["met5", 2430.42, 659.48],
+    ["met5", 1.60, 604.28], ["met5", 2430.42, 604.28], ["met5", 1.60, 549.08], ["met5", 2430.42, 549.08],
+    ["met5", 1.60, 493.88], ["met5", 2430.42, 493.88], ["met5", 1.60, 438.68], ["met5", 2430.42, 438.68],
+    ["met5", 1.60, 383.48], ["met5", 2430.42, 383.48], ["met5", 1.60, 328.28], ["met5", 2430.42, 328.28],
+    ["met5", 1.60, 273.08], ["met5", 2430.42, 273.08],
 ]

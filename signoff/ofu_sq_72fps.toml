@@ -136,40 +136,40 @@ reason = "FIFO words, read into the clk_fab output register only where the synch
 [power]
 workload = "test=workload,seed=1"
 sources.VPWR = [
-    ["met5", 1852.20, 245.48], ["met5", 1852.20, 190.28], ["met5", 1852.20, 135.08], ["met5", 1852.20, 79.88],
-    ["met5", 1852.20, 24.68], ["met5", 1.60, 1901.48], ["met5", 1852.20, 1901.48], ["met5", 1.60, 1846.28],
-    ["met5", 1852.20, 1846.28], ["met5", 1.60, 1791.08], ["met5", 1852.20, 1791.08], ["met5", 1.60, 1735.88],
-    ["met5", 1852.20, 1735.88], ["met5", 1.60, 1680.68], ["met5", 1852.20, 1680.68], ["met5", 1.60, 1625.48],
-    ["met5", 1852.20, 1625.48], ["met5", 1.60, 1570.28], ["met5", 1852.20, 1570.28], ["met5", 1.60, 1515.08],
-    ["met5", 1852.20, 1515.08], ["met5", 1.60, 1459.88], ["met5", 1852.20, 1459.88], ["met5", 1.60, 1404.68],
-    ["met5", 1852.20, 1404.68], ["met5", 1.60, 1349.48], ["met5", 1852.20, 1349.48], ["met5", 1.60, 1294.28],
-    ["met5", 1852.20, 1294.28], ["met5", 1.60, 1239.08], ["met5", 1852.20, 1239.08], ["met5", 1.60, 1183.88],
-    ["met5", 1852.20, 1183.88], ["met5", 1.60, 1128.68], ["met5", 1852.20, 1128.68], ["met5", 1.60, 1073.48],
-    ["met5", 1852.20, 1073.48], ["met5", 1.60, 1018.28], ["met5", 1852.20, 1018.28], ["met5", 1.60, 963.08],
-    ["met5", 1852.20, 963.08], ["met5", 1.60, 907.88], ["met5", 1852.20, 907.88], ["met5", 1.60, 852.68],
-    ["met5", 1852.20, 852.68], ["met5", 1.60, 797.48], ["met5", 1852.20, 797.48], ["met5", 1.60, 742.28],
-    ["met5", 1852.20, 742.28], ["met5", 1.60, 687.08], ["met5", 1852.20, 687.08], ["met5", 1.60, 631.88],
-    ["met5", 1852.20, 631.88], ["met5", 1.60, 576.68], ["met5", 1852.20, 576.68], ["met5", 1.60, 521.48],
-    ["met5", 1852.20, 521.48], ["met5", 1.60, 466.28], ["met5", 1852.20, 466.28], ["met5", 1.60, 411.08],
-    ["met5", 1852.20, 411.08], ["met5", 1.60, 355.88], ["met5", 1852.20, 355.88], ["met5", 1.60, 300.68],
-    ["met5", 1852.20, 300.68],
+    ["met5", 1849.90, 245.48], ["met5", 1849.90, 190.28], ["met5", 1849.90, 135.08], ["met5", 1849.90, 79.88],
+    ["met5", 1849.90, 24.68], ["met5", 1.60, 1901.48], ["met5", 1849.90, 1901.48], ["met5", 1.60, 1846.28],
+    ["met5", 1849.90, 1846.28], ["met5", 1.60, 1791.08], ["met5", 1849.90, 1791.08], ["met5", 1.60, 1735.88],
+    ["met5", 1849.90, 1735.88], ["met5", 1.60, 1680.68], ["met5", 1849.90, 1680.68], ["met5", 1.60, 1625.48],
+    ["met5", 1849.90, 1625.48], ["met5", 1.60, 1570.28], ["met5", 1849.90, 1570.28], ["met5", 1.60, 1515.08],
+    ["met5", 1849.90, 1515.08], ["met5", 1.60, 1459.88], ["met5", 1849.90, 1459.88], ["met5", 1.60, 1404.68],
+    ["met5", 1849.90, 1404.68], ["met5", 1.60, 1349.48], ["met5", 1849.90, 1349.48], ["met5", 1.60, 1294.28],
+    ["met5", 1849.90, 1294.28], ["met5", 1.60, 1239.08], ["met5", 1849.90, 1239.08], ["met5", 1.60, 1183.88],
+    ["met5", 1849.90, 1183.88], ["met5", 1.60, 1128.68], ["met5", 1849.90, 1128.68], ["met5", 1.60, 1073.48],
+    ["met5", 1849.90, 1073.48], ["met5", 1.60, 1018.28], ["met5", 1849.90, 1018.28], ["met5", 1.60, 963.08],
+    ["met5", 1849.90, 963.08], ["met5", 1.60, 907.88], ["met5", 1849.90, 907.88], ["met5", 1.60, 852.68],
+    ["met5", 1849.90, 852.68], ["met5", 1.60, 797.48], ["met5", 1849.90, 797.48], ["met5", 1.60, 742.28],
+    ["met5", 1849.90, 742.28], ["met5", 1.60, 687.08], ["met5", 1849.90, 687.08], ["met5", 1.60, 631.88],
+    ["met5", 1849.90, 631.88], ["met5", 1.60, 576.68], ["met5", 1849.90, 576.68], ["met5", 1.60, 521.48],
+    ["met5", 1849.90, 521.48], ["met5", 1.60, 466.28], ["met5", 1849.90, 466.28], ["met5", 1.60, 411.08],
+    ["met5", 1849.90, 411.08], ["met5", 1.60, 355.88], ["met5", 1849.90, 355.88], ["met5", 1.60, 300.68],
+    ["met5", 1849.90, 300.68],
 ]
 sources.VGND = [
-    ["met5", 1852.20, 217.88], ["met5", 1852.20, 162.68], ["met5", 1852.20, 107.48], ["met5", 1852.20, 52.28],
-    ["met5", 1.60, 1929.08], ["met5", 1852.20, 1929.08], ["met5", 1.60, 1873.88], ["met5", 1852.20, 1873.88],
-    ["met5", 1.60, 1818.68], ["met5", 1852.20, 1818.68], ["met5", 1.60, 1763.48], ["met5", 1852.20, 1763.48],
-    ["met5", 1.60, 1708.28], ["met5", 1852.20, 1708.28], ["met5", 1.60, 1653.08], ["met5", 1852.20, 1653.08],
-    ["met5", 1.60, 1597.88], ["met5", 1852.20, 1597.88], ["met5", 1.60, 1542.68], ["met5", 1852.20, 1542.68],
-    ["met5", 1.60, 1487.48], ["met5", 1852.20, 1487.48], ["met5", 1.60, 1432.28], ["met5", 1852.20, 1432.28],
-    ["met5", 1.60, 1377.08], ["met5", 1852.20, 1377.08], ["met5", 1.60, 1321.88], ["met5", 1852.20, 1321.88],
-    ["met5", 1.60, 1266.68], ["met5", 1852.20, 1266.68], ["met5", 1.60, 1211.48], ["met5", 1852.20, 1211.48],
-    ["met5", 1.60, 1156.28], ["met5", 1852.20, 1156.28], ["met5", 1.60, 1101.08], ["met5", 1852.20, 1101.08],
-    ["met5", 1.60, 1045.88], ["met5", 1852.20, 1045.88], ["met5", 1.60, 990.68], ["met5", 1852.20, 990.68],
-    ["met5", 1.60, 935.48], ["met5", 1852.20, 935.48], ["met5", 1.60, 880.28], ["met5", 1852.20, 880.28],
-    ["met5", 1.60, 825.08], ["met5", 1852.20, 825.08], ["met5", 1.60, 769.88], ["met5", 1852.20, 769.88],
-    ["met5", 1.60, 714.68], ["met5", 1852.20, 714.68], ["met5", 1.60, 659.48], ["met5", 1852.20, 659.48],
-    ["met5", 1.60, 604.28], ["met5", 1852.20, 604.28], ["met5", 1.60, 549.08], ["met5", 1852.20, 549.08],
-    ["met5", 1.60, 493.88], ["met5", 1852.20, 493.88], ["met5", 1.60, 438.68], ["met5", 1852.20, 438.68],
-    ["met5", 1.60, 383.48], ["met5", 1852.20, 383.48], ["met5", 1.60, 328.28], ["met5", 1852.20, 328.28],
-    ["met5", 1.60, 273.08], ["met5", 1852.20, 273.08],
+    ["met5", 1849.90, 217.88], ["met5", 1849.90, 162.68], ["met5", 1849.90, 107.48], ["met5", 1849.90, 52.28],
+    ["met5", 1.60, 1929.08], ["met5", 1849.90, 1929.08], ["met5", 1.60, 1873.88], ["met5", 1849.90, 1873.88],
+    ["met5", 1.60, 1818.68], ["met5", 1849.90, 1818.68], ["met5", 1.60, 1763.48], ["met5", 1849.90, 1763.48],
+    ["met5", 1.60, 1708.28], ["met5", 1849.90, 1708.28], ["met5", 1.60, 1653.08], ["met5", 1849.90, 1653.08],
+    ["met5", 1.60, 1597.88], ["met5", 1849.90, 1597.88], ["met5", 1.60, 1542.68], ["met5", 1849.90, 1542.68],
+    ["met5", 1.60, 1487.48], ["met5", 1849.90, 1487.48], ["met5", 1.60, 1432.28], ["met5", 1849.90, 1432.28],
+    ["met5", 1.60, 1377.08], ["met5", 1849.90, 1377.08], ["met5", 1.60, 1321.88], ["met5", 1849.90, 1321.88],
+    ["met5", 1.60, 1266.68], ["met5", 1849.90, 1266.68], ["met5", 1.60, 1211.48], ["met5", 1849.90, 1211.48],
+    ["met5", 1.60, 1156.28], ["met5", 1849.90, 1156.28], ["met5", 1.60, 1101.08], ["met5", 1849.90, 1101.08],
+    ["met5", 1.60, 1045.88], ["met5", 1849.90, 1045.88], ["met5", 1.60, 990.68], ["met5", 1849.90, 990.68],
+    ["met5", 1.60, 935.48], ["met5", 1849.90, 935.48], ["met5", 1.60, 880.28], ["met5", 1849.90, 880.28],
+    ["met5", 1.60, 825.08], ["met5", 1849.90, 825.08], ["met5", 1.60, 769.88], ["met5", 1849.90, 769.88],
+    ["met5", 1.60, 714.68], ["met5", 1849.90, 714.68], ["met5", 1.60, 659.48], ["met5", 1849.90, 659.48],
+    ["met5", 1.60, 604.28], ["met5", 1849.90, 604.28], ["met5", 1.60, 549.08], ["met5", 1849.90, 549.08],
+    ["met5", 1.60, 493.88], ["met5", 1849.90, 493.88], ["met5", 1.60, 438.68], ["met5", 1849.90, 438.68],
+    ["met5", 1.60, 383.48], ["met5", 1849.90, 383.48], ["met5", 1.60, 328.28], ["met5", 1849.90, 328.28],
+    ["met5", 1.60, 273.08], ["met5", 1849.90, 273.08],
 ]
