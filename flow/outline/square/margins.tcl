@@ -35,6 +35,16 @@
 # margin fits all four. Synthesis at -1.20 and the tree at -0.45 fit draws
 # 2 to 4, and placement at 0.64 fits draws 3 and 4, the committed draw 3
 # among them.
-set stage_margin(synthesis) -1.20
-set stage_margin(placement)  0.64
-set stage_margin(cts)       -0.45
+#
+# The netlist of the lost-count fix (release 1.10) draws every placement
+# anew (run r178: routed +1.231, +1.464, +1.316 and +0.859 ns on draws 1
+# to 4). The stages read -0.720, -0.953, -0.805 and -0.349 ns (synthesis),
+# +0.809, +0.847, +0.711 and +1.390 ns (placement) and +0.051, -0.294,
+# -0.360 and +0.036 ns (tree). The tree at -0.15, the middle of its range,
+# fits all four. Draw 4's low routed figure sets it apart at synthesis and
+# placement: synthesis at -0.66 fits draws 1 to 3 and leaves draw 4
+# 0.31 ns off, and placement at 0.78 fits draws 1 to 3, the committed draw
+# 3 among them, and leaves draw 4 0.61 ns off.
+set stage_margin(synthesis) -0.66
+set stage_margin(placement)  0.78
+set stage_margin(cts)       -0.15

@@ -53,6 +53,16 @@
 # +0.130, -0.291, +0.004 and -0.375 ns (tree). Each margin is the middle
 # of the four, and every draw fits within 0.3 ns; the tree ranges over
 # 0.505 ns.
-set stage_margin(synthesis) -0.88
-set stage_margin(placement)  0.26
-set stage_margin(cts)       -0.12
+#
+# The netlist of the lost-count fix (release 1.10) draws every placement
+# anew (runs r178 and r179, draws 2 to 4 with the global-route gate and the
+# tree's bound lifted for diagnosis: routed +1.300, +1.348, +0.867 and
+# +1.059 ns). The stages read -0.789, -0.837, -0.356 and -0.548 ns
+# (synthesis), +0.540, +0.504, +1.308 and +1.143 ns (placement) and -0.304,
+# -0.432, -0.131 and -0.407 ns (tree). Synthesis at -0.60 and the tree at
+# -0.28, the middle of each range, fit all four. Placement ranges over
+# 0.80 ns; 0.52 fits draws 1 and 2, the committed draw 1 among them, and
+# leaves draws 3 and 4 0.79 and 0.62 ns off.
+set stage_margin(synthesis) -0.60
+set stage_margin(placement)  0.52
+set stage_margin(cts)       -0.28
