@@ -1610,3 +1610,89 @@ reset bound path holds +1.923 ns (+2.723 ns at 60 fps). The clk_pix tree
 is 4.309 ns deep on the mean at ss (11 to 13 cells a path, 1,248 buffers),
 0.60 ns less than the wide block's, so a parent that drives both blocks
 from one source must balance them apart. clk_fab is 1.404 ns deep.
+
+13 Release 1.10: Both Outlines Laid Out Again
+=============================================
+
+Release 1.10 changes the egress FIFO's count of lost words after
+overlapping resets (design specification, section 4.2). Ports, modes,
+clocks, grades, port budgets and reset bounds are those of sections 3 to
+5 and 8 and of the interface specification. Synthesis gives 24,604 cells,
+and both outlines are laid out again by the flow of release 1.9: the wide
+block from placement draw 1 and the square from draw 3 (run ``r180``).
+The flow sizes each outline from the cell area, so both dies moved by a
+few microns, and the pins and east feed points moved with their edges.
+The views of ``r180`` replace all earlier ones.
+
+Table 13.1 gives each die and its pin map, printed by
+``scripts/pin_map.py`` from the routed DEFs of ``r180``. Pin sizes and
+layers are those of sections 6 and 12.1. The keep-out is the same
+250 x 250 um square at (0, 0) on both. The feed points keep the straps'
+y of Tables 9.1 and 12.2 and their counts (49 ``VPWR`` and 50 ``VGND`` on
+the wide block, 65 and 66 on the square); the east points stand at
+x = 2,430.42 um (wide) and x = 1,849.90 um (square), the west ones at
+x = 1.60 um.
+
+.. list-table:: Table 13.1 Dies and pin spans of release 1.10 (run ``r180``, um)
+   :header-rows: 1
+
+   * - Edge
+     - Wide, 2,432.02 x 1,498.72 (3,644,917 um2)
+     - Square, 1,851.50 x 1,963.84 (3,636,050 um2)
+   * - north, met2: ``clk_pix``, ``rst_pix_n``, ``s_axis_*`` (134 pins)
+     - y = 1,498.72, x = 40.71 to 429.87, ``clk_pix`` at x = 221.03
+     - y = 1,963.84, x = 40.71 to 257.83, ``clk_pix`` at x = 150.19
+   * - south, met2: ``clk_fab``, ``rst_fab_n``, ``m_axis_*`` (102 pins)
+     - y = 0, x = 280.83 to 1,631.39, ``clk_fab`` at x = 696.67
+     - y = 0, x = 280.83 to 1,006.71, ``clk_fab`` at x = 415.15
+   * - east, met3: ``scan_en``, ``test_mode``, ``scan_in[8:0]``,
+       ``scan_out[8:0]`` (20 pins)
+     - x = 2,432.02, y = 1,005.38 to 1,042.10
+     - x = 1,851.50, y = 1,481.38 to 1,520.82
+   * - west
+     - none
+     - none
+
+The least pitch is 0.92 um on the north and south edges and 1.36 um on
+the east edge of both. Against release 1.9, the wide die is 2.30 um wider
+with the same height, and the square 2.30 um narrower and 5.44 um taller,
+so its north pins moved up by 5.44 um.
+
+Table 13.2 gives the sign-off figures of both blocks (run ``r180``) at
+72 fps, with 60 fps in brackets where it differs.
+
+.. list-table:: Table 13.2 Sign-off figures of release 1.10 (run ``r180``)
+   :header-rows: 1
+
+   * - Figure
+     - Wide, draw 1
+     - Square, draw 3
+   * - setup, func ss, clk_pix / clk_fab
+     - +1.333 (+2.500) / +1.482 ns
+     - +1.414 (+2.581) / +1.466 ns
+   * - hold ff / tt, clk_pix / clk_fab
+     - +0.022 / +0.146, +0.044 / +0.271 ns
+     - +0.022 / +0.144, +0.082 / +0.263 ns
+   * - reset bound path, shift
+     - +4.534 (+5.334) ns
+     - +4.485 (+5.285) ns
+   * - reset recovery at ss, removal at ff / tt
+     - +3.900, +0.183 / +0.302 ns
+     - +4.185, +0.074 / +0.135 ns
+   * - clk_pix insertion, sign-off's mean at ss
+     - 5.493 ns
+     - 4.684 ns
+   * - register clock slew at tt
+     - 126.5 ps
+     - 128.1 ps
+   * - power, workload at tt (clock)
+     - 130.6 (109.8) mW (14.86 mW)
+     - 131.3 (110.4) mW (15.54 mW)
+   * - IR drop, worst rail
+     - 0.40% (0.34%)
+     - 0.27% (0.23%)
+
+The wide block's clk_pix insertion is 0.81 ns deeper than the square's, so
+a parent that drives both blocks from one source balances them apart, as
+in section 12.4. SRAM timing and power rest on the macros' typical views
+(section 10), so those figures are estimates.
