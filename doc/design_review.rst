@@ -1248,3 +1248,88 @@ each.
      - serious
      - Sign-off's hold and clock slew on all eight draws are the purpose.
      - sign-off's timing and clocks items on all eight draws
+
+9 Review of the Lost-Count Fix
+==============================
+
+Release 1.10 changes the egress FIFO's RTL so that, after a clk_pix
+reset, the count of queued words waits until the synchronized read
+pointer has been seen equal to the write pointer (design specification,
+section 4.2). The change, the bench runs before and after it (run
+``r177``) and the layouts of every draw (runs ``r178`` and ``r179``) were
+read before the recorded sign-off (run ``r180``). The reading was of the
+RTL, the crossings and the layout reports; no formal proof covers the
+change. Table 9.1 lists the findings, the fix for each or the reason for
+none, and the test or run that covers it.
+
+.. list-table:: Table 9.1 Review findings of release 1.10
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - The equality that ends the wait is taken on a synchronized
+       multi-bit pointer, which may be in transit: a sample that mixes
+       old and new bits and equals the write pointer would start the
+       count early.
+     - serious if possible
+     - None needed, by reasoning: the follow can still be in progress at
+       the release only after a late clear, and then the read pointer's
+       Gray code moves from the old write pointer's towards 0 with bits
+       that only fall, so a sample equal to 0 is the settled value. With
+       no clear, the copy settles within the 16-cycle reset, before the
+       release.
+     - ``resets`` seeds 1 to 4 and ``testmode`` at both grades (``r177``);
+       reasoning only for the mixed sample
+   * - 2
+     - If the read pointer never followed the write pointer after a clk_pix
+       reset, the count would never be taken and the clk_fab handshake
+       would hang.
+     - minor
+     - None: the read pointer follows through clk_fab's copy, which runs
+       until its own reset has ended and the clk_pix request has fallen;
+       only a reset shorter than the interface specification's 16 cycles
+       could end the copy early, and the earlier design then presented
+       stale entries. Written in the design specification, section 4.2.
+     - no test; reset lengths below the minimum are outside the
+       specification
+   * - 3
+     - Free entries (``s_axis_tready``) and clk_fab's loads still rest on
+       timing, not on a seen follow.
+     - minor
+     - None: both are used only after the handshakes, and the clear starts
+       at most four cycles after the later request, at least 16 cycles
+       before the copy ends. Written in the design specification,
+       section 4.2.
+     - the bench's reset runs at both grades
+   * - 4
+     - Sign-off's mutant draw of the changed RTL no longer holds the
+       inverted settle compare (mutant 113 up to release 1.9), and the
+       project's proof of it stays undecided.
+     - minor
+     - Listed as ``mutant_proofs``; the own proof still runs on every
+       ``make design-checks``.
+     - ``make mutant-proofs`` (``r177``)
+   * - 5
+     - The floorplan sizes each outline from the cell area, so the fix
+       moved both dies by a few microns and, with them, the east pins,
+       the square's north pins and the east feed points: a parent that
+       froze release 1.9's outline must take the new one.
+     - serious for the hand-off
+     - None in the flow; the integration notes, section 13, give the new
+       dies, pins and feed points, and the sign-off configurations take
+       the new feed points.
+     - ``make check-views`` on both outlines (LEF size and pins, ``r180``)
+   * - 6
+     - On the new netlist wide draws 2 and 3 stop at the global-route gate
+       and draw 4 at the tree stage's bound, so the flow no longer passes
+       every draw.
+     - serious for the flow
+     - Listed as ``draw_gates``; draw 1 is committed. With the gates
+       lifted in a scratch copy the three draws pass sign-off's timing,
+       clock and power items.
+     - runs ``r178`` and ``r179``
