@@ -1464,6 +1464,42 @@ capacity at global route. Area is the cell area at the floorplan.
      - 0, 0
      - 0
      - 388,702, 388,785
+   * - ``r177``
+     - lost-count fix in the egress FIFO; bench before and after, sign-off's design items
+     - bench: release 1.9's RTL fails ``resets`` (lost 1, 3, 8, 57), the fix passes at both grades
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``r178``
+     - release 1.9's flow on the fixed netlist; eight draws
+     - sign-off items; wide draws 2 and 3 stop at the global-route gate, draw 4 at the tree's bound
+     - wide +1.300, square +1.231 to +1.464
+     - +1.236 to +1.487
+     - +0.017 to +0.023
+     - 3, 32, 46, - and 4, 4, 4, 6
+     - 0
+     - -
+   * - ``r179``
+     - wide draws 2 to 4 with the two gates lifted in a scratch copy, for diagnosis
+     - sign-off items, every draw passing
+     - +0.867 to +1.348
+     - +0.997 to +1.268
+     - +0.022 to +0.034
+     - 32, 46, 1
+     - 0
+     - -
+   * - ``r180``
+     - committed draws (wide 1, square 3) rebuilt and recorded, feed points renewed
+     - four configurations SIGNOFF PASS (29 each)
+     - wide +1.333 / 0, square +1.414 / 0
+     - +1.482, +1.466
+     - +0.022, +0.022
+     - 3, 4
+     - 0
+     - 511,586, 518,784
 
 ``make signoff`` also ran twice from a clean checkout, each in a folder of
 its own. At commit ed7c70c (the flow of ``r28``) it rebuilt the layout to
@@ -1582,4 +1618,14 @@ sign-off's timing, clock and power items; ``r173`` recorded the committed
 draws' figures (wide draw 4, square draw 3). In these rows the overflow
 lists the gcells of each draw at global route. Their record, with the
 release runs ``r174`` to ``r176``, is ``r167_r176_hold_to_signoff.rst``.
+
+Runs ``r177`` to ``r180`` checked the egress FIFO's lost-count fix on the
+bench before and after it, took the fixed netlist through draws 1 to 4 of
+both outlines with the flow of release 1.9 (``r178``; the three wide
+draws that stop at the flow's gates went on with the gates lifted in a
+scratch copy, ``r179``), and recorded the committed draws' figures (wide
+draw 1, square draw 3, ``r180``). In these rows the overflow lists the
+gcells of each draw at global route, and area is sign-off's cell area.
+Their record, with the release runs ``r181`` to ``r183``, is
+``r177_r183_lost_count.rst``.
 
