@@ -7,7 +7,113 @@ listed here newest first. The notes of each release give its commit, the
 runs that its figures come from and the sign-off verdicts of its release
 run, followed by its changes and open items.
 
-1 Release 1.9
+1 Release 1.10
+==============
+
+Version 1.10 corrects the egress FIFO's count of lost words: after a
+``clk_pix`` reset the count of queued words waits until the synchronized
+read pointer has followed the write pointer, so a ``rst_fab_n`` that falls
+shortly before the release of ``rst_pix_n`` no longer reports words lost
+(design specification, section 4.2; run ``r177``). Synthesis gives 24,604
+cells, and both outlines are laid out again by the flow of release 1.9,
+unchanged. The wide block commits draw 1 and the square draw 3 (runs
+``r178`` and ``r180``); their figures are those of Table 1 of the README,
+and the run record "Runs r177 to r183: Lost Count after Overlapping
+Resets" gives every draw.
+
+On the working tree of the release commit ``signoff run`` ended::
+
+   SIGNOFF PASS ofu_72fps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ofu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ofu_sq_72fps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ofu_sq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+(run ``r180``, which recorded the figures).
+
+Run ``r181`` ran ``make signoff`` on a clean checkout of the release
+commit 50a1e4a (tag ``v1.10``) with the lock beside it, in 70.8 minutes
+beside the other release runs. It rebuilt routed DEFs equal to those of
+the committed draws (``696ea8f3d18fe832`` wide, ``46890d1d4cbc9b01``
+square) and ended::
+
+   SIGNOFF PASS ofu_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu_sq_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu_sq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The SRAM power check passed at both grades of both outlines, and the own
+checks passed but for the listed ones: the settle-compare mutant's FIFO
+tasks ran out of time, per-net RC 77.6% and 78.6%, and the wide block's
+slow timing view (two arcs 7.1 ps off against 5 ps), so ``make`` exited
+non-zero, as it should while they stand. ``signoff run --release`` of
+``signoff/ofu_72fps.toml`` and ``signoff/ofu_sq_72fps.toml`` on that
+run's layout ended in 23.0 and 23.1 minutes (run ``r182``), gate
+simulation 24 of 24 items each::
+
+   SIGNOFF PASS ofu_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ofu_sq_72fps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone of the release
+commit, both outlines) passed in 18.9 minutes beside ``r181`` (run
+``r183``). The release verdict covers the sign-off command's checks; the
+blocks are not signed off while the project's own checks and the figures
+listed below miss.
+
+Changes since 1.9:
+
+- Egress FIFO: after every ``clk_pix`` reset a flag rises once the
+  synchronized read pointer equals the write pointer, and the wait before
+  the count of queued words runs only from then. The bench's ``resets``
+  test drops ``rst_fab_n`` 0 to 4 ``clk_pix`` cycles before the release of
+  ``rst_pix_n`` and expects no lost word; release 1.9's RTL failed it with
+  lost 1, 3, 8 and 57. The crossing waiver of the Gray pointers names the
+  clear and the copies.
+- Interface specification: the bound from the FIFO write to ``m_axis``
+  (section 4.1), the pixels field and the long-row flag (Table 3.6), the
+  counters after a dropped status word (section 6.2), the clk_fab recovery
+  bound as a port event and both bounds counted from the later release
+  (section 6.3, and the integration notes' Table 4.1), and the status
+  word's period (section 3.6).
+- Both outlines laid out again: the floorplan sizes each from the cell
+  area, so the wide die is 2,432.02 x 1,498.72 um and the square
+  1,851.50 x 1,963.84 um, with the pins and east feed points moved with
+  their edges (integration notes, section 13); the sign-off configurations
+  take the new feed points. The wide block commits draw 1; the stage
+  margins are refitted.
+- The scripts and patches of the zero-rule and refinement-off ECOs stand
+  again under ``eco/``, outside the build and CI, and run at the commits
+  that ``eco/README.rst`` names.
+
+Open items of 1.10, each in ``signoff/pending``:
+
+- the flow's own gates on the new netlist: wide draws 2 and 3 stop at
+  global route (32 and 46 gcells) and draw 4 at the tree's bound
+  (5.599 ns against 5.5 ns); with the gates lifted they pass sign-off's
+  items (run ``r179``);
+- global route on the committed draws, 3 (wide) and 4 (square) gcells
+  against 1;
+- clock power 14.86 mW (wide) and 15.54 mW (square) against 14.05 and
+  11.6 mW; the tree's size and insertion against the derived tree; the
+  builder's slew aims;
+- hold buffers over 200 on wide draws 3 and 4 (270, 316) and square draws
+  1 and 4 (259, 404);
+- the routed floor on square draw 4 (+0.859 ns against +0.975 ns); the
+  stage margins' range (wide placement, square synthesis and placement);
+- total power over release 1.8's on wide draw 4 and square draws 1, 2
+  and 4, and total less clock power over 115.6 and 115.7 mW on every wide
+  draw and square draws 3 and 4;
+- the ECO's hold floor basis (not traced again); two arcs of the wide
+  block's slow timing view (7.1 ps against 5 ps);
+- per-net layer RC (77.6% and 78.6%) and the settle-compare mutant's
+  proof, as before.
+
+Release 1.9 is rebuilt from its tag: ``git checkout v1.9`` (76fd133) in a
+clean folder and ``make signoff``, with the lock of its day beside it.
+Today's lock holds the bench with the case that release 1.10 fixes, so
+with it sign-off's lock check fails on ``tb/ofu_tb.sv``. Releases 1.8
+and earlier are rebuilt as section 2 says.
+
+2 Release 1.9
 =============
 
 Version 1.9 keeps the RTL and the netlist of release 1.8 (24,660 cells,
@@ -107,9 +213,9 @@ Open items of 1.9, each in ``signoff/pending``:
 
 Release 1.8 is rebuilt from its tag: ``git checkout v1.8`` (e80383f) in a
 clean folder with today's lock beside it (unchanged since 1.7) and ``make
-signoff``. Releases 1.7 and earlier are rebuilt as section 2 says.
+signoff``. Releases 1.7 and earlier are rebuilt as section 3 says.
 
-2 Release 1.8
+3 Release 1.8
 =============
 
 Version 1.8 keeps the RTL and the netlist of release 1.7 (24,660 cells,
@@ -214,9 +320,9 @@ Open items of 1.8, each in ``signoff/pending``:
 
 Release 1.7 is rebuilt from its tag: ``git checkout v1.7`` (4fa2a1a) in a
 clean folder with today's lock beside it (unchanged since 1.7) and ``make
-signoff``. Releases 1.6 and earlier are rebuilt as section 3 says.
+signoff``. Releases 1.6 and earlier are rebuilt as section 4 says.
 
-3 Release 1.7
+4 Release 1.7
 =============
 
 Version 1.7 folds refinement off (configuration bit 32), which release 1.6
@@ -328,7 +434,7 @@ made of that commit's own ``tb/ofu_tb.sv`` and ``signoff/*.limits.toml``,
 which are the locked files of that release, with today's ``tb/pending``
 (unchanged), and run ``make signoff``.
 
-4 Release 1.6
+5 Release 1.6
 =============
 
 Version 1.6 adds spare cells to the block, so that a fix after tape-out
@@ -423,7 +529,7 @@ absent in a fresh clone: check out 34dc8cc (1.5), 9a46cb7 (1.4), 090cd7d
 (1.3), c67f261 (1.2), e47d528 (1.1) or 649f291 (1.0) in a clean folder
 with that release's lock beside it and run ``make signoff``.
 
-5 Release 1.5
+6 Release 1.5
 =============
 
 Version 1.5 gates each SRAM port's clock with its use, which takes the
@@ -505,7 +611,7 @@ and was not checked in silicon; sign-off ran on draw 1 only.
 Release 1.4 is rebuilt from its tag: ``git checkout v1.4`` and ``make
 signoff`` with the lock beside the checkout.
 
-6 Release 1.4
+7 Release 1.4
 =============
 
 Version 1.4 is the 72 fps grade. Its figures are those of Table 1 of the
@@ -574,7 +680,7 @@ out in a clean folder with the lock of that release beside it and run
 ``make signoff``, which rebuilds release 1.2's block and its zero-rule ECO
 as run ``r97`` did.
 
-7 Release 1.3
+8 Release 1.3
 =============
 
 Version 1.3 is tagged ``v1.3`` on commit 090cd7d. Its figures are those of
@@ -634,7 +740,7 @@ Release 1.2 stays buildable from commit c67f261 (tag ``v1.2``): check it
 out and run ``make signoff``. The frozen block of release 1.3 is the same
 layout, since ``make`` rebuilds it from unchanged flow files.
 
-8 Release 1.2
+9 Release 1.2
 =============
 
 Version 1.2 is tagged ``v1.2`` on commit c67f261. Its figures are those of
@@ -701,8 +807,8 @@ Release 1.1 stays buildable from commit e47d528 (tag ``v1.1``): check it
 out in a clean folder with the lock beside it and run ``make signoff``, as
 run ``r63`` did.
 
-9 Release 1.1
-=============
+10 Release 1.1
+==============
 
 Version 1.1 is tagged ``v1.1`` on commit e47d528. Its figures are those of
 Table 1 of the README at that tag, from run ``r62``, built from the flow of
@@ -759,7 +865,7 @@ Seed Spread"):
 - draw 1 of the committed flow misses clk_pix timing after the ECO
   (-4.682 ns), and the placement stage margin holds on three of five runs.
 
-10 Release 1.0
+11 Release 1.0
 ==============
 
 Version 1.0 is tagged ``v1.0`` on commit 649f291. Its figures came from
